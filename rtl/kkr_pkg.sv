@@ -5,6 +5,7 @@ package kkr_pkg;
   parameter int SAMPLES_PER_TILE = 4;
   parameter int TILES = 8;
   parameter int VECTOR_SAMPLES = TILES * SAMPLES_PER_TILE;
+  parameter int FRAME_W = 288;                  // transmit framer pass-through
   parameter int HALF_WINDOW = 15;                 // FIR reach on each side
   parameter int WINDOW_SLOTS = 2 * HALF_WINDOW;   // neighbour values per tile
   parameter int EXCHANGE_DELAY = 4;               // xo to complete window, in cycles

@@ -23,8 +23,9 @@ module kkr_quadratic #(
 );
 
   localparam int P1_W = C2_W + DX_W + 1;
-  localparam int S1_W = (C1_W > T1_W ? C1_W : T1_W) + 1;
-  localparam int P2_W = S1_W + DX_W + 1;
+  localparam int Q1_W = C1_W + DX_W + 1;
+  localparam int P2_W = T1_W + DX_W + 1;
+  localparam int S2_W = (Q1_W > P2_W ? Q1_W : P2_W) + 1;
   localparam int S0_W = (C0_W > T2_W ? C0_W : T2_W) + 2;
 
   logic [2:0] stage_clk;
@@ -38,37 +39,39 @@ module kkr_quadratic #(
     );
   end
 
-  // STAGE 1: c2 * dx
+  // STAGE 1: c2 * dx and c1 * dx side by side
   logic signed [DX_W:0] dx_signed;
   logic signed [P1_W-1:0] product_1;
+  logic signed [Q1_W-1:0] linear_1;
   logic signed [T1_W-1:0] t1_q;
-  logic signed [C1_W-1:0] c1_q1;
+  logic signed [Q1_W-1:0] linear_q1;
   logic signed [C0_W-1:0] c0_q1;
   logic [DX_W-1:0] dx_q1;
 
   assign dx_signed = {1'b0, dx};
   assign product_1 = c2 * dx_signed;
+  assign linear_1 = c1 * dx_signed;
 
   always_ff @(posedge stage_clk[0]) begin
     t1_q <= T1_W'(product_1 >>> SH2);
-    c1_q1 <= c1;
+    linear_q1 <= linear_1;
     c0_q1 <= c0;
     dx_q1 <= dx;
   end
 
-  // STAGE 2: (c1 + t1) * dx
-  logic signed [S1_W-1:0] sum_1;
+  // STAGE 2: c1 * dx + t1 * dx, the same sum as (c1 + t1) * dx
   logic signed [DX_W:0] dx_q1_signed;
   logic signed [P2_W-1:0] product_2;
+  logic signed [S2_W-1:0] sum_2;
   logic signed [T2_W-1:0] t2_q;
   logic signed [C0_W-1:0] c0_q2;
 
-  assign sum_1 = S1_W'(c1_q1) + S1_W'(t1_q);
   assign dx_q1_signed = {1'b0, dx_q1};
-  assign product_2 = sum_1 * dx_q1_signed;
+  assign product_2 = t1_q * dx_q1_signed;
+  assign sum_2 = S2_W'(linear_q1) + S2_W'(product_2);
 
   always_ff @(posedge stage_clk[1]) begin
-    t2_q <= T2_W'(product_2 >>> SH1);
+    t2_q <= T2_W'(sum_2 >>> SH1);
     c0_q2 <= c0_q1;
   end
 
