@@ -1,0 +1,335 @@
+Lane floorplan
+==============
+
+The lane's top, ``kkr_lane``, places the eight hardened tiles in one row across a die of
+1,100 x 150 um, with a south band under the row and a north band above it. The south band holds
+the ADC input stage, the log-amplitude exchange, the bias loop, the NCO, APB, reset and scan
+control. The north band holds the half-band decimator and the output registers. Supply enters
+only at M9 bumps on a 50 um grid. The scripts are ``flow/lane/*.tcl``, one per stage, with the
+settings in ``flow/lane/settings.tcl`` and the M7 landings over the tile in
+``flow/lane/m7_landings.tcl``. Run names refer to ``runs/runs.csv``.
+
+Die and tile row
+----------------
+
+Both die sides are multiples of the 50 um bump pitch. The width follows from the row: eight tiles
+of 127.440 um (the tile outline of the moment) and seven channels come to 1,061.9 um, which leaves
+a margin of 19 um at each end for the pass-through ports and their buffers.
+
+The tile origins must lie on the grid where the sites and the tracks of the tile's own layers
+repeat, so that a tile pin sits on a top-level track. In x that is 0.432 um (sites of 0.054 um,
+M1 and M3 at 0.036 um, M5 at 0.048 um). The tile uses no M7, so M7 tracks need not repeat. In y it
+is 8.64 um (rows of 0.27 um, M2 rails, M4 at 0.048 um and M6 at 0.064 um). The tile pitch is the
+smallest multiple of 0.432 um that leaves at least 6 um of channel, and it holds twelve M7 strap
+pitches on the manufacturing grid (see the grid below). A new tile outline changes the pitch and
+the landings together, in ``m7_landings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - die
+     - 1,100.000 x 150.000 um
+     - ``settings.tcl``
+   * - core margin
+     - 1.08 um (4 rows)
+     - ``settings.tcl``
+   * - tile outline
+     - 127.440 x 63.720 um
+     - tile LEF
+   * - tile pitch
+     - 133.488 um (309 x 0.432)
+     - ``m7_landings.tcl``
+   * - channel
+     - 6.048 um
+     - pitch less outline
+   * - tile 0 origin
+     - (19.008, 60.480) um
+     - centred, floored to the grid
+   * - south band
+     - 60.48 um (7 x 8.64)
+     - ``settings.tcl``
+   * - north band
+     - 25.80 um
+     - die less south band and tile
+
+All tiles are R0, tile 0 at the west end. ``floorplan.tcl`` finds the tiles by their master,
+orders them by the index at the end of their names, and fails if the outline differs from the
+one that the landings were set for, if the channel leaves 6 to 10 um, or if an origin is off the
+grid. A hard placement blockage covers the row with a halo of 1.08 um, and the taps cut the rows
+with a halo of more than half the channel, so no cell is placed in a channel or over a tile. The
+channels carry only wires between the bands.
+
+Band heights
+------------
+
+Over the tiles only M7 is free, and it is vertical, so every horizontal top net runs in a band.
+The bands are sized by their buses. We count the buses that cross each tile boundary, one per
+value, vector copy and direction, as the shared tapped relays are built.
+
+* South band: the exchange carries 38 to 60 values of 12 bits across a boundary, most at the
+  centre (720 bits, 30 each way, same-vector neighbours and wrap copies alike). With the bias
+  partial sums, the bias broadcast, the NCO phase and frequency and the configuration, about
+  830 bits cross the centre.
+* North band: the decimator taps reach five samples across a tile boundary and the first two
+  outputs sit above tile 7 with current-vector taps from tile 0. At most 11 complex values of
+  24 bits cross a boundary (264 bits).
+
+The horizontal layers in a band are M2, M4 and M6. M2 serves the cells, so the long buses take
+M4 (20.8 tracks per um) and M6 (15.6 tracks per um). At half of those tracks, which leaves room
+for the vertical taps down to the cells and the M6 straps, a band carries about 18 bits per um.
+That gives 46 um for the south band and 15 um for the north band. The cells need far less: the
+top's 23,400 cells of about 0.2 um2 each fill under 10% of the bands' rows. We set the south band
+to 60.48 um (the next grid step above 46 um with room for the port buffers under the row), and the
+north band takes the rest, 25.80 um.
+
+Pins
+----
+
+Each port sits on a whole track of its layer, and a port whose track is taken moves to the
+nearest free one. ``pins.tcl`` places every port and fails if one is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - ``adc_data``
+     - south
+     - M5
+     - sample n = S*t + i straight under lane i of tile t, at the x of the tile pin
+   * - ``fld_data``
+     - north
+     - M5
+     - output m above the tile and lane of its centre sample 2m - 4 (the previous vector's
+       sample 2m - 4 + 8S for m < 2), at the x of the tile pin
+   * - ``frm_in``
+     - west
+     - as the tile pin (M4, M6)
+     - at the height of tile 0's ``frm_in`` pin
+   * - ``frm_out``
+     - east
+     - as the tile pin (M4, M6)
+     - at the height of tile 7's ``frm_out`` pin
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``adc_valid``, ``scan_in``,
+       ``scan_out``, ``apb_*``
+     - south
+     - M5
+     - centre, ``clk`` on the middle track and the others outwards in turn, every second track
+   * - ``fld_valid``
+     - north
+     - M5
+     - centre
+
+With S = 4, outputs 0 and 1 are centred on samples 28 and 30 of the previous vector, so their
+48 bits leave above tile 7. Every other tile has two outputs above it.
+
+Power grid
+----------
+
+The tile's supply pins are its M6 straps (0.288 um, a VDD and a VSS strap every 5.4 um). The top
+adds, in ``pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch of a VDD and VSS pair
+     - where
+   * - M1, M2
+     - 0.018 um
+     - rows
+     - band rows
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - 10.8 um
+     - bands (twice the tile's pitch, for a small part of its current density)
+   * - M7
+     - 0.544 um
+     - 11.124 um
+     - whole core, on the landing pattern
+   * - M8
+     - 1.9 um, 1.0 um apart
+     - 6.0 um
+     - whole core
+   * - M9
+     - 1.9 um, 2.2 um apart
+     - two pairs under each bump column
+     - whole core height
+
+M7 repeats twelve times in a tile pitch, so every tile sees the same landings: VDD at 2.538 um
+from the tile's west edge and every 11.124 um after, VSS 5.562 um after each VDD strap, 12 VDD
+and 11 VSS straps over the tile (the twelfth VSS strap runs in the channel). Crossing the tile's
+12 M6 straps of each rail, they make 144 VDD and 132 VSS landings. These positions are
+in ``flow/lane/m7_landings.tcl``, which the tile's IR run reads as well, because the drop along
+the tile's M6 between landings is the tile's share. ``pdn.tcl`` checks the built straps against
+the file over every tile. The M6 to M7 vias use a cut pitch of 0.078 um, M7 to M8 0.078 um and
+M8 to M9 0.114 um, which keep the via arrays within the kit's cut spacing. pdngen drops one rail
+of the M9 pairs when the straps of a column stand closer than about 2.1 um, so they are 2.2 um
+apart. M8 and M9 are at most 2 um wide in the kit. The platform gives M8 and M9 no resistance,
+so ``pdn.tcl`` sets the M7 value for them before it checks the grid.
+
+The bumps are 16 um pads on a 50 um grid starting at (25, 25) um, 22 columns by 3 rows, VDD where
+column plus row is even and VSS elsewhere, so each rail has 33 bumps (one per 5,000 um2). Each pad
+covers the two M9 straps of its rail in its column and is a pin of that rail there. The sign-off
+configuration feeds each rail at four points along each of those straps under the pad, and
+nowhere else. ``scripts/ir_estimate.py --sources`` writes these points from the settings.
+
+IR estimate
+-----------
+
+``scripts/ir_estimate.py`` solves the top's grid as a resistor mesh before placement. Every strap
+of M6 (bands), M7, M8 and M9 is a chain of resistors between its crossings, each crossing of
+adjacent layers a via array, and the bump feed points are ideal sources. The sinks are:
+
+* each tile at 20 mW of virus power, the design review's estimate (about 2.5 W/mm2 over the
+  tile), drawn equally at its M7 landings of each rail;
+* the top's own cells at 12.3 mW, the tile's power per cell (20 mW for 26,000 cells) times the
+  top's planned 16,000 cells, spread evenly over the band crossings of M6 and M7.
+
+Sheet resistances are from the platform's ``setRC.tcl``, ohms per um times the layer's minimum
+width: M6 0.380, M7 0.401 ohm/sq, and M8 and M9, which have none there, taken as M7 (above the
+extraction rules' 0.336 and 0.356). Cuts are 8.2 ohm (V6, V7) and 6.3 ohm (V8). The drop is read
+at the tile side of each landing, so the tile's own M6 drop between landings is left to the
+tile's 0.4%. The limit is the top's share, 2.0% of 0.63 V at virus power.
+
+We sized the M8 and M9 straps with it, one step at a time on the placeholder outline
+(run ``lane-ir-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 (width, pair pitch)
+     - M9 per column and rail
+     - worst drop
+   * - 2.0 um, 24 um
+     - 3 x 1.8 um
+     - 1.71%
+   * - 2.0 um, 12 um
+     - 3 x 1.8 um
+     - 1.12%
+   * - 2.0 um, 12 um
+     - 2 x 1.8 um
+     - 1.40%
+   * - 2.0 um, 6 um
+     - 3 x 1.8 um
+     - 0.77%
+   * - 1.9 um, 6 um
+     - 2 x 1.9 um
+     - 1.01%
+
+The worst point lies over the middle of a tile, halfway between bump rows, and the drop there
+is mostly lateral in M8. M8 and M9 carry no signals, so M8 takes the densest pitch that its
+spacing allows. The last row is the grid as built, after pdngen's spacing made three pairs per
+column impossible under a 16 um pad. On the tile's view of 127.44 x 63.72 um (run ``lane-ir-2``,
+``make ir-estimate``) the estimate is 0.87% on VDD and 0.94% on VSS, 5.9 mV at worst, with
+273.5 mA per rail. A landing's V6 array is 0.39 ohm, the M7 to M8 array 0.05 ohm and the M8 to
+M9 array 0.025 ohm. The tiles may draw about 40 mW each before the estimate reaches 2.0% (45 mW
+gives 2.25%, and the script exits with a failure).
+
+Clock plan
+----------
+
+The top's tree will target the tiles' internal register arrival, not their clock pins. Each
+tile's clock pin is reached earlier by the tile's insertion delay, as its timing view gives it,
+so that top registers and the tiles' edge registers see the same clock. Otherwise every
+top-to-tile path of the exchange, the bias broadcast and the NCO would carry that insertion delay
+as hold debt at FF.
+
+Placement uses ideal clocks. The placement stages set a clock latency of minus the tile's
+insertion delay (``tile_clock_insertion`` in ``settings.tcl``) on each tile's ``clk`` pin, which
+times every top-to-tile path as the tree will build it. The tile views of the moment come from a
+placed tile without a tree, so that insertion delay is 0 and the pins get no latency. Once the
+tile's views come from its routed layout, the setting takes the view's insertion delay, and the
+tree stage targets the same figure.
+
+Scan
+----
+
+``scan_swap.tcl`` turns every top flop into the scan flop of the same drive and flavour, with
+``SE`` on ``scan_en``. After the first global placement ``scan_stitch.tcl`` stitches by location:
+
+* chains 0 to 7 run on ``clk``. Chain c starts at ``scan_in[c]`` in the middle of the south
+  edge, takes its share of the western top flops on the way out to tile 0, threads chain c of
+  the tiles from tile 0 to tile 7, and takes its share of the eastern flops on the way back to
+  ``scan_out[c]``. The shares are bands of height, so each chain sweeps its own band.
+* chain 8 holds every ``pclk`` flop, from west to east.
+
+A synchronizer's first stage is always followed by its own second stage, so no chain ends on
+it. The RTL's tie cells on the scan outputs and on the tiles' scan inputs are replaced, and the
+constraints are checked again once the scan ports are live.
+
+Placement
+---------
+
+``make place-lane`` runs synthesis, then the stages ``1_floorplan`` to ``7_place`` under
+``build/lane``, each reading the previous database, and reports timing at SS with 5% derates and
+30 ps of uncertainty. Global placement is timing driven at a target density of 0.45. The last
+stage buffers the ports, repairs slew, capacitance and fanout (the ``scan_en`` tree among them),
+legalizes, and repairs setup with a margin of 20 ps. Hold waits for the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - wire model for signal nets
+     - WNS
+     - TNS
+     - cells (no taps)
+     - cell area
+   * - ``lane-02``
+     - platform average (M2 to M7)
+     - -81.3 ps
+     - -1,910.6 ps
+     - 56,645
+     - 7,594.5 um2
+   * - ``lane-03``
+     - M4 to M7
+     - +60.1 ps
+     - 0
+     - 52,984
+     - 7,003.0 um2
+
+The top's nets are mostly buses across hundreds of um of band, which the router puts on M4 to M7,
+while the platform's average wire comes from blocks of short nets. ``lane-03`` estimates signal
+wires on those layers (``long_wire_layers`` in ``settings.tcl``). This must hold at global
+routing: if the long buses are not kept on the upper layers there, ``lane-02`` is the figure to
+expect. Synthesis gives 23,867 cells with 6,709 registers. Most of the cells added since are
+repeaters on the long buses.
+
+The worst paths and their RTL units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - units
+     - slack (``lane-02``)
+     - slack (``lane-03``)
+   * - tile 0 ``fld_data`` to the pair registers of outputs 0 and 1 above tile 7, about 870 um
+       in one cycle
+     - ``u_tile0`` to ``u_decimator``
+     - -81.3 ps
+     - above +60 ps
+   * - tile 0 ``bsum_data`` to the quarter-point sums
+     - ``u_tile0`` to ``u_bias_loop``
+     - -65.6 ps
+     - +64.7 ps
+   * - tile 5 ``fld_data`` to the pair registers of output 10
+     - ``u_tile5`` to ``u_decimator``
+     - 
+     - +60.1 ps
+   * - configuration to the bias accumulator
+     - ``u_config_crossing`` to ``u_bias_loop``
+     - 
+     - +61.4 ps
+
+The first row is the decimator's wrap: outputs 0 and 1 are centred on the previous vector's
+samples 28 and 30 and sit above tile 7, but their taps reach samples 1 and 3 of the current
+vector in tile 0. A relay register at the middle of the row on those taps, with the other taps of
+outputs 0 and 1 delayed to match, would cut the path in half. This is a change to the RTL.

@@ -1,0 +1,239 @@
+Tile floorplan
+==============
+
+The tile ``kkr_tile`` is one hardened block, placed eight times in one row under ``kkr_lane``,
+all in R0 with 6 um channels. Samples, exchange, bias, NCO, reset, scan and the clock enter on the
+south edge, the field leaves on the north edge, and the 288-bit framer bus crosses from west to
+east in a band along the north edge. This note derives the outline, pins, power grid, band and
+port budgets. Every figure names the run in ``runs/`` that produced it.
+
+Outline
+-------
+
+The core is sized for 50% utilization by the synthesized cell area, and the die is twice as wide
+as it is tall, with the core 1.08 um inside the die on every side. For a die of height h and a
+margin m, the core area is (2h - 2m)(h - 2m), which is solved for h and rounded to whole rows of
+0.27 um. The die width is then exactly twice the height and a whole number of sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run tile-01)
+   * - synthesized cells
+     - 25,961 (5,134 registers)
+   * - synthesized cell area
+     - 3,839.8 um2
+   * - core
+     - 125.28 x 61.56 um, 7,712 um2, 228 rows
+   * - die
+     - 127.440 x 63.720 um
+   * - placed cells after scan swap and repair
+     - 27,293, 4,356.8 um2, 56.5% of the core
+
+The plan's first estimate was 125 x 62.5 um. The outline is derived again at every synthesis, so
+it follows the RTL. The lane's floorplan needs the outline of the tile that it places.
+
+Tap cells stand every 25 um along each row, in a checkerboard, with one at each row end. Signals
+are routed on M2 to M6, and M1 carries only the cell pins and the rails, so nothing of the tile
+reaches M7, which the lane keeps for its straps over the tiles.
+
+Pins
+----
+
+Pins on the south and north edges are on M3, with at least two tracks between pins. The lanes of
+the tile are ordered west to east in sample order, and each lane's pins sit under its quarter of
+the width. Window slots 0 to 14 (west neighbours) go with lanes 0 and 1, slots 15 to 29 (east
+neighbours) with lanes 2 and 3, so that sample positions run west to east along the whole edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place
+   * - south, first quarter
+     - ``xn_data`` slots 0 to 7, ``adc_data`` and ``xo_data`` of lane 0
+     - in that order, west to east
+   * - south, second quarter
+     - ``xn_data`` slots 8 to 14, ``adc_data`` and ``xo_data`` of lane 1
+     - up to the middle tenth
+   * - south, middle tenth
+     - ``clk`` (at the centre), ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``adc_valid``,
+       ``xn_valid``, ``xo_valid``, ``bsum_data``, ``bsum_valid``, ``bias_data``, ``nco_phase``,
+       ``nco_freq``
+     - free order
+   * - south, third quarter
+     - ``adc_data`` and ``xo_data`` of lane 2, ``xn_data`` slots 15 to 22
+     - from the middle tenth
+   * - south, last quarter
+     - ``adc_data`` and ``xo_data`` of lane 3, ``xn_data`` slots 23 to 29
+     - in that order, west to east
+   * - north
+     - ``fld_data`` of lane i above quarter i, ``fld_valid`` in the middle tenth
+     - bit order, west to east
+   * - west
+     - ``frm_in[287:0]``
+     - pass-through band, bit 0 at the top
+   * - east
+     - ``frm_out[287:0]``
+     - same track and layer as ``frm_in`` of the same bit
+
+Pass-through band and columns
+-----------------------------
+
+``frm_in[i]`` and ``frm_out[i]`` sit on the same track and layer on opposite edges, so abutting
+tiles join by one straight wire across the channel. The pins alternate between M4 and M6 from the
+top of the band down, on every second track (0.096 um on M4, 0.128 um on M6). M6 slots keep 0.1 um
+clear of the M6 straps, and the grid stage checks every M6 pin against the straps as built. The
+288 pins span 16.9 um (62.604 to 45.708 um in run tile-01), so the band is 17.5 um tall.
+
+Across the band, 17.5 um holds about 360 M4 tracks and 270 M6 tracks, less some 40 under the M6
+straps, against 288 bus wires and the band's own nets.
+
+The two register stages of the bus (``u_pass_through.frm_stage_west`` and ``frm_stage_east``) are
+placed in exclusive fences that are found by instance name and centred at a quarter and three
+quarters of the width. Each fence is 10.04 um wide and spans the band (17.55 um, 65 rows). The 288
+SDFHx1 flops of a column take 105 um2, 60% of the fence. In run tile-01 the fences stood at x
+26.84 to 36.88 um and 90.56 to 100.60 um.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54 for each net
+   * - M5
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, the tile's supply pins
+     - 0.288
+     - 5.4
+
+The M6 straps run through the pass-through band at the same pitch as elsewhere. Cells under a band
+without M6 would be fed from M5 alone.
+
+The tile's share of the IR budget is 0.4% of the supply at the power-virus power, 2.8 mV at the
+typical 0.7 V. The virus power is estimated at 20 mW for a tile, 28.6 mA over the 7,712 um2 core,
+or 3.7 uA/um2. Resistances are those of the platform's wire model (M1 70.4, M2 46.2, M5 19.3
+ohm/um at least width, that is 0.46 ohm/sq on M5) and 17.2 ohm for V1 to V3 and 11.8 ohm for V4 and
+V5. The M6 straps are taken as fed along their length by the lane's M7 straps. The drop at the
+worst point is the sum of four parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - model
+     - drop (mV)
+   * - M5 strap between two M6 straps of its net
+     - 20 uA/um over 5.4 um at 3.86 ohm/um, fed at both ends
+     - 0.28
+   * - M1 and M2 rails between two M5 straps
+     - 2.0 uA/um over 5.4 um at 27.9 ohm/um, fed at both ends
+     - 0.20
+   * - via stack M2 to M5, one cut a level
+     - 10.8 uA through 46.2 ohm
+     - 0.50
+   * - vias M5 to M6, four cuts
+     - 108 uA through 3 ohm
+     - 0.32
+   * - total
+     - 
+     - 1.30 (0.19%)
+
+The multipliers draw more than the tile's mean, so the grid is held to half the share at the mean
+density (0.37% at twice the mean). Doubling the M5 pitch alone gives about 3.0 mV (0.43%) and
+doubling both pitches 5.3 mV, so 5.4 um is the widest pitch that keeps the share. The grid takes
+about 7% of the M5 tracks and 14% of the M6 tracks. This is an estimate before routing. Sign-off
+computes the drop on the routed tile under the virus workload.
+
+Partition budgets
+-----------------
+
+Port delays are shares of the clock period T = 941 ps, counted from the mean clock arrival at the
+tile's registers, with 30 ps of setup uncertainty on every path.
+
+Every port but ``frm_in`` and ``frm_out`` has a register at the tile edge. Inside the tile such a
+path is a pin wire of at most 30 um and one register, about 95 ps with the setup time at SS. In the
+lane it runs from a register in the south or north band to the tile pin: about 95 ps of
+clock-to-output, up to 100 um of buffered wire at about 0.7 ps/um (the lane's wrap hop is about
+340 ps over 490 um at SS), and up to 30 ps of skew between lane and tile registers, about 200 to
+250 ps in all. The lane's wires are longer and less certain than the tile's, so the lane gets 65%
+of the period (612 ps) and the tile 35% (329 ps, 299 ps after uncertainty).
+
+The pass-through path runs from tile A's east column (at three quarters of its width) through
+``frm_out``, a 6 um channel and tile B's ``frm_in`` to tile B's west column (at a quarter of its
+width), about 32 + 6 + 32 um. Each tile constrains its half with an input or output delay of T/2
+(470.5 ps), which leaves each tile T/2 - 30 = 440.5 ps. The two halves then add to T - 60 ps, so the
+channel has 30 ps, the uncertainty of the path as the lane times it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay outside, setup (ps)
+     - delay outside, hold (ps)
+     - slack inside (run tile-01, ps)
+   * - ``adc_*``, ``xn_*``, ``bias_data``, ``nco_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - 611.7 (0.65 T)
+     - 0
+     - 211.4 (``xn_data``)
+   * - ``xo_*``, ``bsum_*``, ``fld_*``, ``scan_out``
+     - 611.7 (0.65 T)
+     - 0
+     - 147.4 (``xo_data``)
+   * - ``frm_in``
+     - 470.5 (0.5 T)
+     - 0
+     - 379.5
+   * - ``frm_out``
+     - 470.5 (0.5 T)
+     - 0
+     - 240.3
+
+In shift mode the same shares apply to the 10 ns period.
+
+Scan
+----
+
+After the floorplan every DFFHQN is replaced by the SDFH of the same drive and Vt flavour, with SE
+on ``scan_en``. After global placement the flops are split by x into 8 strips of equal count. Each
+chain climbs the western half of its strip and comes down the eastern half, so both ends lie near
+the south edge, and ends on ``scan_out`` through a buffer. The tile has only ``clk``, and it holds
+no synchronizer. A synchronizer's first stage would always be followed by its own second stage.
+
+SDFH has only QN, so every link inverts: after n shift cycles ``scan_out`` shows the complement of
+what entered ``scan_in`` if the chain is of odd length. In run tile-01 the chains held 641 or 642
+flops. The order of each chain is written to ``reports/scan_chains.rpt`` of the build.
+
+Timing at placement
+-------------------
+
+Setup at SS after placement and repair, with 5% OCV, 30 ps uncertainty, scan flops and clock gates,
+ideal clocks and placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run tile-01
+   * - worst slack
+     - 63.5 ps
+   * - total negative slack
+     - 0
+   * - SLVT share
+     - 0% (RVT and LVT only)
+
+The worst paths lie in the field multiply, the FIR compression and the quadratic evaluators, all
+within 10 ps of each other.

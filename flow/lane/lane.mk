@@ -1,0 +1,113 @@
+# LANE LEVEL
+LANE := kkr_lane
+LANE_BUILD ?= build/lane
+LANE_FLOW := flow/lane
+
+# RTL
+# The tile is a hardened block: its Liberty stands for it, so its own units stay out of the
+# lane's synthesis. Units that both levels use are read once.
+LANE_TILE_UNITS := kkr_tile kkr_intensity kkr_normalizer kkr_log_sqrt kkr_quadratic kkr_delay_line \
+	kkr_window kkr_hilbert kkr_theta kkr_nco_phase kkr_sincos kkr_field kkr_pass_through kkr_valid_pipeline
+LANE_RTL := $(TILE_RTL_PACKAGES) \
+	$(filter-out $(TILE_RTL_PACKAGES) $(foreach unit,$(LANE_TILE_UNITS),rtl/$(unit).sv),$(sort $(wildcard rtl/*.sv)))
+
+# CONSTRAINTS
+LANE_SDC_FUNC := constraints/$(LANE).func.sdc
+LANE_SDC_SHIFT := constraints/$(LANE).shift.sdc
+LANE_SDC_ALL := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/$(LANE).common.sdc
+
+# TILE VIEWS
+LANE_TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
+LANE_TILE_SS_LIB ?= $(TILE_VIEWS)/$(TILE)_ss.lib
+LANE_TILE_FF_LIB ?= $(TILE_VIEWS)/$(TILE)_ff.lib
+
+# The tile's flow gives the slow and fast views. The typical one, which sign-off reads for
+# power, is written here from the same placed tile and view constraints.
+LANE_TILE_TT_LIB ?= $(LANE_BUILD)/views/$(TILE)_tt.lib
+
+$(LANE_TILE_TT_LIB): $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(LANE_FLOW)/tile_view.tcl
+	mkdir -p $(LANE_BUILD)/views $(LANE_BUILD)/logs
+	STAGE_IN=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_LIB=$@ VIEW_LEFS='$(TILE_LEFS)' \
+	VIEW_LIBS='$(strip $(call tile_libs,TT))' $(call run_layout,$(LANE_FLOW)/tile_view.tcl,$(LANE_BUILD)/logs/tile_view_tt.log)
+
+# LIBRARIES
+# The top's cells come from the same flavours as the tile's. The tile's view comes last.
+LANE_SS_LIBS := $(TILE_SS_LIBS) $(LANE_TILE_SS_LIB)
+LANE_LEFS := $(TILE_LEFS) $(LANE_TILE_LEF)
+LANE_DONT_USE := $(TILE_DONT_USE)
+
+export LANE_BUILD
+
+# SYNTHESIS
+LANE_NETLIST := $(LANE_BUILD)/synth/$(LANE).v
+
+$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC_ALL) $(LANE_TILE_SS_LIB) tools/synth.tcl
+	$(call synthesize,$(LANE),$(LANE_RTL),$(LANE_SDC_FUNC),$@,$(LANE_BUILD)/synth,$(LANE_SS_LIBS),$(LANE_DONT_USE))
+
+# LAYOUT STAGES
+# lane_stage(stage, script, previous database)
+LANE_STAGE_DEPS := $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/m7_landings.tcl $(LANE_FLOW)/common.tcl \
+	$(LANE_SDC_ALL) $(LANE_TILE_LEF) $(LANE_TILE_SS_LIB)
+
+define lane_stage
+$(LANE_BUILD)/$(1).odb: $(LANE_FLOW)/$(2).tcl $(3) $(LANE_STAGE_DEPS)
+	mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	STAGE_IN=$(3) STAGE_OUT=$$@ LANE_SDC=$(LANE_SDC_FUNC) LANE_NETLIST=$(LANE_NETLIST) \
+	LANE_LEFS='$(LANE_LEFS)' LANE_LIBS='$(LANE_SS_LIBS)' LANE_DONT_USE='$(LANE_DONT_USE)' \
+	$$(call run_layout,$(LANE_FLOW)/$(2).tcl,$(LANE_BUILD)/logs/$(1).log)
+endef
+
+$(eval $(call lane_stage,1_floorplan,floorplan,$(LANE_NETLIST)))
+$(eval $(call lane_stage,2_pins,pins,$(LANE_BUILD)/1_floorplan.odb))
+$(eval $(call lane_stage,3_pdn,pdn,$(LANE_BUILD)/2_pins.odb))
+$(eval $(call lane_stage,4_scan_swap,scan_swap,$(LANE_BUILD)/3_pdn.odb))
+$(eval $(call lane_stage,5_global_place,global_place,$(LANE_BUILD)/4_scan_swap.odb))
+$(eval $(call lane_stage,6_scan_stitch,scan_stitch,$(LANE_BUILD)/5_global_place.odb))
+$(eval $(call lane_stage,7_place,place,$(LANE_BUILD)/6_scan_stitch.odb))
+
+$(LANE_BUILD)/reports/timing.rpt: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/report.tcl $(LANE_STAGE_DEPS)
+	STAGE_IN=$< LANE_SDC=$(LANE_SDC_FUNC) LANE_LEFS='$(LANE_LEFS)' LANE_LIBS='$(LANE_SS_LIBS)' LANE_DONT_USE='$(LANE_DONT_USE)' \
+	$(call run_layout,$(LANE_FLOW)/report.tcl,$(LANE_BUILD)/logs/report.log)
+	cat $(LANE_BUILD)/reports/summary.rpt
+
+# PICTURES
+# The layout tool draws nothing, so the pictures come from OpenROAD on the DEFs.
+$(LANE_BUILD)/reports/grid.png: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_BUILD)/3_pdn.def PICTURE=$@ PICTURE_VIEW=grid \
+	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/grid_picture.log 2>&1
+
+$(LANE_BUILD)/reports/placement.png: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_BUILD)/7_place.def PICTURE=$@ PICTURE_VIEW=cells \
+	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/picture.log 2>&1
+
+# IR ESTIMATE
+# Before placement, from the grid's settings and the tile's supply pins. The tiles draw their
+# estimated virus power, the top's own cells theirs, as in the floorplan notes.
+LANE_TILE_MW ?= 20.0
+LANE_TOP_MW ?= 12.3
+
+$(LANE_BUILD)/reports/ir_estimate.json: scripts/ir_estimate.py $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/m7_landings.tcl $(LANE_TILE_LEF)
+	mkdir -p $(LANE_BUILD)/reports
+	$(PYTHON) scripts/ir_estimate.py --tile-lef $(LANE_TILE_LEF) --tile-mw $(LANE_TILE_MW) --top-mw $(LANE_TOP_MW) \
+		--json $@.tmp --sources $(LANE_BUILD)/reports/power_sources.toml
+	mv $@.tmp $@
+
+# TARGETS
+synth-lane: $(LANE_NETLIST)
+	$(PYTHON) scripts/slvt_share.py $(LANE_NETLIST)
+
+floorplan-lane: $(LANE_BUILD)/3_pdn.odb $(LANE_BUILD)/reports/grid.png
+
+place-lane: $(LANE_BUILD)/reports/timing.rpt $(LANE_BUILD)/reports/placement.png
+
+ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
+
+early-lane: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_TILE_TT_LIB) $(LANE_TILE_FF_LIB)
+	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --early $(LANE_BUILD)/6_scan_stitch.def
+
+clean-lane:
+	rm -rf $(LANE_BUILD)/synth $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.def $(LANE_BUILD)/*.v
+
+EARLY_TARGETS += early-lane
+
+.PHONY: synth-lane floorplan-lane place-lane ir-estimate early-lane clean-lane

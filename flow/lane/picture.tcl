@@ -1,0 +1,29 @@
+source flow/lane/settings.tcl
+
+read_lef $tech_lef
+foreach lef $::env(LANE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(STAGE_DEF)
+
+# grid: tiles and the straps above M6; cells: placed cells and tiles, no wires
+if {$::env(PICTURE_VIEW) eq "grid"} {
+    save_image -width 2400 \
+        -display_option {Layers/* false} \
+        -display_option {Layers/M7 true} \
+        -display_option {Layers/M8 true} \
+        -display_option {Layers/M9 true} \
+        -display_option {Nets/* true} \
+        -display_option {Instances/* true} \
+        -display_option {Instances/Physical/* false} \
+        $::env(PICTURE)
+} else {
+    # Cells are too small to draw over the whole die, so the view holds the centre two tiles.
+    set middle [expr {$die_width / 2}]
+    save_image -width 2400 -area [list [expr {$middle - 150}] 0 [expr {$middle + 150}] $die_height] \
+        -display_option {Layers/* false} \
+        -display_option {Nets/* false} \
+        -display_option {Instances/* true} \
+        -display_option {Instances/Physical/* false} \
+        $::env(PICTURE)
+}

@@ -1,0 +1,27 @@
+source flow/lane/common.tcl
+
+open_stage
+wire_models
+tile_clock_arrival
+estimate_parasitics -placement
+
+# PORTS AND ELECTRICAL REPAIR
+# Every switching port gets its own buffer. Slew, capacitance and fanout come next, the scan_en
+# tree among them, before the cells are legalized.
+buffer_ports
+repair_design
+
+# LEGALIZE
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP
+# Hold waits for the clock tree.
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supply
+
+save_stage 1 1

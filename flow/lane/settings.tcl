@@ -1,0 +1,71 @@
+# PLATFORM
+set design kkr_lane
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set threads 8
+
+# DIE
+set die_width 1100.0
+set die_height 150.0
+set core_margin 1.08
+set bump_pitch 50.0
+set signal_layers M2-M7
+set long_wire_layers {M4 M5 M6 M7}
+set top_signal_layer M7
+
+# TILE ROW
+set tile_master kkr_tile
+set tile_count 8
+set tile_channel_min 6.0
+set tile_channel_max 10.0
+set tile_grid_x 0.432                   ;# sites, M1, M3 and M5 tracks all repeat here
+set tile_grid_y 8.64                    ;# rows, M2, M4 and M6 tracks all repeat here
+set tile_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tile_clock_insertion 0.0            ;# ps, from the tile's view; none before its tree
+
+# BANDS
+set south_band 60.48
+set north_band_min 19.0
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_pitch 0.048
+set pin_centre_step 2                   ;# tracks between centre pins
+set pin_length 0.3
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 10.8
+set m5_strap_offset 0.300
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 10.8
+set m6_strap_offset 0.513
+set m8_strap_width 1.9
+set m8_strap_spacing 1.0
+set m8_strap_pitch 6.0
+set m8_strap_offset 1.0
+set m9_strap_width 1.9
+set m9_strap_spacing 2.2
+set m9_strap_pairs 2
+set bump_pad 16.0
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+set m8_m9_ohms_per_um 0.0125           ;# kohm per um at 40 nm, as M7; the platform gives none
+
+# SCAN
+set scan_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage_pattern {*first_stage*}
+
+# PLACEMENT
+set place_density 0.45
+set setup_margin 20

@@ -1,0 +1,59 @@
+# PLATFORM
+set design kkr_tile
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs $::env(TILE_LEFS)
+set ss_libs $::env(TILE_SS_LIBS)
+set ff_libs $::env(TILE_FF_LIBS)
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set threads 8
+
+# FLOORPLAN
+set core_utilization 0.50
+set aspect_ratio 2.0
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M6
+set top_signal_layer M6
+
+# PINS
+# Edge of each port group; the pass-through band holds frm_in and frm_out.
+set pin_edges {frm_in west frm_out east fld_data north fld_valid north}
+set edge_pin_layer M3
+set pass_band_height 17.5
+set pass_pin_layers {M4 M6}
+set pass_pin_tracks 2
+set centre_group_width 0.10
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.300
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set m6_pin_clearance 0.10
+
+# SCAN
+set scan_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage_pattern {*first_stage*}
+
+# PASS-THROUGH COLUMNS
+set column_west_pattern {u_pass_through.frm_stage_west*}
+set column_east_pattern {u_pass_through.frm_stage_east*}
+set column_west_centre 0.25
+set column_east_centre 0.75
+set column_width 10.0
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 10
