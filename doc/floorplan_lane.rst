@@ -261,7 +261,9 @@ Scan
 * chain 8 holds every ``pclk`` flop, from west to east.
 
 A synchronizer's first stage is always followed by its own second stage, so no chain ends on
-it. The RTL's tie cells on the scan outputs and on the tiles' scan inputs are replaced, and the
+it. The last western flop of a chain drives tile 0's scan input, and the tile's model times each
+input alone, so that flop must feed no tile pin through buffers or inverters, nor load the same
+net as a flop that does. The RTL's tie cells on the scan outputs and on the tiles' scan inputs are replaced, and the
 constraints are checked again once the scan ports are live.
 
 Placement
@@ -271,65 +273,113 @@ Placement
 ``build/lane``, each reading the previous database, and reports timing at SS with 5% derates and
 30 ps of uncertainty. Global placement is timing driven at a target density of 0.45. The last
 stage buffers the ports, repairs slew, capacitance and fanout (the ``scan_en`` tree among them),
-legalizes, and repairs setup with a margin of 20 ps. Hold waits for the clock tree.
+legalizes, and repairs setup with a margin of 20 ps. Hold waits for the clock tree. The tile's
+views, slow, fast and typical, come from the tile's flow (``make tile-views``), and the lane
+only reads them.
+
+Wires are estimated with the platform's average RC. ``lane-03`` had estimated every signal wire
+on M4 to M7, on the grounds that the bands' buses run for hundreds of um on the upper layers.
+Global routing did not confirm it. The router put about 40% of the length of the nets over 50 um
+on M1 to M3, about 29 ohm/um in all against 32 for the average, and led the buses round the
+crowded strip under the tiles. With the same guides, a placement on the average read +12.4 ps at
+global route and one on the M4 to M7 estimate -195.6 ps (runs ``lane-10`` and ``lane-11``).
+
+The frm nets from one tile to the next are marked not to be touched before global placement.
+They are straight wires across a channel without rows, and a buffer on one of them can only
+stand in a band. When repair had buffered them, all 2,016 of them climbed out of the channels
+and back, which filled every channel at global routing (``lane-04``).
+
+Placement guides
+----------------
+
+Several registers sit on paths that cross most of the row in one hop. Timing-driven placement
+left them near one end of the hop, because it scored those paths by an estimate that global
+routing missed by 150 to 300 ps over 500 um. ``guides.tcl`` gives each group an exclusive region
+at its point of the row before global placement, found by a pattern on the instance names
+(``guide_groups`` and ``exchange_relay_pattern`` in ``settings.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - band
+     - point of the row
+     - reason
+   * - pre-add of decimator outputs 0 and 1, decimator history
+     - north
+     - centre
+     - outputs 0 and 1 sit above tile 7 and read tile 0's current samples, and the history
+       holds tiles 5 to 7's previous samples for outputs 0 to 4 at both ends
+   * - bias quarter sums
+     - south
+     - a quarter and three quarters
+     - each adds the partial sums of four tiles
+   * - bias error and accumulator
+     - south
+     - centre
+     - they add the two halves
+   * - exchange relays, one group for each copy, source tile and direction
+     - south
+     - 0.6 of the way from the centre of the source tile to that of the farthest tile fed
+     - a relay's second hop drives up to four tiles' pins, each with the tile's setup behind it,
+       while its first hop drives one register
+
+A region spans its band's height, less 2 um at the die's edge and 8 um along the tile row, where
+the logic at the tiles' pins must not be walled off. It is sized for its registers at half
+density and is at least 5 um wide. Groups closer than 5 um share one region. The reports
+``guided_place.rpt`` and ``guided_grt.rpt`` give each group's spread and target. With these
+guides the decimator's wrap is no longer among the worst paths (+72 ps and more at placement), so
+the relay register in the RTL that this note once proposed is not needed for now.
+
+Global route
+------------
+
+``make grt-lane`` adds the stage ``8_global_route``. Signals are routed on M2 to M7. The router
+counts the rails, straps and the tiles' obstructions itself, so the capacity cuts stand only for
+what it can't see. M2 and M3 keep a fifth back for pin access and the nets inside one gcell. M4
+to M7 are cut by 0.15 only, because the pass-through bus crosses each channel on every second
+track of M4 and M6 over its band, and M7 is the only layer over the tiles. The stage estimates
+parasitics from the routes, writes the timing reports and the layers of the long nets
+(``grt_long_nets.rpt``), and fails on any overflow.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - wire model for signal nets
-     - WNS
-     - TNS
+     - placement
+     - WNS at placement
+     - WNS at global route
+     - TNS at global route
+     - overflow
      - cells (no taps)
-     - cell area
-   * - ``lane-02``
-     - platform average (M2 to M7)
-     - -81.3 ps
-     - -1,910.6 ps
-     - 56,645
-     - 7,594.5 um2
-   * - ``lane-03``
-     - M4 to M7
-     - +60.1 ps
+   * - ``lane-06``
+     - platform average, no guides
+     - -32.3 ps
+     - -256.1 ps
+     - -33,475.6 ps
+     - 3
+     - 54,587
+   * - ``lane-10``
+     - platform average, guides
+     - +72.0 ps
+     - +12.4 ps
      - 0
-     - 52,984
-     - 7,003.0 um2
+     - 20
+     - 57,973
+   * - ``lane-11``
+     - M4 to M7, guides
+     - -65.9 ps
+     - -195.6 ps
+     - -500.7 ps
+     - 7
+     - 52,512
 
-The top's nets are mostly buses across hundreds of um of band, which the router puts on M4 to M7,
-while the platform's average wire comes from blocks of short nets. ``lane-03`` estimates signal
-wires on those layers (``long_wire_layers`` in ``settings.tcl``). This must hold at global
-routing: if the long buses are not kept on the upper layers there, ``lane-02`` is the figure to
-expect. Synthesis gives 23,867 cells with 6,709 registers. Most of the cells added since are
-repeaters on the long buses.
+In ``lane-10`` the worst paths at global route run from the exchange's relays to the tiles'
+``xn_data`` pins and between the exchange's own registers (+12.4 to +26.3 ps), then the NCO's
+relay to its tile phases (+17.6 ps) and the bias quarter sums to the error (+30.3 ps).
 
-The worst paths and their RTL units:
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - units
-     - slack (``lane-02``)
-     - slack (``lane-03``)
-   * - tile 0 ``fld_data`` to the pair registers of outputs 0 and 1 above tile 7, about 870 um
-       in one cycle
-     - ``u_tile0`` to ``u_decimator``
-     - -81.3 ps
-     - above +60 ps
-   * - tile 0 ``bsum_data`` to the quarter-point sums
-     - ``u_tile0`` to ``u_bias_loop``
-     - -65.6 ps
-     - +64.7 ps
-   * - tile 5 ``fld_data`` to the pair registers of output 10
-     - ``u_tile5`` to ``u_decimator``
-     - 
-     - +60.1 ps
-   * - configuration to the bias accumulator
-     - ``u_config_crossing`` to ``u_bias_loop``
-     - 
-     - +61.4 ps
-
-The first row is the decimator's wrap: outputs 0 and 1 are centred on the previous vector's
-samples 28 and 30 and sit above tile 7, but their taps reach samples 1 and 3 of the current
-vector in tile 0. A relay register at the middle of the row on those taps, with the other taps of
-outputs 0 and 1 delayed to match, would cut the path in half. This is a change to the RTL.
+The overflow of 20 tracks is one track on each of 20 gcell edges, 18 on M4. All lie on M5 straps
+of the south band in the strip under the tiles, where the via stacks from the rails to M5 take
+M4 tracks along every strap and the band's buses meet the tiles' pins. Smaller cuts leave 4 to 12
+tracks (``lane-10a`` to ``lane-10e``). The fix belongs to the bands' grid or to the spread of
+that strip and is still open, so ``grt-lane`` fails for now.

@@ -8,3 +8,20 @@ lane-ir-1,lane,IR estimate,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,grid sizing on the pl
 lane-ir-2,lane,IR estimate,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,tile view 127.44 x 63.72 um; VDD 0.87% VSS 0.94% at 20 mW per tile; 45 mW fails at 2.25%
 lane-02,lane,placement,-81.3,-1910.6,22.7,n/a,n/a,7594.5,56645,0.0,tile views of 127.44 x 63.72 um; platform average wire RC; worst tile 0 to decimator outputs 0-1
 lane-03,lane,placement,60.1,0.0,23.7,n/a,n/a,7003.0,52984,0.0,signal wires estimated on M4 to M7; early sign-off PARTIAL; hold with ideal clocks
+tile-06,tile,global route,59.3,0.0,n/a,1,n/a,4356.8,27293,0.0,placed database of tile-01; cuts M2-M3 0.20 and M4-M6 0.15; one track over on M2 at an M5 strap column by the south pins; stage fails
+tile-07,tile,views,n/a,n/a,n/a,n/a,n/a,4356.8,27293,0.0,SS FF and TT views from the tile flow with one corner a session; TT view equal to the one that lane.mk wrote before
+lane-04,lane,global route,n/a,n/a,n/a,10769,n/a,n/a,n/a,0.0,M4 to M7 estimate as in lane-03; repair had buffered the 2016 pass-through nets between tiles in the bands; stopped with GRT-0116
+lane-05,lane,global route,-139.8,-9190.0,n/a,11,n/a,n/a,n/a,0.0,M4 to M7 estimate; pass-through nets between tiles left unbuffered; worst u_exchange wrap to tile xn_data
+lane-06,lane,global route,-256.1,-33475.6,23.5,3,n/a,7389.6,54587,0.0,platform average RC; placement -32.3 ps TNS -258.6 ps; worst u_exchange to tiles 0 and 7
+lane-07,lane,global route,-213.7,-27965.0,29.3,7,n/a,7304.2,54940,0.0,regions for the decimator wrap and the bias quarter sums; placement -5.5 ps TNS -5.5 ps
+lane-08,lane,global route,-144.0,-827.5,16.9,4,n/a,6992.7,55364,0.0,next and previous relays of the exchange midway; placement -3.2 ps TNS -3.2 ps
+lane-09,lane,global route,-65.2,-396.6,16.2,26,n/a,7805.4,59499,0.0,every relay group midway and the bias centre guided; placement 75.4 ps; first try stopped on overlapping regions (DPL-0036)
+lane-10,lane,global route,12.4,0.0,20.9,20,n/a,7253.5,57973,0.0,relays at 0.6 of the way; regions 8 um clear of the row; placement 72.0 ps TNS 0; overflow on M4 at the bands' M5 strap columns; netlist after the kkr_apb_regs.sv edit
+lane-10a,lane,global route,3.6,0.0,n/a,7,n/a,7253.5,57973,0.0,lane-10 placement; cut 0.10 on M4 to M7
+lane-10b,lane,global route,10.3,0.0,n/a,4,n/a,7253.5,57973,0.0,lane-10 placement; cut 0.05 on M4 to M7
+lane-10c,lane,global route,11.5,0.0,n/a,12,n/a,7253.5,57973,0.0,lane-10 placement; cut 0.05 on M4 alone
+lane-10d,lane,global route,-13.2,-13.2,n/a,11,n/a,7253.5,57973,0.0,lane-10 placement; cut 0.10 on M2 and M3
+lane-10e,lane,global route,12.4,0.0,n/a,20,n/a,7253.5,57973,0.0,lane-10 placement; 200 rounds against congestion
+lane-11,lane,global route,-195.6,-500.7,22.4,7,n/a,7045.8,52512,0.0,lane-10 with the M4 to M7 estimate; placement -65.9 ps TNS -65.9 ps
+lane-12,lane,global route,-70.6,-287.9,21.4,5,n/a,7639.3,59090,0.0,lane-10 at placement density 0.35; placement 52.7 ps; not kept
+lane-13,lane,global route,-52.4,-76.8,22.2,5,n/a,7567.8,59374,0.0,lane-10 with the south regions 25 um clear of the row; placement 84.6 ps; not kept

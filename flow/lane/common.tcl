@@ -21,10 +21,9 @@ proc open_stage {} {
 
 proc wire_models {} {
     set_dont_use $::env(LANE_DONT_USE)
+    # The platform's average wire. Global routing leaves about 40% of the length of the bands'
+    # long nets on M1 to M3, so an estimate on the upper layers alone is far too fast.
     source $::rc_script
-    # Most of the top's nets are buses that cross the bands over hundreds of um, which the router
-    # puts on the upper layers. The platform's average comes from blocks of short nets.
-    set_wire_rc -signal -layers $::long_wire_layers
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
 }
 
@@ -141,6 +140,137 @@ proc check_supply {} {
     if {$open} {
         error "$open supply pins are not connected"
     }
+}
+
+# TIMING REPORTS
+# The first part of a cell's name is the RTL unit it came from; a tile pin names its tile.
+proc unit_of {pin_name} {
+    if {[[block] findBTerm $pin_name] ne "NULL"} {
+        return "port"
+    }
+    regexp {^[A-Za-z0-9_]+} $pin_name unit
+    return $unit
+}
+
+proc report_timing_files {prefix} {
+    report_worst_slack -max -digits 1 > [report_file ${prefix}worst_slack.rpt]
+    report_tns -digits 1 > [report_file ${prefix}tns.rpt]
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+        -digits 1 > [report_file ${prefix}timing.rpt]
+    report_worst_slack -min -digits 1 > [report_file ${prefix}worst_hold.rpt]
+
+    set units [open [report_file ${prefix}worst_paths.rpt] w]
+    puts $units [format "%-8s %-22s %-22s %s" slack_ps start_unit end_unit endpoint]
+    foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $units [format "%-8.1f %-22s %-22s %s" [get_property $path slack] [unit_of $start] [unit_of $end] $end]
+    }
+    close $units
+}
+
+# GUIDED REGISTERS
+# Instances whose names match a pattern of guide_groups, as a list of dbInst. The database
+# escapes the brackets of the RTL names, so the patterns see the names without backslashes.
+proc guide_members {pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        error "no instance matches $pattern"
+    }
+    return $found
+}
+
+# EXCHANGE RELAYS
+# A relay group of the exchange (one copy of one source tile's samples, sent one way) feeds
+# tiles up to four apart, or across the row for the next and the previous vector. Each group
+# stands on the line from the centre of its source tile to that of the farthest tile that it
+# feeds, at guide_relay_split of the way. The tiles fed are found through buffers and
+# inverters, so this holds at every stage. Entries are in the form of guide_groups.
+proc tiles_fed {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend found [$inst getName]
+        } elseif {$depth > 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[tiles_fed $output [expr {$depth - 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc exchange_relay_groups {} {
+    set centres {}
+    foreach entry [tile_row] {
+        lassign $entry index inst
+        lassign [$inst getOrigin] x y
+        dict set centres $index [ord::dbu_to_microns [expr {$x + [[$inst getMaster] getWidth] / 2}]]
+        dict set indices [$inst getName] $index
+    }
+    set copies {0 next 1 same 2 previous}
+    set directions {0 east 1 west}
+    set fed {}
+    foreach inst [[block] getInsts] {
+        if {![regexp $::exchange_relay_pattern [string map {\\ {}} [$inst getName]] -> copy source direction]} continue
+        set group "exchange_[dict get $copies $copy]_${source}_[dict get $directions $direction]"
+        dict set sources $group [list $copy $source $direction]
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL"} continue
+        foreach tile [tiles_fed $output 30] {
+            dict lappend fed $group [dict get $indices $tile]
+        }
+    }
+    set west [row_x 0.0]
+    set east [row_x 1.0]
+    set entries {}
+    foreach group [lsort [dict keys $sources]] {
+        lassign [dict get $sources $group] copy source direction
+        if {![dict exists $fed $group]} {
+            error "relay group $group feeds no tile"
+        }
+        set far [expr {$direction == 0 ? [tcl::mathfunc::max {*}[dict get $fed $group]] : [tcl::mathfunc::min {*}[dict get $fed $group]]}]
+        set from [dict get $centres $source]
+        set middle [expr {$from + $::guide_relay_split * ([dict get $centres $far] - $from)}]
+        set pattern [format {^u_exchange\.g_copy\[%d\]\.g_source_tile\[%d\]\.g_direction\[%d\]\.g_group\.g_lane\[\d\]\.g_relay\.} \
+            $copy $source $direction]
+        lappend entries $group $pattern [format %.3f [expr {($middle - $west) / ($east - $west)}]] south
+    }
+    return $entries
+}
+
+# Where each guide group stands, in um of x: the spread and the median.
+proc report_guided {name} {
+    set report [open [report_file $name] w]
+    puts $report [format "%-24s %6s %9s %9s %9s %9s" group cells x_min x_median x_max target_x]
+    foreach {group pattern fraction band} [concat $::guide_groups [exchange_relay_groups]] {
+        set xs {}
+        foreach inst [guide_members $pattern] {
+            lassign [$inst getLocation] x y
+            lappend xs [ord::dbu_to_microns $x]
+        }
+        set xs [lsort -real $xs]
+        puts $report [format "%-24s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $xs] [lindex $xs 0] \
+            [lindex $xs [expr {[llength $xs] / 2}]] [lindex $xs end] [row_x $fraction]]
+    }
+    close $report
+}
+
+# x in um at a fraction of the tile row, from the west edge of tile 0 to the east edge of tile 7
+proc row_x {fraction} {
+    set row [tile_row]
+    set west [lindex [[lindex $row 0 1] getOrigin] 0]
+    set last [lindex $row end 1]
+    set east [expr {[lindex [$last getOrigin] 0] + [[$last getMaster] getWidth]}]
+    return [ord::dbu_to_microns [expr {round($west + $fraction * ($east - $west))}]]
 }
 
 # RESULTS

@@ -17,18 +17,18 @@ LANE_SDC_SHIFT := constraints/$(LANE).shift.sdc
 LANE_SDC_ALL := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/$(LANE).common.sdc
 
 # TILE VIEWS
+# All three come from the tile's flow (make tile-views).
 LANE_TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
 LANE_TILE_SS_LIB ?= $(TILE_VIEWS)/$(TILE)_ss.lib
 LANE_TILE_FF_LIB ?= $(TILE_VIEWS)/$(TILE)_ff.lib
+LANE_TILE_TT_LIB ?= $(TILE_VIEWS)/$(TILE)_tt.lib
 
-# The tile's flow gives the slow and fast views. The typical one, which sign-off reads for
-# power, is written here from the same placed tile and view constraints.
-LANE_TILE_TT_LIB ?= $(LANE_BUILD)/views/$(TILE)_tt.lib
+# Sign-off's configuration still names the typical view in the lane's folder.
+LANE_SIGNOFF_TT_LIB := $(LANE_BUILD)/views/$(TILE)_tt.lib
 
-$(LANE_TILE_TT_LIB): $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(LANE_FLOW)/tile_view.tcl
-	mkdir -p $(LANE_BUILD)/views $(LANE_BUILD)/logs
-	STAGE_IN=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_LIB=$@ VIEW_LEFS='$(TILE_LEFS)' \
-	VIEW_LIBS='$(strip $(call tile_libs,TT))' $(call run_layout,$(LANE_FLOW)/tile_view.tcl,$(LANE_BUILD)/logs/tile_view_tt.log)
+$(LANE_SIGNOFF_TT_LIB): $(LANE_TILE_TT_LIB)
+	mkdir -p $(@D)
+	cp $< $@
 
 # LIBRARIES
 # The top's cells come from the same flavours as the tile's. The tile's view comes last.
@@ -64,6 +64,10 @@ $(eval $(call lane_stage,4_scan_swap,scan_swap,$(LANE_BUILD)/3_pdn.odb))
 $(eval $(call lane_stage,5_global_place,global_place,$(LANE_BUILD)/4_scan_swap.odb))
 $(eval $(call lane_stage,6_scan_stitch,scan_stitch,$(LANE_BUILD)/5_global_place.odb))
 $(eval $(call lane_stage,7_place,place,$(LANE_BUILD)/6_scan_stitch.odb))
+$(eval $(call lane_stage,8_global_route,global_route,$(LANE_BUILD)/7_place.odb))
+
+# The guides are set up at the start of global placement.
+$(LANE_BUILD)/5_global_place.odb: $(LANE_FLOW)/guides.tcl
 
 $(LANE_BUILD)/reports/timing.rpt: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/report.tcl $(LANE_STAGE_DEPS)
 	STAGE_IN=$< LANE_SDC=$(LANE_SDC_FUNC) LANE_LEFS='$(LANE_LEFS)' LANE_LIBS='$(LANE_SS_LIBS)' LANE_DONT_USE='$(LANE_DONT_USE)' \
@@ -79,6 +83,10 @@ $(LANE_BUILD)/reports/grid.png: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/picture.tcl
 $(LANE_BUILD)/reports/placement.png: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_BUILD)/7_place.def PICTURE=$@ PICTURE_VIEW=cells \
 	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/picture.log 2>&1
+
+$(LANE_BUILD)/reports/row.png: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_BUILD)/7_place.def PICTURE=$@ PICTURE_VIEW=row \
+	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/row_picture.log 2>&1
 
 # IR ESTIMATE
 # Before placement, from the grid's settings and the tile's supply pins. The tiles draw their
@@ -98,16 +106,19 @@ synth-lane: $(LANE_NETLIST)
 
 floorplan-lane: $(LANE_BUILD)/3_pdn.odb $(LANE_BUILD)/reports/grid.png
 
-place-lane: $(LANE_BUILD)/reports/timing.rpt $(LANE_BUILD)/reports/placement.png
+place-lane: $(LANE_BUILD)/reports/timing.rpt $(LANE_BUILD)/reports/placement.png $(LANE_BUILD)/reports/row.png
+
+grt-lane: $(LANE_BUILD)/8_global_route.odb
+	cat $(LANE_BUILD)/reports/grt_summary.rpt $(LANE_BUILD)/reports/grt_long_nets.rpt
 
 ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
 
-early-lane: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_TILE_TT_LIB) $(LANE_TILE_FF_LIB)
+early-lane: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_SIGNOFF_TT_LIB) $(LANE_TILE_FF_LIB)
 	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --early $(LANE_BUILD)/6_scan_stitch.def
 
 clean-lane:
-	rm -rf $(LANE_BUILD)/synth $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.def $(LANE_BUILD)/*.v
+	rm -rf $(LANE_BUILD)/synth $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/views $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.def $(LANE_BUILD)/*.v
 
 EARLY_TARGETS += early-lane
 
-.PHONY: synth-lane floorplan-lane place-lane ir-estimate early-lane clean-lane
+.PHONY: synth-lane floorplan-lane place-lane grt-lane ir-estimate early-lane clean-lane

@@ -6,7 +6,8 @@ foreach lef $::env(LANE_LEFS) {
 }
 read_def $::env(STAGE_DEF)
 
-# grid: tiles and the straps above M6; cells: placed cells and tiles, no wires
+# grid: tiles and the straps above M6; cells: placed cells and tiles, no wires; row: the whole
+# die with the guide regions
 if {$::env(PICTURE_VIEW) eq "grid"} {
     save_image -width 2400 \
         -display_option {Layers/* false} \
@@ -16,6 +17,14 @@ if {$::env(PICTURE_VIEW) eq "grid"} {
         -display_option {Nets/* true} \
         -display_option {Instances/* true} \
         -display_option {Instances/Physical/* false} \
+        $::env(PICTURE)
+} elseif {$::env(PICTURE_VIEW) eq "row"} {
+    save_image -width 3000 \
+        -display_option {Layers/* false} \
+        -display_option {Nets/* false} \
+        -display_option {Instances/* true} \
+        -display_option {Instances/Physical/* false} \
+        -display_option {Misc/Regions true} \
         $::env(PICTURE)
 } else {
     # Cells are too small to draw over the whole die, so the view holds the centre two tiles.

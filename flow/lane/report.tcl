@@ -6,29 +6,8 @@ tile_clock_arrival
 estimate_parasitics -placement
 
 # TIMING AT SS
-report_worst_slack -max -digits 1 > [report_file worst_slack.rpt]
-report_tns -digits 1 > [report_file tns.rpt]
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-    > [report_file timing.rpt]
-report_worst_slack -min -digits 1 > [report_file worst_hold.rpt]
-
-# UNITS OF THE WORST PATHS
-# The first part of a cell's name is the RTL unit it came from; a tile pin names its tile.
-proc unit_of {pin_name} {
-    if {[[block] findBTerm $pin_name] ne "NULL"} {
-        return "port"
-    }
-    regexp {^[A-Za-z0-9_]+} $pin_name unit
-    return $unit
-}
-set units [open [report_file worst_paths.rpt] w]
-puts $units [format "%-8s %-22s %-22s %s" slack_ps start_unit end_unit endpoint]
-foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts $units [format "%-8.1f %-22s %-22s %s" [get_property $path slack] [unit_of $start] [unit_of $end] $end]
-}
-close $units
+report_timing_files ""
+report_guided guided_place.rpt
 
 # SIZE
 set cells 0

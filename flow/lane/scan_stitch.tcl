@@ -150,7 +150,9 @@ proc tile_pin_to {inst pin net} {
 }
 
 # The tile's model times each input alone, so the flop that feeds a tile's scan input must not
-# also feed another pin of a tile. The last such-free flop of a list moves to its end.
+# also feed another pin of a tile. The last such-free flop of a list moves to its end. Global
+# placement leaves repeater chains of up to about 20 cells on the band's buses, so the search
+# follows 30 buffers or inverters.
 proc net_feeds_tile {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -168,8 +170,24 @@ proc net_feeds_tile {net depth} {
     return 0
 }
 
+# A flop that loads the same net as a flop feeding a tile holds the same value, and the check
+# sees through that too, so it counts as feeding the tile.
 proc feeds_tile {name} {
-    return [net_feeds_tile [qn_net $name] 4]
+    if {[net_feeds_tile [qn_net $name] 30]} {
+        return 1
+    }
+    set data [[[[block] findInst $name] findITerm D] getNet]
+    if {$data eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$data getITerms] {
+        set other [$iterm getInst]
+        if {[$other getName] eq $name || [[$iterm getMTerm] getName] ne "D" || [$other findITerm SI] eq "NULL"} continue
+        if {[net_feeds_tile [qn_net [$other getName]] 30]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc end_clear_of_tiles {names} {

@@ -13,7 +13,6 @@ set die_height 150.0
 set core_margin 1.08
 set bump_pitch 50.0
 set signal_layers M2-M7
-set long_wire_layers {M4 M5 M6 M7}
 set top_signal_layer M7
 
 # TILE ROW
@@ -69,3 +68,22 @@ set sync_first_stage_pattern {*first_stage*}
 # PLACEMENT
 set place_density 0.45
 set setup_margin 20
+
+# PLACEMENT GUIDES
+# Registers of the paths that cross the row, as patterns on instance names, each with the
+# fraction of the tile row that it should stand at and its band. Bits 0 to 15 of the quarter
+# sums add tiles 0 to 3, bits 16 to 31 tiles 4 to 7. The exchange's relay groups are found by
+# exchange_relay_pattern and placed by their loads (exchange_relay_groups in common.tcl).
+set guide_groups {
+    wrap_preadd     {^u_decimator\.g_output\[[01]\]\.u_halfband\.g_part\[\d\]\.(centre|pair)_q\[}  0.50 north
+    wrap_history    {^u_decimator\.g_history\[\d\]\.g_tile\.g_lane\[\d\]\.g_kept\.value\[}        0.50 north
+    bias_quarter_0  {^u_bias_loop\.quarter_(sum\[([0-9]|1[0-5])\]|valid\[0\])}                   0.25 south
+    bias_quarter_1  {^u_bias_loop\.quarter_(sum\[(1[6-9]|2[0-9]|3[01])\]|valid\[1\])}            0.75 south
+    bias_centre     {^u_bias_loop\.(error|accumulator)(\[|_valid)}                              0.50 south
+}
+set exchange_relay_pattern {^u_exchange\.g_copy\[(\d)\]\.g_source_tile\[(\d)\]\.g_direction\[(\d)\]\.g_group\.g_lane\[\d\]\.g_relay\.}
+set guide_density 0.5
+set guide_min_width 5.0
+set guide_band_margin 2.0
+set guide_pin_clearance 8.0             ;# um kept free of regions along the tile row
+set guide_relay_split 0.6               ;# of the way from a relay's source tile to its farthest load

@@ -84,13 +84,23 @@ $(TILE_VIEW_SDC): $(TILE_SDC_ALL)
 	{ grep -v '^source constraints' $(TILE_SDC_FUNC); \
 	  grep -v '^set_driving_cell\|^set_clock_uncertainty' constraints/$(TILE).common.sdc; } > $@
 
+TILE_TT_LIBS := $(strip $(call tile_libs,TT))
+
 $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE).lef &: $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl
-	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=ss VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef \
+	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=ss VIEW_LIBS='$(TILE_SS_LIBS)' VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef \
 	VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib $(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_ss.log)
 
 $(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl
-	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=ff VIEW_LIB=$@ \
+	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=ff VIEW_LIBS='$(TILE_FF_LIBS)' VIEW_LIB=$@ \
 	$(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_ff.log)
+
+# The typical view is for sign-off's power figures.
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl
+	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=tt VIEW_LIBS='$(TILE_TT_LIBS)' VIEW_LIB=$@ \
+	$(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_tt.log)
+
+# GLOBAL ROUTE
+$(eval $(call tile_stage,9_global_route,global_route,$(TILE_BUILD)/8_place.odb))
 
 # TARGETS
 synth-tile: $(TILE_NETLIST)
@@ -98,7 +108,10 @@ synth-tile: $(TILE_NETLIST)
 
 place-tile: $(TILE_BUILD)/reports/timing.rpt $(TILE_BUILD)/reports/placement.png
 
-tile-views: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+tile-views: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib
+
+grt-tile: $(TILE_BUILD)/9_global_route.odb
+	cat $(TILE_BUILD)/reports/grt_summary.rpt
 
 # CI
 # Synthesis through global placement and scan stitching in a folder of its own, then the
@@ -132,4 +145,4 @@ EARLY_TARGETS += early-tile
 CHECK_TARGETS += checks-tile
 SIGNOFF_TARGETS += signoff-tile
 
-.PHONY: synth-tile place-tile tile-views ci-tile early-tile checks-tile signoff-tile clean-tile
+.PHONY: synth-tile place-tile tile-views grt-tile ci-tile early-tile checks-tile signoff-tile clean-tile
