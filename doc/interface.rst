@@ -256,10 +256,10 @@ The effect of a value that lands in cycle L:
    * - ``TARGET``
      - used by the error computed in cycle L and later, so by the accumulator one cycle later
    * - ``FREEZE`` 0 to 1
-     - the accumulator holds the held bias times 256 from cycle L on (its fraction bits are
-       cleared), and the held bias goes to the core's bias shadow and to ``BIAS``
+     - the accumulator holds its whole value, fraction bits included, from cycle L on, and the
+       held bias (its top 12 bits) goes to the core's bias shadow and to ``BIAS``
    * - ``FREEZE`` 1 to 0
-     - the loop runs again from the held bias
+     - the loop runs again from the held accumulator
    * - ``BIAS`` while ``FREEZE`` is 1
      - the accumulator holds the new value times 256 in cycle L, and every tile's bias register
        holds the new value in cycle L + 3

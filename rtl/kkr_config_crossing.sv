@@ -31,7 +31,7 @@ module kkr_config_crossing
   // core side
   input  logic [BIAS_W-1:0]   bias_live,
   output logic                core_ready,        // configuration loaded
-  output logic                freeze,
+  output logic                loop_hold,          // freeze, or freeze being set this cycle
   output logic [2:0]          loop_k,
   output logic [BIAS_W-1:0]   target,
   output logic [NCO_W-1:0]    freq,
@@ -145,6 +145,7 @@ module kkr_config_crossing
   logic bias_written;
   logic bias_set;
   logic [BIAS_W-1:0] bias_shadow;
+  logic freeze;
 
   kkr_sync u_request_sync (
     .clk(clk),
@@ -158,7 +159,8 @@ module kkr_config_crossing
   assign freeze_rise = apply & core_ready & !freeze & hold_freeze;
   assign bias_written = apply & core_ready & hold_bias_written;
   assign bias_set = reload | freeze_rise | bias_written;
-  assign bias_load = reload | freeze_rise | (bias_written & hold_freeze);
+  assign bias_load = reload | (bias_written & hold_freeze);
+  assign loop_hold = freeze | freeze_rise;
   assign bias_load_value = (freeze_rise & !hold_bias_written) ? bias_live : hold_bias;
 
   always_ff @(posedge clk) begin

@@ -107,7 +107,7 @@ module kkr_lane
 
   // CONFIGURATION CROSSING
   logic core_ready;
-  logic freeze;
+  logic loop_hold;
   logic [2:0] loop_k;
   logic [BIAS_W-1:0] target;
   logic [NCO_W-1:0] freq;
@@ -141,7 +141,7 @@ module kkr_lane
     .readback_live(readback_live),
     .bias_live(bias_live),
     .core_ready(core_ready),
-    .freeze(freeze),
+    .loop_hold(loop_hold),
     .loop_k(loop_k),
     .target(target),
     .freq(freq),
@@ -181,7 +181,7 @@ module kkr_lane
     .bsum_data(bsum_data),
     .bsum_valid(bsum_valid),
     .core_ready(core_ready),
-    .freeze(freeze),
+    .freeze(loop_hold),
     .loop_k(loop_k),
     .target(target),
     .bias_load(bias_load),
