@@ -18,7 +18,12 @@ set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_po
 set_keep_hierarchy -all -across
 
 # DESIGN
-read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_RTL)
+# A hardened block without a timing view yet is read from its RTL as a black box.
+set blackboxes {}
+foreach module $env(SYNTH_BLACKBOX) {
+    lappend blackboxes -blackbox $module
+}
+read_rtl -top $env(SYNTH_TOP) {*}$blackboxes {*}$env(SYNTH_RTL)
 foreach sdc $env(SYNTH_SDC) {
     read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 }

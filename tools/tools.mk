@@ -3,11 +3,11 @@ SYNTH_TOOL := gatesyn
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
 
-# synthesize(top, rtl files, sdc, netlist, report folder, liberty files, cells not to use)
+# synthesize(top, rtl files, sdc, netlist, report folder, liberty files, cells not to use, black boxes)
 define synthesize
 	mkdir -p $(5)
 	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='$(4)' SYNTH_REPORTS='$(5)' \
-	SYNTH_LIBS='$(6)' SYNTH_DONT_USE='$(7)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS='$(6)' SYNTH_DONT_USE='$(7)' SYNTH_BLACKBOX='$(8)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(5)/synth.log 2>&1 || { tail -30 $(5)/synth.log; exit 1; }
 	grep -h "FLOW-04[0-2]" $(5)/synth.log || true
 endef
