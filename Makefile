@@ -3,12 +3,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place-tile
 .DELETE_ON_ERROR:
 
+FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # Each level adds its own goals to these lists.
-CI_TARGETS :=
 EARLY_TARGETS :=
 CHECK_TARGETS :=
 SIGNOFF_TARGETS :=
@@ -27,7 +27,8 @@ synth-lane place-lane:
 endif
 
 # GOALS OVER ALL LEVELS
-ci: $(CI_TARGETS)
+ci:
+	scripts/run_ci.sh
 early: $(EARLY_TARGETS)
 checks: $(CHECK_TARGETS)
 signoff: $(SIGNOFF_TARGETS)

@@ -13,11 +13,6 @@ The lane is made of eight identical hardened tiles (``kkr_tile``) in one row und
 log-amplitudes between tiles, tracks the bias, runs the carrier-tone NCO, decimates 2:1 and holds
 the APB registers.
 
-This document is the specification. The number formats, tables and error budget are in
-``arithmetic.rst``, the ports and registers in ``interface.rst``, and the floorplans with their
-derivations in ``floorplan_tile.rst`` and ``floorplan_lane.rst``. The review of this plan and the
-test or run that covers each finding are in ``design_review.rst``.
-
 Function
 --------
 
@@ -53,13 +48,16 @@ Levels and sizing
      - ``kkr_lane``
      - 8 tiles, ADC input stage, log-amplitude exchange, bias loop, NCO, half-band decimator,
        APB registers and clock crossing, reset and scan control
-     - 16,000 of its own
+     - 24,000 of its own
 
 The sizing parameter ``SAMPLES_PER_TILE`` (S) sets every bus. It is 4 in the plan, and 3 is
 allowed. Tile t handles samples S*t to S*t+S-1 of each vector of 8*S samples, where sample 0 is
 the earliest. With S = 4 the top's ports are 256 bits of samples, 384 bits of field and 288 bits
 of pass-through. The value is chosen after the first synthesis to bring the tile nearest its
-planned size, and the choice is recorded in ``runs/``.
+planned size, and the choice is recorded in ``runs/``. The first synthesis gave 25,961 cells for
+the tile at S = 4, so S stays at 4. The top came to about 24,000 cells of its own against the
+16,000 first estimated, most of it in the decimator, so its planned size was corrected to 24,000
+(``runs/synth-01_cell_counts.rst``).
 
 Tile pipeline
 -------------
@@ -373,3 +371,11 @@ Targets and how each is checked
      - own simulation with an impulse from each sample position (``tests/``)
    * - scan chains shift, no unknown control output after reset
      - own scan shift simulation and four-state simulation
+
+Related documents
+-----------------
+
+The number formats, tables and error budget are in ``arithmetic.rst``, the ports and registers
+in ``interface.rst``, and the floorplans with their derivations in ``floorplan_tile.rst`` and
+``floorplan_lane.rst``. The review of this plan and the test or run that covers each finding are
+in ``design_review.rst``.

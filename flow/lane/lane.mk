@@ -116,9 +116,21 @@ ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
 early-lane: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_SIGNOFF_TT_LIB) $(LANE_TILE_FF_LIB)
 	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --early $(LANE_BUILD)/6_scan_stitch.def
 
+# CI
+# CI places only the tile, so the lane's early sign-off reads a netlist synthesized with the tile
+# as a black box, and the tile's paths are not judged there.
+LANE_CI_BUILD := build/ci/lane
+LANE_CI_NETLIST := $(LANE_CI_BUILD)/synth/$(LANE).v
+
+$(LANE_CI_NETLIST): $(LANE_RTL) rtl/$(TILE).sv $(LANE_SDC_ALL) tools/synth.tcl
+	$(call synthesize,$(LANE),$(LANE_RTL) rtl/$(TILE).sv,$(LANE_SDC_FUNC),$@,$(LANE_CI_BUILD)/synth,$(TILE_SS_LIBS),$(LANE_DONT_USE),$(TILE))
+
+ci-lane: $(LANE_CI_NETLIST)
+	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --early $(LANE_CI_NETLIST) --out build/ci/signoff/$(LANE).early
+
 clean-lane:
 	rm -rf $(LANE_BUILD)/synth $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/views $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.def $(LANE_BUILD)/*.v
 
 EARLY_TARGETS += early-lane
 
-.PHONY: synth-lane floorplan-lane place-lane grt-lane ir-estimate early-lane clean-lane
+.PHONY: synth-lane floorplan-lane place-lane grt-lane ir-estimate early-lane ci-lane clean-lane
