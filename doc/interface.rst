@@ -224,6 +224,12 @@ in its first access phase cycle.
      - until the internal reset ends, and the refill if the core is ready
      - as above
 
+Between accesses the outputs are held at known values, and a monitor may check them in every
+cycle. ``apb_pready`` and ``apb_pslverr`` are 0 in every cycle outside an access phase, and
+``apb_pslverr`` is 1 only in the access phase of an access that fails. ``apb_prdata`` changes only
+at the end of a setup phase, and otherwise keeps the value of the last access (the read data, or 0
+after a write or an error, and 0 after an APB reset).
+
 A written register reads back its new value from the end of the write's setup phase. "The core
 is in reset" means that pclk sees it in reset, 2 to 3 pclk cycles after its internal reset starts.
 While the core reloads its configuration after a reset it is out of reset, so a write then waits.
