@@ -237,3 +237,94 @@ ideal clocks and placement parasitics:
 
 The worst paths lie in the field multiply, the FIR compression and the quadratic evaluators, all
 within 10 ps of each other.
+
+Clock tree
+----------
+
+The tree is built on the placed tile from ``BUFx16f`` at the root and ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` below it, all RVT like the flops. Clock wires are estimated on M5 (19.3 ohm/um), where
+the trunks run, and not at the platform's average of 51 ohm/um. The skew limit is 25 ps. The slew
+aim is 60 ps at SS, which holds the clock pins well under sign-off's 60 ps at TT.
+
+Once the tree stands, the SDC is read again with the tree marked as built, so the port delays
+count from the mean arrival at the registers and follow the tree. Setup and hold are then repaired
+in one session with the SS and FF cells loaded. Hold is repaired to 10 ps, because flat timing in
+the lane reads hold inside a block 4 to 6 ps worse than the block alone.
+
+Every input port needs about 60 ps of hold delay at SS. Its hold check starts at the early arrival
+of the reference register (derated by 0.95) and ends at the late arrival of the capturing register
+(derated by 1.05), which is 25 to 30 ps on a 250 ps tree, and the hold time and the 8 ps of
+uncertainty come on top. The platform's hold buffers (``HB1xp67`` to ``HB4xp67``) are allowed for
+this repair alone. In run tile-09 it added 1,708 of them, most on ``xn_data`` and ``frm_in``.
+An input that meets hold unaided still gets a ``BUFx2`` in front of its logic, since sign-off
+wants a buffer at every switching port (``xn_valid`` and ``scan_en``, run tile-11).
+
+.. list-table:: Register clock pins, routed and extracted (run tile-10)
+   :header-rows: 1
+
+   * - corner
+     - mean insertion delay (ps)
+     - skew (ps)
+     - worst clock-pin slew (ps)
+   * - SS
+     - 232.7
+     - 17.1
+     - 57.9
+   * - TT
+     - 163.7
+     - 12.4
+     - 40.2
+   * - FF
+     - 125.7
+     - 11.2
+     - 31.4
+
+The 117 clock gates sit about 150 ps higher in the tree than the registers. ``report_clock_skew``
+counts them as sinks and reads about 200 ps of skew, so ``scripts/clock_report.tcl`` measures the
+register clock pins alone, midway between early and late arrival as the port budgets take them.
+
+Routing
+-------
+
+Signals are routed on M2 to M6. The global router's capacity is cut by 0.20 on M2 and M3 and by
+0.15 on M4 to M6, for what the router cannot see: pin access and short nets on M2 and M3, and
+the pass-through bus on M4 to M6 (run tile-06).
+
+The Hilbert filter's taps at even offsets from the centre are zero, so each ``xn_data`` value feeds
+the two filters of one parity only, lanes 0 and 2 or lanes 1 and 3. The placer put the filters at
+x = 30, 53, 85 and 102 um (lanes 0, 2, 1 and 3) and drew each neighbour register towards its two
+filters, which for every second slot lies in the other half of the tile. Their pin wires then ran
+30 to 60 um along the lowest rows, and 113 of them crossed x = 50 um within 6 um of the south
+edge, where the M5 strap pair and its via stacks leave the fewest horizontal tracks. That left one
+track of overflow on M2 (run tile-06).
+
+Each of the four ``xn_data`` pin fields therefore has an exclusive fence for its registers, 3 um
+wider than the field on each side and as many rows high as a fill of 60% needs (16 or 17 rows).
+The registers stay within 8.3 um of their pins, and the wires to the filters climb from there.
+The fences are dropped after placement, with the registers left where they are, so that hold
+buffers can stand between the pins and the registers.
+
+.. list-table:: Routing figures
+   :header-rows: 1
+
+   * - figure
+     - run tile-06
+     - run tile-10
+   * - global-route overflow (tracks)
+     - 1
+     - 0
+   * - detailed-route violations
+     - 
+     - 0
+   * - signal wire length
+     - 
+     - 150,767 um
+
+Rows are filled with ``FILLER`` and ``FILLERxp5`` of both Vt flavours, since each flavour needs its
+own implant. Decap cells are left out, because placed after routing they can break spacing to
+the wires. The platform's technology LEF has no antenna rules, and the antenna check finds nothing.
+
+The tile's IR run is fed only where the lane's M7 straps cross the tile's M6 straps: 12 VDD and 11
+VSS landings from ``flow/lane/m7_landings.tcl``, each on 12 straps of its net, so 144 and 132
+points. ``scripts/tile_ir_sources.py`` writes them into ``[power.sources]`` of the sign-off
+configuration from the routed DEF (``make ir-sources-tile``).

@@ -25,3 +25,7 @@ lane-10e,lane,global route,12.4,0.0,n/a,20,n/a,7253.5,57973,0.0,lane-10 placemen
 lane-11,lane,global route,-195.6,-500.7,22.4,7,n/a,7045.8,52512,0.0,lane-10 with the M4 to M7 estimate; placement -65.9 ps TNS -65.9 ps
 lane-12,lane,global route,-70.6,-287.9,21.4,5,n/a,7639.3,59090,0.0,lane-10 at placement density 0.35; placement 52.7 ps; not kept
 lane-13,lane,global route,-52.4,-76.8,22.2,5,n/a,7567.8,59374,0.0,lane-10 with the south regions 25 um clear of the row; placement 84.6 ps; not kept
+tile-08,tile,global route,41.5,0.0,n/a,0,n/a,4337.2,27078,0.0,xn_data registers fenced at their pin fields; placement 41.9 ps; pins spread over each quarter had left 1 track
+tile-09,tile,clock tree,28.9,0.0,10.0,n/a,n/a,4593.9,29255,0.0,skew 12.7 ps and mean insertion 249.1 ps at SS; hold 23.2 ps at SS and 10.0 at FF; 1708 hold buffers on the inputs
+tile-10,tile,routed,26.4,0.0,5.7,0,0,4593.9,29255,0.0,extracted; hold 21.1 ps at SS and 5.7 at FF; skew 17.1/12.4/11.2 ps and insertion 232.7/163.7/125.7 ps at SS/TT/FF; GDS and views written
+tile-11,tile,sign-off,30.5,0.0,5.5,0,0,4593.9,29255,0.0,sign-off of tile-10 FAIL: IR 0.451% VDD and 0.417% VSS; freeze_resume seed 11; xn_valid without buffer; figures are sign-off's; port buffers added after and passed electrical

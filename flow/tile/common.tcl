@@ -19,10 +19,53 @@ proc open_stage {{corner ss}} {
     read_constraints
 }
 
+# Several corners in one session, for repair after the tree and for the final reports.
+proc open_corners {corners} {
+    define_corners {*}$corners
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::env(STAGE_IN)
+    read_constraints
+}
+
+# The platform prices clock wires at 51 ohm/um, which no layer has. The trunks run on M5.
 proc wire_models {} {
     source $::rc_script
+    set_wire_rc -clock -layer $::clock_wire_layer
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
     set_dont_use $::env(TILE_DONT_USE)
+}
+
+# ROUTING CAPACITY
+# Rails and straps are obstructions that the router counts by itself, so the cuts stand only
+# for what it can't see. On M2 and M3 that is pin access and the nets inside one gcell: the
+# core holds 13.8 signal pins per um2 against 22 um of free M2 track, and an access takes about
+# 0.15 um, so a tenth of M2 goes to the accesses and about as much again to the short nets. The
+# pass-through bus takes every second track of M4 and M6 across its band, which on M6 is 60% of
+# the tracks left between the straps, so M4 to M6 are cut by 0.15 only.
+proc routing_capacity {} {
+    set_global_routing_layer_adjustment M2-M3 0.20
+    set_global_routing_layer_adjustment M4-$::top_signal_layer 0.15
+}
+
+# Overflow in tracks from the router's congestion report, which it writes only when some is left.
+proc route_globally {congestion} {
+    file delete $congestion
+    global_route -allow_congestion -congestion_report_file $congestion
+    set overflow 0
+    if {[file exists $congestion]} {
+        foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read_file $congestion]] {
+            incr overflow $tracks
+        }
+    }
+    return $overflow
 }
 
 # CONSTRAINTS

@@ -5,6 +5,7 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs $::env(TILE_LEFS)
 set ss_libs $::env(TILE_SS_LIBS)
 set ff_libs $::env(TILE_FF_LIBS)
+set corner_libs [dict create ss $ss_libs tt $::env(TILE_TT_LIBS) ff $ff_libs]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
@@ -20,6 +21,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set signal_layers M2-M6
 set top_signal_layer M6
+set clock_wire_layer M5
 
 # PINS
 # Edge of each port group; the pass-through band holds frm_in and frm_out.
@@ -57,3 +59,32 @@ set column_width 10.0
 # PLACEMENT
 set place_density 0.62
 set setup_margin 10
+
+# NEIGHBOUR REGISTERS
+set neighbour_port_pattern {xn_data*}
+set neighbour_fence_margin 3.0
+set neighbour_fence_density 0.6
+set neighbour_field_gap 2.0
+
+# CLOCK TREE
+# Times in ps. The slew aim is at SS, where the edges are slowest, and sign-off's limit of 60 ps
+# holds at TT. Port registers must stay within 30 ps of the mean arrival.
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 25
+set cts_max_slew 60
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer_pattern {^(BUF|HB)}
+
+# ROUTE AND FINISH
+set route_slack_allowance 20
+# Each Vt flavour in the rows needs its own filler, for the implant.
+set fill_cells {}
+foreach lef $cell_lefs {
+    if {[regexp {_28_([A-Z]+)_1x_} [file tail $lef] -> flavour]} {
+        lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+    }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -28,13 +28,14 @@ tile_libs = $(foreach vt,$(TILE_VTS),\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 TILE_SS_LIBS := $(strip $(call tile_libs,SS))
 TILE_FF_LIBS := $(strip $(call tile_libs,FF))
+TILE_TT_LIBS := $(strip $(call tile_libs,TT))
 TILE_LEFS := $(foreach vt,$(TILE_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Flops without a scan twin (DFFHQx4, falling edge, set and reset), latches, the scan flops
 # that the swap places, and the platform's weak and hold-only sizes.
 TILE_DONT_USE := DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
-export PLATFORM_DIR TILE_SS_LIBS TILE_FF_LIBS TILE_LEFS TILE_BUILD TILE_DONT_USE
+export PLATFORM_DIR TILE_SS_LIBS TILE_FF_LIBS TILE_TT_LIBS TILE_LEFS TILE_BUILD TILE_DONT_USE
 
 # SYNTHESIS
 TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
@@ -84,23 +85,73 @@ $(TILE_VIEW_SDC): $(TILE_SDC_ALL)
 	{ grep -v '^source constraints' $(TILE_SDC_FUNC); \
 	  grep -v '^set_driving_cell\|^set_clock_uncertainty' constraints/$(TILE).common.sdc; } > $@
 
-TILE_TT_LIBS := $(strip $(call tile_libs,TT))
+TILE_FINAL := $(TILE_BUILD)/13_final
+TILE_VIEW_DEPS := $(TILE_FINAL).odb $(TILE_FINAL).spef $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl $(TILE_STAGE_DEPS)
 
-$(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE).lef &: $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl
-	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=ss VIEW_LIBS='$(TILE_SS_LIBS)' VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef \
-	VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib $(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_ss.log)
+# view_session(corner, libraries, liberty out)
+view_session = STAGE_IN=$(TILE_FINAL).odb VIEW_SPEF=$(TILE_FINAL).spef TILE_SDC=$(TILE_VIEW_SDC) \
+	VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_LIB=$(3)
 
-$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl
-	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=ff VIEW_LIBS='$(TILE_FF_LIBS)' VIEW_LIB=$@ \
-	$(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_ff.log)
+$(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE).lef &: $(TILE_VIEW_DEPS)
+	$(call view_session,ss,$(TILE_SS_LIBS),$(TILE_VIEWS)/$(TILE)_ss.lib) VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef \
+	$(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_ss.log)
+
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_VIEW_DEPS)
+	$(call view_session,ff,$(TILE_FF_LIBS),$@) $(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_ff.log)
 
 # The typical view is for sign-off's power figures.
-$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_BUILD)/8_place.odb $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl
-	STAGE_IN=$< TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=tt VIEW_LIBS='$(TILE_TT_LIBS)' VIEW_LIB=$@ \
-	$(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_tt.log)
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_VIEW_DEPS)
+	$(call view_session,tt,$(TILE_TT_LIBS),$@) $(call run_layout,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/logs/views_tt.log)
 
-# GLOBAL ROUTE
+# GLOBAL ROUTE OF THE PLACEMENT
 $(eval $(call tile_stage,9_global_route,global_route,$(TILE_BUILD)/8_place.odb))
+
+# CLOCK TREE, ROUTE, FILL AND FINAL
+$(eval $(call tile_stage,10_cts,cts,$(TILE_BUILD)/8_place.odb))
+$(eval $(call tile_stage,11_route,route,$(TILE_BUILD)/10_cts.odb))
+$(eval $(call tile_stage,12_fill,fill,$(TILE_BUILD)/11_route.odb))
+$(eval $(call tile_stage,13_final,final,$(TILE_BUILD)/12_fill.odb))
+
+$(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_FINAL).sdc: $(TILE_FINAL).odb
+
+# CLOCK REPORT
+# Register clock pins only, at SS, TT and FF: after the tree on estimated wires, at the end on
+# the extracted ones.
+$(TILE_BUILD)/reports/clock_cts.rpt: $(TILE_BUILD)/10_cts.odb scripts/clock_report.tcl $(TILE_STAGE_DEPS)
+	STAGE_IN=$< TILE_SDC=$(TILE_SDC_FUNC) CLOCK_REPORT=$@ \
+	$(call run_layout,scripts/clock_report.tcl,$(TILE_BUILD)/logs/clock_cts.log)
+	cat $@
+
+$(TILE_BUILD)/reports/clock_final.rpt: $(TILE_FINAL).odb scripts/clock_report.tcl $(TILE_STAGE_DEPS)
+	STAGE_IN=$< CLOCK_SPEF=$(TILE_FINAL).spef TILE_SDC=$(TILE_SDC_FUNC) CLOCK_REPORT=$@ \
+	$(call run_layout,scripts/clock_report.tcl,$(TILE_BUILD)/logs/clock_final.log)
+	cat $@
+
+# GDS
+# The cells' own layouts are merged as instances, with the platform's layer map, which puts pin
+# shapes on datatype 251 and their labels on datatype 2. The technology file is written with
+# absolute LEF paths, since the DEF lies elsewhere.
+TILE_GDS := $(TILE_BUILD)/$(TILE).gds
+TILE_CELL_GDS := $(foreach vt,$(TILE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_LYT := $(TILE_BUILD)/gds/$(TILE).lyt
+
+$(TILE_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TILE_LEFS) --reference-dir $(TILE_BUILD)
+
+$(TILE_GDS): $(TILE_FINAL).def $(TILE_LYT) $(TILE_CELL_GDS)
+	klayout -zz -rd design_name=$(TILE) -rd in_def=$(TILE_FINAL).def -rd in_files="$(TILE_CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE_LYT) -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	! grep -q "ERROR\|WARN" $(TILE_BUILD)/logs/gds.log || { grep "ERROR\|WARN" $(TILE_BUILD)/logs/gds.log | head; rm -f $@; exit 1; }
+
+# IR FEED POINTS
+# The tile's IR run is fed where the lane's M7 straps land on its M6 straps.
+TILE_LANDINGS := flow/lane/m7_landings.tcl
+
+ir-sources-tile: $(TILE_FINAL).def $(TILE_LANDINGS) scripts/tile_ir_sources.py
+	$(PYTHON) scripts/tile_ir_sources.py --def $(TILE_FINAL).def --landings $(TILE_LANDINGS) --toml $(TILE_SIGNOFF)
 
 # TARGETS
 synth-tile: $(TILE_NETLIST)
@@ -109,6 +160,23 @@ synth-tile: $(TILE_NETLIST)
 place-tile: $(TILE_BUILD)/reports/timing.rpt $(TILE_BUILD)/reports/placement.png
 
 tile-views: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib
+
+cts-tile: $(TILE_BUILD)/10_cts.odb $(TILE_BUILD)/reports/clock_cts.rpt
+	cat $(TILE_BUILD)/reports/cts_summary.rpt
+
+route-tile: $(TILE_BUILD)/11_route.odb
+	cat $(TILE_BUILD)/reports/route_summary.rpt
+
+final-tile: $(TILE_FINAL).odb $(TILE_BUILD)/reports/clock_final.rpt
+	cat $(TILE_BUILD)/reports/final_summary.rpt
+
+gds-tile: $(TILE_GDS)
+
+# Everything that the lane and the tile's sign-off take from the routed tile.
+tile-handoff: tile-views $(TILE_GDS) $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_FINAL).sdc $(TILE_FINAL).def \
+		$(TILE_BUILD)/reports/clock_final.rpt
+	@ls -l $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_*.lib $(TILE_GDS) $(TILE_FINAL).v $(TILE_FINAL).spef \
+		$(TILE_FINAL).sdc $(TILE_FINAL).def
 
 grt-tile: $(TILE_BUILD)/9_global_route.odb
 	cat $(TILE_BUILD)/reports/grt_summary.rpt
@@ -134,8 +202,8 @@ checks-tile: $(TILE_BUILD)/8_place.odb
 		--floorplan-report $(TILE_BUILD)/reports/floorplan.rpt
 	$(PYTHON) scripts/slvt_share.py $(TILE_BUILD)/8_place.v
 
-signoff-tile: place-tile
-	signoff run $(TILE_SIGNOFF)
+signoff-tile: tile-handoff
+	signoff run $(TILE_SIGNOFF) -j $(PNR_THREADS) --out build/signoff/$(TILE)
 
 clean-tile:
 	rm -rf $(TILE_BUILD) $(TILE_CI_BUILD)
@@ -145,4 +213,4 @@ EARLY_TARGETS += early-tile
 CHECK_TARGETS += checks-tile
 SIGNOFF_TARGETS += signoff-tile
 
-.PHONY: synth-tile place-tile tile-views grt-tile ci-tile early-tile checks-tile signoff-tile clean-tile
+.PHONY: synth-tile place-tile tile-views grt-tile cts-tile route-tile final-tile gds-tile tile-handoff ir-sources-tile ci-tile early-tile checks-tile signoff-tile clean-tile

@@ -1,8 +1,10 @@
 source flow/tile/common.tcl
 
 # One corner in the session, so that the model's clock-to-output and checks are that corner's.
-# The make rule passes that corner's cells alone.
+# The make rule passes that corner's cells alone. The port delays count from the mean arrival at
+# the registers, as in the tile's own timing.
 set corner $::env(VIEW_CORNER)
+set ::clock_tree_built 1
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -13,7 +15,7 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(STAGE_IN)
 read_constraints
 wire_models
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$corner $::env(VIEW_LIB)
 
