@@ -33,3 +33,18 @@ endef
 
 # SIMULATION
 SIM_TOOL := poppy
+
+# OWN CHECKS
+# The scan, four-state and flat timing checks of flow/checks.mk run through these two, with
+# their thread counts pinned.
+CHECK_THREADS ?= 4
+
+# simulate(file list, top, log): four states from X, the cells' timing left out
+define simulate
+	$(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
+endef
+
+# run_timing(script, log)
+define run_timing
+	$(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+endef
