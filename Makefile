@@ -26,6 +26,8 @@ synth-lane place-lane:
 	@echo "$@: flow/lane/lane.mk is not there yet" >&2; exit 1
 endif
 
+include flow/checks.mk
+
 # GOALS OVER ALL LEVELS
 ci:
 	scripts/run_ci.sh

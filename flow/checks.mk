@@ -1,0 +1,158 @@
+# OWN CHECKS
+# Scan shift, four-state reset, flat timing and IR pictures on the netlists of both levels. The
+# netlists, reports and parasitics that they read are not prerequisites, so that a check never
+# starts the layout flow. A missing input fails the check.
+CHECKS_BUILD := build/checks
+
+# INPUTS
+# The final netlist of each level once it is written, else the placed one.
+newest_of = $(firstword $(wildcard $(1)) $(lastword $(1)))
+CHECK_TILE_NETLIST ?= $(call newest_of,$(TILE_FINAL).v $(TILE_BUILD)/8_place.v)
+CHECK_LANE_NETLIST ?= $(call newest_of,$(LANE_FINAL).v $(LANE_BUILD)/7_place.v)
+CHECK_TILE_CHAINS ?= $(TILE_BUILD)/reports/scan_chains.rpt
+CHECK_LANE_CHAINS ?= $(LANE_BUILD)/reports/scan_chains.rpt
+
+# CELL MODELS
+# The kit has Verilog for its RVT cells alone. The LVT cells have the same function, so their
+# models are copies under the LVT names, made in the build folder.
+CHECK_CELLS := $(CHECKS_BUILD)/cells
+CHECK_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+$(CHECK_CELLS)/models.f: $(CHECK_KIT_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for model in $^; do \
+		cp $$model $(@D)/; \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/$$(basename $$model .v)_L.v; \
+	done
+	ls $(@D)/*.v > $@
+
+# SCAN SHIFT
+# The lane's run is flat, with the tile's netlist under each of its eight instances.
+# scan_shift(level, top, netlist, stitch report, tile netlist)
+define scan_shift
+	mkdir -p $(CHECKS_BUILD)/scan/$(1)
+	$(PYTHON) scripts/scan_shift.py prepare --top $(2) --netlist $(3) --report $(4) --out $(CHECKS_BUILD)/scan/$(1) \
+		$(if $(5),--tile $(TILE) --tile-netlist $(5) --tile-report $(CHECK_TILE_CHAINS))
+	{ cat $(CHECK_CELLS)/models.f; echo $(3); $(if $(5),echo $(5);) echo +incdir+$(CHECKS_BUILD)/scan/$(1); \
+	  echo tests/scan/scan_shift_tb.sv; } > $(CHECKS_BUILD)/scan/$(1)/files.f
+	$(call simulate,$(CHECKS_BUILD)/scan/$(1)/files.f,scan_shift_tb,$(CHECKS_BUILD)/scan/$(1)/simulation.log)
+	$(PYTHON) scripts/scan_shift.py check --top $(2) --out $(CHECKS_BUILD)/scan/$(1) --log $(CHECKS_BUILD)/scan/$(1)/simulation.log
+endef
+
+scan-tile: $(CHECK_CELLS)/models.f
+	$(call scan_shift,tile,$(TILE),$(CHECK_TILE_NETLIST),$(CHECK_TILE_CHAINS))
+
+scan-lane: $(CHECK_CELLS)/models.f
+	$(call scan_shift,lane,$(LANE),$(CHECK_LANE_NETLIST),$(CHECK_LANE_CHAINS),$(CHECK_TILE_NETLIST))
+
+# FOUR STATES
+# From X, with reset applied and the outputs watched once it has acted.
+# four_state(level, netlists)
+define four_state
+	mkdir -p $(CHECKS_BUILD)/four_state/$(1)
+	for netlist in $(2); do test -f $$netlist || { echo "four state FAIL: no netlist $$netlist" >&2; exit 1; }; done
+	{ cat $(CHECK_CELLS)/models.f; for netlist in $(2); do echo $$netlist; done; \
+	  echo tests/four_state/four_state_$(1)_tb.sv; } > $(CHECKS_BUILD)/four_state/$(1)/files.f
+	$(call simulate,$(CHECKS_BUILD)/four_state/$(1)/files.f,four_state_$(1)_tb,$(CHECKS_BUILD)/four_state/$(1)/simulation.log)
+	$(PYTHON) scripts/four_state.py --level $(1) --log $(CHECKS_BUILD)/four_state/$(1)/simulation.log \
+		--report $(CHECKS_BUILD)/four_state/$(1)/four_state.rpt
+endef
+
+four-state-tile: $(CHECK_CELLS)/models.f
+	$(call four_state,tile,$(CHECK_TILE_NETLIST))
+
+four-state-lane: $(CHECK_CELLS)/models.f
+	$(call four_state,lane,$(CHECK_LANE_NETLIST) $(CHECK_TILE_NETLIST))
+
+# FLAT TIMING
+# Both netlists linked as one design, with each level's SPEF and the lane's SDC, one session for
+# each mode and corner. Each level's parasitics come from sign-off's own extraction once it has
+# run, else from the flow's final SPEF, else from an estimate on the placement.
+CHECK_TILE_SIGNOFF ?= build/signoff/$(TILE)
+CHECK_LANE_SIGNOFF ?= build/signoff/$(LANE)
+FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+
+ifneq ($(wildcard $(CHECK_TILE_SIGNOFF)/parasitics/SS.spef),)
+FLAT_TILE_NETLIST := $(CHECK_TILE_SIGNOFF)/layout/final.v
+FLAT_TILE_SPEF = $(CHECK_TILE_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef
+FLAT_TILE_SOURCE := sign-off
+else ifneq ($(wildcard $(TILE_FINAL).spef),)
+FLAT_TILE_NETLIST := $(TILE_FINAL).v
+FLAT_TILE_SPEF = $(TILE_FINAL).spef
+FLAT_TILE_SOURCE := final
+else
+FLAT_TILE_NETLIST := $(TILE_BUILD)/8_place.v
+FLAT_TILE_ODB := $(TILE_BUILD)/8_place.odb
+FLAT_TILE_SPEF = $(FLAT_BUILD)/tile_placement.spef
+FLAT_TILE_SOURCE := placement
+endif
+
+ifneq ($(wildcard $(CHECK_LANE_SIGNOFF)/parasitics/SS.spef),)
+FLAT_LANE_NETLIST := $(CHECK_LANE_SIGNOFF)/layout/final.v
+FLAT_LANE_SPEF = $(CHECK_LANE_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef
+FLAT_LANE_SOURCE := sign-off
+else ifneq ($(and $(LANE_FINAL),$(wildcard $(LANE_FINAL).spef)),)
+FLAT_LANE_NETLIST := $(LANE_FINAL).v
+FLAT_LANE_SPEF = $(LANE_FINAL).spef
+FLAT_LANE_SOURCE := final
+else
+FLAT_LANE_NETLIST := $(LANE_BUILD)/7_place.v
+FLAT_LANE_ODB := $(LANE_BUILD)/7_place.odb
+FLAT_LANE_SPEF = $(FLAT_BUILD)/lane_placement.spef
+FLAT_LANE_SOURCE := placement
+endif
+
+# The lane has a clock tree only from its final netlist on.
+FLAT_CLOCKS := $(if $(filter placement,$(FLAT_LANE_SOURCE)),ideal,propagated)
+corner_name = $(subst s,S,$(subst f,F,$(1)))
+
+# estimate_wires(level, database, LEF files, Liberty files, layers)
+define estimate_wires
+	mkdir -p $(FLAT_BUILD)/logs
+	test -f $(2) || { echo "flat timing FAIL: no placed database $(2)" >&2; exit 1; }
+	ESTIMATE_ODB=$(2) ESTIMATE_LEFS='$(3)' ESTIMATE_LIBS='$(4)' ESTIMATE_LAYERS=$(5) \
+	ESTIMATE_SPEF=$(FLAT_BUILD)/$(1)_placement.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call run_timing,scripts/flat_timing_estimate.tcl,$(FLAT_BUILD)/logs/$(1)_estimate.log)
+endef
+
+# flat_session(mode, corner, Liberty files)
+define flat_session
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_BUILD)/$(1)_$(2) FLAT_LIBS='$(3)' \
+	FLAT_SDC=constraints/$(LANE).$(1).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_LANE=$(LANE) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(call FLAT_LANE_SPEF,$(2)) \
+	FLAT_LANE_SOURCE=$(FLAT_LANE_SOURCE) FLAT_TILE=$(TILE) FLAT_TILE_COUNT=8 \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call FLAT_TILE_SPEF,$(2)) FLAT_TILE_SOURCE=$(FLAT_TILE_SOURCE) \
+	$(call run_timing,scripts/flat_timing.tcl,$(FLAT_BUILD)/logs/$(1)_$(2).log)
+
+endef
+
+flat-timing:
+	rm -rf $(FLAT_BUILD)
+	mkdir -p $(FLAT_BUILD)/logs
+	for file in $(FLAT_LANE_NETLIST) $(FLAT_TILE_NETLIST); do \
+		test -f $$file || { echo "flat timing FAIL: no netlist $$file" >&2; exit 1; }; done
+	$(if $(FLAT_TILE_ODB),$(call estimate_wires,tile,$(FLAT_TILE_ODB),$(TILE_LEFS),$(TILE_SS_LIBS),M2-M6))
+	$(if $(FLAT_LANE_ODB),$(call estimate_wires,lane,$(FLAT_LANE_ODB),$(LANE_LEFS),$(LANE_SS_LIBS),M2-M7))
+	$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),ss,$(TILE_SS_LIBS))$(call flat_session,$(mode),ff,$(TILE_FF_LIBS)))
+	$(PYTHON) scripts/flat_timing_summary.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
+# IR PICTURES
+# From sign-off's ir folder of each level, at the typical corner's supply.
+IR_SUPPLY_VOLTS := 0.7
+IR_IMAGES := doc/images
+
+ir-maps-tile:
+	$(PYTHON) scripts/ir_maps.py --signoff $(CHECK_TILE_SIGNOFF) --name tile --volts $(IR_SUPPLY_VOLTS) --out $(IR_IMAGES)
+
+ir-maps-lane:
+	$(PYTHON) scripts/ir_maps.py --signoff $(CHECK_LANE_SIGNOFF) --name lane --volts $(IR_SUPPLY_VOLTS) \
+		--macro $(TILE) --macro-lef $(LANE_TILE_LEF) --out $(IR_IMAGES)
+
+ir-maps: ir-maps-tile ir-maps-lane
+
+SIGNOFF_TARGETS += scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps
+
+.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane
