@@ -132,7 +132,9 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - serious
      - The NCO starts at the first accepted vector and then advances 8*S*f every cycle, valid or
        not.
-     - ``test=gaps`` (phase checked against a continuous tone)
+     - ``test=gaps`` (the RTL bit-exact against the model across gaps, NCO included) and
+       ``test_tone_phase_is_continuous_across_gaps`` in ``tests/test_model.py`` (the model's
+       output phase against a continuous tone; it fails on a model whose NCO stops in gaps)
    * - N2
      - With ``presetn`` released while ``rst_n`` is low, the first APB write waited for a refill
        that the core in reset could not answer.

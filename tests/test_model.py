@@ -156,6 +156,30 @@ def test_nco_runs_through_gaps():
     assert phase[5, 3] == (base[5] - 3) & 0xFFFFFF
 
 
+def test_tone_phase_is_continuous_across_gaps():
+    # Constant samples give a zero FIR phase, so every output is the NCO tone alone. Its phase
+    # must follow the sample count since the first vector, gaps included, as a continuous
+    # carrier does at the ADC.
+    cycles = 120
+    turns_per_sample = 1 / 256
+    config = model.LaneConfig(freeze=True, bias=0, nco_freq=round(turns_per_sample * (1 << 24)))
+    valid = np.ones(cycles, dtype=bool)
+    valid[:3] = False
+    valid[[20, 41, 42, 43, 70]] = False
+    valid[90:97] = False
+    result = model.run_lane(np.full((cycles, 32), 200), valid, config)
+    first = np.flatnonzero(valid)[0]
+    errors = []
+    for vector, out_i, out_q in result.valid_outputs():
+        for output in range(config.outputs):
+            sample = 32 * (vector - first) + 2 * output - 4
+            expected = -2 * np.pi * turns_per_sample * sample
+            seen = np.angle(complex(out_i[output], out_q[output]))
+            errors.append(np.angle(np.exp(1j * (seen - expected))))
+    assert len(errors) > 60 * config.outputs
+    assert np.max(np.abs(errors)) < 0.02
+
+
 def test_lane_matches_float_and_runs_at_three_samples():
     rng = np.random.default_rng(9)
     for samples_per_tile in (4, 3):
