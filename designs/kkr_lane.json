@@ -60,6 +60,7 @@
     "files": [
       "tb/kkr_tb_pkg.sv",
       "tb/kkr_apb_master.sv",
+      "tb/kkr_apb_monitor.sv",
       "tb/kkr_adc_driver.sv",
       "tb/kkr_field_monitor.sv",
       "tb/kkr_frm_checker.sv",

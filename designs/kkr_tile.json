@@ -48,6 +48,7 @@
       "rtl/kkr_lane.sv",
       "tb/kkr_tb_pkg.sv",
       "tb/kkr_apb_master.sv",
+      "tb/kkr_apb_monitor.sv",
       "tb/kkr_adc_driver.sv",
       "tb/kkr_field_monitor.sv",
       "tb/kkr_frm_checker.sv",

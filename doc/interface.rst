@@ -228,7 +228,9 @@ Between accesses the outputs are held at known values, and a monitor may check t
 cycle. ``apb_pready`` and ``apb_pslverr`` are 0 in every cycle outside an access phase, and
 ``apb_pslverr`` is 1 only in the access phase of an access that fails. ``apb_prdata`` changes only
 at the end of a setup phase, and otherwise keeps the value of the last access (the read data, or 0
-after a write or an error, and 0 after an APB reset).
+after a write or an error, and 0 after an APB reset). An access whose setup phase falls in the
+APB reset is started in its first access phase cycle after the reset, so its read data appears
+there.
 
 A written register reads back its new value from the end of the write's setup phase. "The core
 is in reset" means that pclk sees it in reset, 2 to 3 pclk cycles after its internal reset starts.

@@ -627,6 +627,26 @@ def run_reset_mixed():
     script.read(NCO_FREQ, 0)
     script.op("DRAIN")
 
+    # RST_N RISES WHILE THE APB SIDE IS STILL IN RESET
+    # The APB reset acts before the core reset starts, so no request is up when the core comes
+    # out. The first access after presetn rises is a BIAS write, which waits for the reload and
+    # is carried by the round after it. The reload takes the default BIAS of 0, so the loop starts
+    # from 0 and the written value is only kept for the next core reset.
+    script.op("APB_LOW")
+    script.op("WAIT_PCLK", a=8)
+    script.op("CORE_LOW")
+    script.op("WAIT_CLK", a=1)
+    script.segment(random_stream("reset_mixed_late", 66, 200, lane_config(**defaults), lead=True),
+                   found=True)
+    script.op("CORE_HIGH", a=4)
+    script.op("APB_HIGH", a=4)
+    script.waits(*FIRST_ACCESS_WAITS)
+    script.write(BIAS, 0x3C0)
+    script.read(BIAS, 0x3C0)
+    script.read(CTRL, CTRL_RESET)
+    script.read(NCO_FREQ, 0)
+    script.op("DRAIN")
+
     # PRESETN RISES WHILE RST_N IS LOW: THE ACCESS COMPLETES
     script.op("CORE_LOW")
     script.op("APB_LOW")
