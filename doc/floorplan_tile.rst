@@ -113,7 +113,7 @@ Power grid
      - 0.54 for each net
    * - M5
      - vertical straps, VDD and VSS 0.072 um apart
-     - 0.12
+     - 0.312
      - 5.4
    * - M6
      - horizontal straps, the tile's supply pins
@@ -124,39 +124,92 @@ The M6 straps run through the pass-through band at the same pitch as elsewhere. 
 without M6 would be fed from M5 alone.
 
 The tile's share of the IR budget is 0.4% of the supply at the power-virus power, 2.8 mV at the
-typical 0.7 V. The virus power is estimated at 20 mW for a tile, 28.6 mA over the 7,712 um2 core,
-or 3.7 uA/um2. Resistances are those of the platform's wire model (M1 70.4, M2 46.2, M5 19.3
-ohm/um at least width, that is 0.46 ohm/sq on M5) and 17.2 ohm for V1 to V3 and 11.8 ohm for V4 and
-V5. The M6 straps are taken as fed along their length by the lane's M7 straps. The drop at the
-worst point is the sum of four parts:
+typical 0.7 V. We aim at about 0.32% (2.24 mV) to keep a margin. The tile is fed only where the
+lane's M7 straps cross its M6 straps (see Routing), and the drop is computed with sign-off's sheet
+and cut resistances: M1 1.268, M2 0.832, M5 0.463 and M6 0.38 ohm/sq, 17.2 ohm a cut for V1 to V3
+and 11.8 ohm for V4 and V5.
+
+The first grid had 0.12 um M5 straps and was sized for 20 mW of virus power. The virus draws
+26.5 mW (37.9 mA, run tile-11), and sign-off read 3.16 mV (0.451%) on VDD and 2.92 mV (0.417%) on
+VSS. The drop map of that run gives the current of every segment and via. At the worst VDD point
+(``clkbuf_leaf_42_clk`` at 59.2, 21.9 um), which lies 1.1 um from an M7 landing, the parts are:
+
+.. list-table:: Worst VDD point, run tile-11
+   :header-rows: 1
+
+   * - part
+     - current and resistance
+     - drop (mV)
+   * - M6 strap from the landing to the M5 crossing, 2.8 um
+     - 197 uA at 1.32 ohm/um
+     - 0.7
+   * - via M5 to M6, 2 cuts
+     - 194 uA through 5.9 ohm
+     - 1.1
+   * - M5 strap from the crossing to the row, 1.6 um
+     - 55 to 113 uA at 3.86 ohm/um
+     - 0.5
+   * - via stack M2 to M5, 3, 2 and 2 cuts
+     - 44 uA through 20.2 ohm
+     - 0.9
+   * - M1 and M2 rails
+     - 
+     - 0.1
+
+So about 60% of the drop lies in the vias from M2 up to M6, and only a fifth along M6 between
+landings. The M6 part at the worst M6 node of the tile is 0.69 mV. The cut count of every via in
+the grid is set by the M5 strap width, since the V5 cuts are bars across the M6 strap and the
+stack cuts line up along the rail under the strap. Widening M5 therefore cuts the via, M5 and
+stack parts together and leaves M6, its pins and the M7 landings as they are.
+
+M5 widths must be 0.024 + n x 0.096 um. Scaled from the parts above with the currents held:
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - model
-     - drop (mV)
-   * - M5 strap between two M6 straps of its net
-     - 20 uA/um over 5.4 um at 3.86 ohm/um, fed at both ends
-     - 0.28
-   * - M1 and M2 rails between two M5 straps
-     - 2.0 uA/um over 5.4 um at 27.9 ohm/um, fed at both ends
-     - 0.20
-   * - via stack M2 to M5, one cut a level
-     - 10.8 uA through 46.2 ohm
-     - 0.50
-   * - vias M5 to M6, four cuts
-     - 108 uA through 3 ohm
-     - 0.32
-   * - total
-     - 
-     - 1.30 (0.19%)
+   * - M5 width (um)
+     - V5 cuts
+     - stack cuts V2, V3, V4
+     - via M5 to M6 (mV)
+     - M5 (mV)
+     - stack (mV)
+     - worst point (mV)
+   * - 0.120
+     - 2
+     - 3, 2, 2
+     - 1.1
+     - 0.5
+     - 0.9
+     - 3.2 (0.46%)
+   * - 0.216
+     - 3
+     - about 5, 4, 3 (not built)
+     - 0.8
+     - 0.3
+     - 0.5
+     - 2.4 (0.34%)
+   * - 0.312
+     - 5
+     - 8, 6, 5
+     - 0.5
+     - 0.2
+     - 0.3
+     - 1.8 (0.26%)
 
-The multipliers draw more than the tile's mean, so the grid is held to half the share at the mean
-density (0.37% at twice the mean). Doubling the M5 pitch alone gives about 3.0 mV (0.43%) and
-doubling both pitches 5.3 mV, so 5.4 um is the widest pitch that keeps the share. The grid takes
-about 7% of the M5 tracks and 14% of the M6 tracks. This is an estimate before routing. Sign-off
-computes the drop on the routed tile under the virus workload.
+We chose 0.312 um. The local drop falls, so the hot spots draw a little more over M6 from the
+neighbouring crossings, and we expected sign-off to read 0.27 to 0.30%. Halving the M5 pitch would
+give a similar figure but doubles the via stack columns, which are what left the M2 overflow near
+the south pins in run tile-06. A closer M6 pitch would halve only the M6 part and take tracks from
+the band's M6 pins.
+
+Sign-off of run tile-12 read 2.01 mV (0.288%) on VDD and 2.36 mV (0.337%) on VSS at 26.9 mW.
+VSS is over the aim at one pair of abutting clock leaf buffers 2 um from an M5 strap, where about
+1.3 mV lies in the M1 and M2 rails, which the strap width does not change. No other cell is over
+0.32%.
+
+The M5 straps now take 16 of the 112 M5 tracks in each 5.4 um (7 before), and each via stack
+covers 9 M3 tracks instead of 3. In run tile-12 global route still ended with no overflow and
+detailed route with no violation.
 
 Partition budgets
 -----------------

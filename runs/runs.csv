@@ -29,3 +29,4 @@ tile-08,tile,global route,41.5,0.0,n/a,0,n/a,4337.2,27078,0.0,xn_data registers 
 tile-09,tile,clock tree,28.9,0.0,10.0,n/a,n/a,4593.9,29255,0.0,skew 12.7 ps and mean insertion 249.1 ps at SS; hold 23.2 ps at SS and 10.0 at FF; 1708 hold buffers on the inputs
 tile-10,tile,routed,26.4,0.0,5.7,0,0,4593.9,29255,0.0,extracted; hold 21.1 ps at SS and 5.7 at FF; skew 17.1/12.4/11.2 ps and insertion 232.7/163.7/125.7 ps at SS/TT/FF; GDS and views written
 tile-11,tile,sign-off,30.5,0.0,5.5,0,0,4593.9,29255,0.0,sign-off of tile-10 FAIL: IR 0.451% VDD and 0.417% VSS; freeze_resume seed 11; xn_valid without buffer; figures are sign-off's; port buffers added after and passed electrical
+tile-12,tile,sign-off,37.4,0.0,5.5,0,0,4630.6,29497,0.0,M5 straps 0.312 um (5 V5 cuts and 8/6/5 stack cuts); IR 0.288% VDD and 0.337% VSS at 26.9 mW; recorded run FAIL only on stale pending rows; PASS once they were removed

@@ -34,7 +34,7 @@ set centre_group_width 0.10
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap_width 0.12
+set m5_strap_width 0.312
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.300
