@@ -103,8 +103,8 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - serious
      - The split is 0.4% tile and 2.0% top, with wide M8 and M9 straps under the bumps, feed
        points spread over each landing pad, and the top grid sized before placement.
-     - ``scripts/ir_estimate.py`` at floorplan (runs ``lane-ir-1``, ``lane-ir-2``). Sign-off IR
-       at both levels is not run yet.
+     - ``scripts/ir_estimate.py`` at floorplan (runs ``lane-ir-1``, ``lane-ir-2``), sign-off IR
+       on the tile (run ``tile-12``). Sign-off IR at the lane is not run yet.
    * - B3
      - One relay per destination slot and its repeaters, the NCO base phases, the bias loop and
        APB came to about 13,000 cells before the decimator.
@@ -124,8 +124,8 @@ runs the two own latency simulations. Rows whose covering run has not been made 
        themselves.
      - serious
      - M6 straps run through the band at the grid's pitch.
-     - ``scripts/check_floorplan.py`` (straps through the band), sign-off IR on the tile (not run
-       yet)
+     - ``scripts/check_floorplan.py`` (straps through the band), sign-off IR on the tile, 0.288%
+       on VDD and 0.337% on VSS with the worst points located in run ``tile-12``
    * - N1
      - The NCO advanced only with valid vectors, so after a one-cycle gap the tone had moved half
        a turn and the NCO a quarter, and every later output was rotated with ``fld_valid`` high.
@@ -161,5 +161,6 @@ runs the two own latency simulations. Rows whose covering run has not been made 
        between landings (about 0.24% for a 20 um span) is in neither IR run.
      - serious
      - The M7 landing positions over the tile are one setting read by both levels
-       (``flow/lane/m7_landings.tcl``), and the tile's IR run is to be fed only there.
-     - not run yet: the tile's IR run comes with routing
+       (``flow/lane/m7_landings.tcl``), and the tile's IR run is fed only there.
+     - the tile's sign-off IR run, fed at the landings by ``scripts/tile_ir_sources.py``
+       (run ``tile-12``)
