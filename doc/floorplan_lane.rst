@@ -145,8 +145,8 @@ adds, in ``pdn.tcl``:
      - 0.018 um
      - rows
      - band rows
-   * - M5, M6
-     - 0.12 um, 0.288 um
+   * - M3, M6
+     - 0.090 um, 0.288 um
      - 10.8 um
      - bands (twice the tile's pitch, for a small part of its current density)
    * - M7
@@ -162,6 +162,13 @@ adds, in ``pdn.tcl``:
      - two pairs under each bump column
      - whole core height
 
+The bands' vertical straps are on M3, not on M5 as in the tile. On M5 each strap took a stack of
+vias from every rail of its net, whose M4 pads blocked the M4 tracks where the band's buses
+cross the straps, and global routing overflowed on those columns under the tiles (``lane-10``).
+From M3 a rail needs one cut, and a strap climbs to M6 only where it meets an M6 strap, so M4 and
+M5 stay free in the bands (``lane-16``). M3 takes only some widths in the kit, and 0.090 um is
+the nearest to the tile's 0.12 um.
+
 M7 repeats twelve times in a tile pitch, so every tile sees the same landings: VDD at 2.538 um
 from the tile's west edge and every 11.124 um after, VSS 5.562 um after each VDD strap, 12 VDD
 and 11 VSS straps over the tile (the twelfth VSS strap runs in the channel). Crossing the tile's
@@ -172,7 +179,8 @@ the file over every tile. The M6 to M7 vias use a cut pitch of 0.078 um, M7 to M
 M8 to M9 0.114 um, which keep the via arrays within the kit's cut spacing. pdngen drops one rail
 of the M9 pairs when the straps of a column stand closer than about 2.1 um, so they are 2.2 um
 apart. M8 and M9 are at most 2 um wide in the kit. The platform gives M8 and M9 no resistance,
-so ``pdn.tcl`` sets the M7 value for them before it checks the grid.
+so ``pdn.tcl`` sets the M7 value for them before it checks the grid, and ``final.tcl`` the
+extraction rules' 8.4 and 8.9 ohm/um before it extracts.
 
 The bumps are 16 um pads on a 50 um grid starting at (25, 25) um, 22 columns by 3 rows, VDD where
 column plus row is even and VSS elsewhere, so each rail has 33 bumps (one per 5,000 um2). Each pad
@@ -235,18 +243,49 @@ gives 2.25%, and the script exits with a failure).
 Clock plan
 ----------
 
-The top's tree will target the tiles' internal register arrival, not their clock pins. Each
-tile's clock pin is reached earlier by the tile's insertion delay, as its timing view gives it,
-so that top registers and the tiles' edge registers see the same clock. Otherwise every
-top-to-tile path of the exchange, the bias broadcast and the NCO would carry that insertion delay
-as hold debt at FF.
+The top's tree targets the tiles' internal register arrival, not their clock pins. Each tile's
+clock pin is reached earlier by the tile's insertion delay, as its timing view gives it, so that
+top registers and the tiles' edge registers see the same clock. Otherwise every top-to-tile path
+of the exchange, the bias broadcast and the NCO would carry that insertion delay as hold debt at
+FF.
 
-Placement uses ideal clocks. The placement stages set a clock latency of minus the tile's
-insertion delay (``tile_clock_insertion`` in ``settings.tcl``) on each tile's ``clk`` pin, which
-times every top-to-tile path as the tree will build it. The tile views of the moment come from a
-placed tile without a tree, so that insertion delay is 0 and the pins get no latency. Once the
-tile's views come from its routed layout, the setting takes the view's insertion delay, and the
-tree stage targets the same figure.
+The tile's views give its ``clk`` pin a clock tree path, from 191.5 ps at no slew to 300 ps at
+SS. With ideal clocks the timer already moves a tile's pin early by the earliest path at no slew,
+so the placement stages set only the rest as a latency on the pins: the latest path at the slew
+expected on the pin (``tile_clock_slew``, 40 ps), 238.7 ps at SS, less 191.5 ps. The tree builder
+takes the same paths as sink delays. After the tree the pins carry no latency, because a pin with
+one is timed as ideal.
+
+As built (``lane-29``, extracted), the tree reaches the tiles' pins at 334 to 355 ps at SS and the
+top's 6,538 registers at 578 ps on average, with 38 ps of skew among them. Each tile's registers
+then lie 12 ps before to 8 ps after the top's mean at SS, and within 19 ps at TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean insertion at the top's registers
+     - skew
+     - worst clock-pin slew
+   * - SS
+     - 578.4 ps
+     - 37.7 ps
+     - 63.0 ps
+   * - TT
+     - 412.4 ps
+     - 36.9 ps
+     - 44.3 ps
+   * - FF
+     - 318.5 ps
+     - 47.1 ps
+     - 35.5 ps
+
+The tree uses ``BUFx16f`` at the root and ``BUFx4`` to ``BUFx12f`` below, with a skew limit of
+30 ps and a slew aim of 60 ps at SS, and keeps its cells out of the 8.64 um under the tile row.
+Clock nets are routed on M5 to M7, and double spacing stays on the upper half of the tree, off
+the leaves into the tiles' pins. The insertion is large because the top's registers wait for the
+tiles' pins plus the tiles' own 230 ps. Hold repair put in 1,632 buffers after the tree and 3,622
+more on the global routes, 5,254 in all.
 
 Scan
 ----
@@ -271,7 +310,9 @@ Placement
 
 ``make place-lane`` runs synthesis, then the stages ``1_floorplan`` to ``7_place`` under
 ``build/lane``, each reading the previous database, and reports timing at SS with 5% derates and
-30 ps of uncertainty. Global placement is timing driven at a target density of 0.45. The last
+30 ps of uncertainty. Global placement is timing driven at a target density of 0.45, with one
+free site on each side of every cell, which spreads the logic under the tiles' pin fields
+(``lane-20``). The last
 stage buffers the ports, repairs slew, capacitance and fanout (the ``scan_en`` tree among them),
 legalizes, and repairs setup with a margin of 20 ps. Hold waits for the clock tree. The tile's
 views, slow, fast and typical, come from the tile's flow (``make tile-views``), and the lane
@@ -323,6 +364,11 @@ at its point of the row before global placement, found by a pattern on the insta
      - 0.6 of the way from the centre of the source tile to that of the farthest tile fed
      - a relay's second hop drives up to four tiles' pins, each with the tile's setup behind it,
        while its first hop drives one register
+   * - the NCO's phase and frequency registers of each tile
+     - south
+     - the centre of their tile
+     - they drive only that tile's ``nco`` pins, and timing-driven placement had left tile 0's
+       500 um away (``lane-16``)
 
 A region spans its band's height, less 2 um at the die's edge and 8 um along the tile row, where
 the logic at the tiles' pins must not be walled off. It is sized for its registers at half
@@ -334,52 +380,88 @@ the relay register in the RTL that this note once proposed is not needed for now
 Global route
 ------------
 
-``make grt-lane`` adds the stage ``8_global_route``. Signals are routed on M2 to M7. The router
-counts the rails, straps and the tiles' obstructions itself, so the capacity cuts stand only for
-what it can't see. M2 and M3 keep a fifth back for pin access and the nets inside one gcell. M4
-to M7 are cut by 0.15 only, because the pass-through bus crosses each channel on every second
-track of M4 and M6 over its band, and M7 is the only layer over the tiles. The stage estimates
-parasitics from the routes, writes the timing reports and the layers of the long nets
-(``grt_long_nets.rpt``), and fails on any overflow.
+``make grt-lane`` adds the stage ``8_global_route``. Signals are routed on M2 to M7 and clock nets
+on M5 to M7. The router counts the rails, straps and the tiles' obstructions itself, so the
+capacity cuts stand only for what it can't see. M2 and M3 keep a fifth back for pin access and the
+nets inside one gcell. M4 to M7 are cut by 0.15 only, because the pass-through bus crosses each
+channel on every second track of M4 and M6 over its band, and M7 is the only layer over the
+tiles. The stage routes, repairs setup on the routes' parasitics with a margin of 10 ps, routes
+again, and writes the timing reports and the layers of the long nets (``grt_long_nets.rpt``). It
+saves its database for the tree in any case, and ``grt-lane`` fails on any overflow. Placement
+prices the long hops of the bands with the average wire, and only the routes show how they must
+be buffered (-94.2 ps before the repair and +39.8 ps after it in ``lane-21``).
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - placement
-     - WNS at placement
      - WNS at global route
      - TNS at global route
      - overflow
-     - cells (no taps)
    * - ``lane-06``
      - platform average, no guides
-     - -32.3 ps
      - -256.1 ps
      - -33,475.6 ps
      - 3
-     - 54,587
    * - ``lane-10``
-     - platform average, guides
-     - +72.0 ps
+     - platform average, guides, M5 band straps
      - +12.4 ps
      - 0
      - 20
-     - 57,973
-   * - ``lane-11``
-     - M4 to M7, guides
-     - -65.9 ps
-     - -195.6 ps
-     - -500.7 ps
-     - 7
-     - 52,512
+   * - ``lane-14``
+     - ``lane-10`` on the routed tile's views
+     - -81.1 ps
+     - -826.7 ps
+     - 11
+   * - ``lane-16``
+     - M3 band straps
+     - -84.1 ps
+     - -1,293.6 ps
+     - 5
+   * - ``lane-27``
+     - tile latency, NCO guides, spread, repair on the routes, clock on M5 to M7
+     - +49.1 ps
+     - 0
+     - 2
 
-In ``lane-10`` the worst paths at global route run from the exchange's relays to the tiles'
-``xn_data`` pins and between the exchange's own registers (+12.4 to +26.3 ps), then the NCO's
-relay to its tile phases (+17.6 ps) and the bias quarter sums to the error (+30.3 ps).
+In ``lane-10`` all 20 tracks lay on the south band's M5 strap columns under the tiles. With the
+straps on M3 none is left on a strap column. The 1 to 5 tracks that remain lie under the tiles'
+pin fields, where ``adc_data``, ``xo_data`` and ``xn_data`` stand on every second M3 track, and
+small changes to placement move them from one field to another (``runs/lane-14_band_grid.rst``).
+Each of those gcell edges still has free tracks. ``grt-lane`` therefore still fails on
+``lane-27``'s 2 tracks.
 
-The overflow of 20 tracks is one track on each of 20 gcell edges, 18 on M4. All lie on M5 straps
-of the south band in the strip under the tiles, where the via stacks from the rails to M5 take
-M4 tracks along every strap and the band's buses meet the tiles' pins. Smaller cuts leave 4 to 12
-tracks (``lane-10a`` to ``lane-10e``). The fix belongs to the bands' grid or to the spread of
-that strip and is still open, so ``grt-lane`` fails for now.
+Routing
+-------
+
+``make final-lane`` runs the stages ``9_cts`` to ``12_final``. The tree starts from the database
+of ``8_global_route``. ``route.tcl`` routes globally, repairs setup and then hold at SS and FF on
+the routes, and routes again. Detailed routing starts only with timing within 20 ps and at most
+``route_overflow_allowance`` (5) tracks over the adjusted capacity, on edges with free tracks.
+``fill.tcl`` fills every row with the filler of its flavour, and ``final.tcl`` writes the database,
+DEF and netlist before it extracts. ``make gds-lane`` streams the final DEF with the platform's
+layer map, with the cells and the tile's GDS merged in as instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lane-29``
+   * - WNS at SS, extracted
+     - -24.2 ps (TNS -470.1 ps)
+   * - worst hold at SS and FF
+     - 17.7 ps, 10.0 ps
+   * - overflow before detailed routing
+     - 4 tracks
+   * - router violations
+     - 0
+   * - cells, taps and fill aside
+     - 63,926 (8,245.5 um2)
+   * - hold buffers
+     - 5,254
+
+The worst setup paths run from the ``adc_data`` ports into ``u_adc_input.port_data``. Those
+registers are clocked before the mean arrival that the input budgets count from, and the 5%
+derate on each side of a 580 ps insertion makes up half of that gap. The ``scan_en`` nets to the
+clock gates' ``SE`` pins break the 320 ps slew limit on the extracted wires (746 ps at worst).

@@ -30,3 +30,16 @@ tile-09,tile,clock tree,28.9,0.0,10.0,n/a,n/a,4593.9,29255,0.0,skew 12.7 ps and 
 tile-10,tile,routed,26.4,0.0,5.7,0,0,4593.9,29255,0.0,extracted; hold 21.1 ps at SS and 5.7 at FF; skew 17.1/12.4/11.2 ps and insertion 232.7/163.7/125.7 ps at SS/TT/FF; GDS and views written
 tile-11,tile,sign-off,30.5,0.0,5.5,0,0,4593.9,29255,0.0,sign-off of tile-10 FAIL: IR 0.451% VDD and 0.417% VSS; freeze_resume seed 11; xn_valid without buffer; figures are sign-off's; port buffers added after and passed electrical
 tile-12,tile,sign-off,37.4,0.0,5.5,0,0,4630.6,29497,0.0,M5 straps 0.312 um (5 V5 cuts and 8/6/5 stack cuts); IR 0.288% VDD and 0.337% VSS at 26.9 mW; recorded run FAIL only on stale pending rows; PASS once they were removed
+lane-14,lane,global route,-81.1,-826.7,26.3,11,n/a,n/a,n/a,0.0,routed tile views of tile-10; grid of lane-10; worst u_exchange wrap to xn_data of tiles 0 and 7; stage fails
+lane-15,lane,global route,-149.8,-1258.5,20.3,14,n/a,n/a,n/a,0.0,VSS M5 straps halfway between the VDD straps; overflow still at strap columns; not kept
+lane-16,lane,global route,-84.1,-1293.6,21.3,5,n/a,n/a,n/a,0.0,band straps on M3 in place of M5; no overflow left at a strap column; worst u_nco.tile_phase to tile 0
+lane-17,lane,global route,-2.9,-2.9,16.4,7,n/a,n/a,n/a,0.0,tile pins timed at the view's latest clock tree path; NCO tile registers guided under their tiles; placement 81.2 ps
+lane-19,lane,global route,4.1,0.0,14.6,17,n/a,n/a,n/a,0.0,lane-17 with routability-driven placement and the strip under the row held to 10%; not kept
+lane-20,lane,global route,-94.2,-1143.8,n/a,2,n/a,n/a,n/a,0.0,lane-17 with one free site beside every cell in global placement
+lane-21,lane,global route,39.8,0.0,n/a,1,n/a,n/a,n/a,0.0,lane-20 with setup repaired on the global routes and a second route; -94.2 ps before the repair
+lane-25,lane,global route,42.2,0.0,n/a,17,n/a,n/a,n/a,0.0,lane-21 with 2.16 um more of the row blocked for cells; overflow gathered at the new edge; not kept
+lane-26,lane,global route,42.9,0.0,n/a,14,n/a,n/a,n/a,0.0,lane-21 with M6 band straps at 21.6 um; not kept
+lane-27,lane,global route,49.1,0.0,n/a,2,n/a,n/a,n/a,0.0,lane-21 with clock nets on M5 to M7; placement for the tree; grt-lane fails on the 2 tracks
+lane-28,lane,clock tree,8.2,0.0,9.8,n/a,n/a,n/a,n/a,0.0,estimated; skew 24.5 ps and insertion 613.0 ps at SS; tiles' registers within 15 ps of the top's; 1632 hold buffers; scan_en nets at most 26 pins
+lane-29,lane,routed,-24.2,-470.1,10.0,4,0,8245.5,63926,0.0,extracted; hold 17.7 ps at SS and 10.0 at FF; skew 37.7/36.9/47.1 ps and insertion 578.4/412.4/318.5 ps at SS/TT/FF; 5254 hold buffers in all; GDS with the tile merged; scan_en ICG nets over the slew limit
+lane-30,lane,sign-off,-7.5,n/a,n/a,n/a,n/a,8245.5,63926,0.0,sign-off of lane-29; lvs grid macros pass; structure equiv rtl crossings fail; placement power ir error; timing and drc had not finished when this row was written

@@ -16,7 +16,8 @@ reason = "The scan chains are stitched after placement, and scan_en is held at 0
 # LAYOUT
 [files]
 synth = "build/lane/synth/kkr_lane.v"
-def = "build/lane/7_place.def"
+def = "build/lane/12_final.def"
+gds = "build/lane/kkr_lane.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +31,7 @@ sdc = ["constraints/kkr_lane.shift.sdc"]
 name = "kkr_tile"
 lef = "build/tile/views/kkr_tile.lef"
 lib = { slow = "build/tile/views/kkr_tile_ss.lib", typical = "build/tile/views/kkr_tile_tt.lib", fast = "build/tile/views/kkr_tile_ff.lib" }
+gds = "build/tile/kkr_tile.gds"
 
 
 # PORTS BEYOND THE SPECIFICATION'S
@@ -254,3 +256,37 @@ VSS = [
     ["M9", 1072.950, 119.000], ["M9", 1072.950, 123.000], ["M9", 1072.950, 127.000], ["M9", 1072.950, 131.000],
     ["M9", 1081.150, 119.000], ["M9", 1081.150, 123.000], ["M9", 1081.150, 127.000], ["M9", 1081.150, 131.000],
 ]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "Each reset port is asynchronous and enters only its own domain's two-flop synchronizer, then a stretch counter."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request", "u_config_crossing.ack", "u_config_crossing.alive", "u_config_crossing.core_ready"]
+reason = "The four-phase handshake's request and acknowledge, and the core's out-of-reset and configuration-valid flags, each pass a kkr_sync into the other domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.hold_*"]
+reason = "The forward bundle is held stable while the request is up and is taken in the core only after the synchronized request is seen."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.readback_*"]
+reason = "The readback is held stable while the acknowledge is up and is taken on pclk only after the synchronized acknowledge is seen."
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "No register has bits 31 to 24, and APB writes them as part of every 32-bit word."
+
+# SCAN THROUGH THE TILES
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["u_tile*/scan_in*"]
+stage = "layout"
+reason = "The tiles' scan inputs are tied low in the RTL and joined into the lane's chains after placement."

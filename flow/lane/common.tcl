@@ -19,12 +19,28 @@ proc open_stage {} {
     read_constraints
 }
 
+# Setup at SS and hold at SS and FF, each corner with its own cells and tile view.
+proc open_corners {corners} {
+    define_corners {*}$corners
+    read_lef $::tech_lef
+    foreach lef $::env(LANE_LEFS) {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib $::env(LANE_[string toupper $corner]_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::env(STAGE_IN)
+    read_constraints
+}
+
 proc wire_models {} {
     set_dont_use $::env(LANE_DONT_USE)
     # The platform's average wire. Global routing leaves about 40% of the length of the bands'
     # long nets on M1 to M3, so an estimate on the upper layers alone is far too fast.
     source $::rc_script
-    set_routing_layers -signal $::signal_layers -clock $::signal_layers
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 proc block {} {
@@ -111,16 +127,149 @@ proc report_file {name} {
 }
 
 # TILE CLOCK
-# The top's tree will reach each tile's clk pin earlier by the tile's own insertion delay, so
-# that the tile's registers and the top's see the same clock. With ideal clocks that is a
-# negative latency at the pin. A tile view from a layout without a tree has no insertion delay.
+# The tile's views give its clk pin a clock tree path, the delay from the pin to its registers,
+# as a table over the slew at the pin. This reads the earliest (min) or latest (max) path at a
+# slew in ps.
+proc tile_view_insertion {lib bound slew} {
+    set text [read_file $lib]
+    set path [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $bound]
+    if {![regexp $path $text -> template values]} {
+        error "$lib has no clock tree path"
+    }
+    if {$template eq "scalar"} {
+        return $values
+    }
+    set index [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $index $text -> slews]} {
+        error "$lib: no index for the template $template of the clock tree path"
+    }
+    set slews [split $slews ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+    set s0 [lindex $slews [expr {$i - 1}]]
+    set s1 [lindex $slews $i]
+    set v0 [lindex $values [expr {$i - 1}]]
+    set v1 [lindex $values $i]
+    return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# The top's tree reaches each tile's clk pin earlier by the tile's insertion delay, the latest
+# path at tile_clock_slew, so that the tile's registers and the top's see the same clock. With
+# ideal clocks the timer moves the pin early by the earliest path at no slew only, and a latency
+# on the pins makes up the rest.
 proc tile_clock_arrival {} {
-    if {$::tile_clock_insertion == 0.0} return
+    set lib [tile_lib]
+    set rest [expr {[tile_view_insertion $lib max $::tile_clock_slew] - [tile_view_insertion $lib min 0.0]}]
     set pins {}
     foreach inst [tiles] {
         lappend pins [get_pins [$inst getName]/clk]
     }
-    set_clock_latency [expr {-$::tile_clock_insertion}] $pins
+    set_clock_latency [expr {-$rest}] $pins
+    return $rest
+}
+
+proc tile_lib {{corner ss}} {
+    set lib [lindex [expr {[info exists ::env(LANE_[string toupper $corner]_LIBS)] ? $::env(LANE_[string toupper $corner]_LIBS) : $::env(LANE_LIBS)}] end]
+    if {![string match *$::tile_master* [file tail $lib]]} {
+        error "the last library $lib is not the tile's view"
+    }
+    return $lib
+}
+
+# ROUTING CAPACITY
+# Rails, straps and the tiles' obstructions are counted by the router, so the cuts stand only
+# for what it can't see. M2 and M3 keep a fifth back for pin access and the nets inside one
+# gcell, as in the tile. The pass-through bus crosses every channel on every second track of
+# M4 and M6 over its 17.5 um band, about half of those tracks, and M7 is the only layer over
+# the tiles, so M4 to M7 are cut by 0.15 only.
+proc routing_capacity {} {
+    set_global_routing_layer_adjustment M2-M3 0.20
+    set_global_routing_layer_adjustment M4-$::top_signal_layer 0.15
+}
+
+# The route is finished even with overflow, so that timing and the congestion report are
+# written. The router writes the report only when overflow is left, one entry per gcell edge.
+proc route_globally {congestion} {
+    file delete $congestion
+    global_route -allow_congestion -congestion_report_file $congestion
+    set overflow 0
+    if {[file exists $congestion]} {
+        foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read_file $congestion]] {
+            incr overflow $tracks
+        }
+    }
+    return $overflow
+}
+
+# CLOCK FIGURES
+# Arrival of the rising edge at a pin in a corner, midway between early and late, and the late
+# slew, worse of rise and fall.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at [get_full_name $pin] in $corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc clock_slew {pin corner} {
+    with_output_to_variable text [list report_slews -scene $corner $pin]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        error "no slew at [get_full_name $pin] in $corner"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# Register clock pins of clk (the scan flops), then pclk's. Clock gates sit higher in the tree.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match SDF* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        if {[get_full_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# One line for each corner: the top's registers on clk (min, mean, max arrival, skew, worst
+# slew), and each tile's registers as its clk pin plus the view's latest clock tree path at
+# that pin's slew, against the top's mean.
+proc report_clock_figures {corners name} {
+    set report [open [report_file $name] w]
+    set sinks [register_clock_pins clk]
+    puts $report [format "%-6s %6s %8s %8s %8s %8s %8s" corner sinks min_ps mean_ps max_ps skew_ps slew_ps]
+    set figures {}
+    foreach corner $corners {
+        set arrivals {}
+        set worst 0.0
+        foreach pin $sinks {
+            lappend arrivals [clock_arrival $pin $corner]
+            set worst [expr {max($worst, [clock_slew $pin $corner])}]
+        }
+        set sorted [lsort -real $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+        puts $report [format "%-6s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $corner [llength $sinks] \
+            [lindex $sorted 0] $mean [lindex $sorted end] $skew $worst]
+        dict set figures $corner [list $mean $skew $worst]
+    }
+    puts $report ""
+    puts $report [format "%-6s %-8s %8s %8s %10s %12s" corner tile pin_ps slew_ps insertion registers_off]
+    foreach corner $corners {
+        lassign [dict get $figures $corner] mean
+        foreach entry [tile_row] {
+            lassign $entry index inst
+            set pin [get_pins [$inst getName]/clk]
+            set arrival [clock_arrival $pin $corner]
+            set slew [clock_slew $pin $corner]
+            set insertion [tile_view_insertion [tile_lib $corner] max $slew]
+            puts $report [format "%-6s %-8s %8.1f %8.1f %10.1f %12.1f" $corner [$inst getName] $arrival $slew \
+                $insertion [expr {$arrival + $insertion - $mean}]]
+        }
+    }
+    close $report
+    return $figures
 }
 
 # SUPPLY
@@ -247,11 +396,38 @@ proc exchange_relay_groups {} {
     return $entries
 }
 
+# NCO TILE REGISTERS
+# Each tile's phase and frequency registers in the NCO drive only that tile's nco pins, near the
+# middle of its south edge, so each tile's group stands under its centre.
+proc nco_tile_groups {} {
+    set row [tile_row]
+    set master [[lindex $row 0 1] getMaster]
+    set width [llength [lsearch -all [lmap mterm [$master getMTerms] {$mterm getName}] {nco_phase*}]]
+    set west [row_x 0.0]
+    set east [row_x 1.0]
+    set entries {}
+    foreach entry $row {
+        lassign $entry index inst
+        set bits {}
+        for {set bit 0} {$bit < $width} {incr bit} {
+            lappend bits [expr {$index * $width + $bit}]
+        }
+        set centre [ord::dbu_to_microns [expr {[lindex [$inst getOrigin] 0] + [$master getWidth] / 2}]]
+        lappend entries nco_tile_$index "^u_nco\\.tile_(phase|freq)\\\[([join $bits |])\\\]" \
+            [format %.3f [expr {($centre - $west) / ($east - $west)}]] south
+    }
+    return $entries
+}
+
+proc guide_entries {} {
+    return [concat $::guide_groups [exchange_relay_groups] [nco_tile_groups]]
+}
+
 # Where each guide group stands, in um of x: the spread and the median.
 proc report_guided {name} {
     set report [open [report_file $name] w]
     puts $report [format "%-24s %6s %9s %9s %9s %9s" group cells x_min x_median x_max target_x]
-    foreach {group pattern fraction band} [concat $::guide_groups [exchange_relay_groups]] {
+    foreach {group pattern fraction band} [guide_entries] {
         set xs {}
         foreach inst [guide_members $pattern] {
             lassign [$inst getLocation] x y

@@ -27,6 +27,12 @@ puts "pass-through nets between tiles: $pass_nets"
 
 source flow/lane/guides.tcl
 
+# SPREAD
+# The logic at the tiles' south pins gathers in the band's top rows, where global routing ran
+# short of tracks (lane-16). A free site on each side of every cell spreads it and leaves room
+# for pin access on M2.
+set_placement_padding -global -left $cell_padding -right $cell_padding
+
 # The scan flops' SI pins are still open, so the first placement follows the function alone.
 global_placement -timing_driven -density $place_density
 

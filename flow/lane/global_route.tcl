@@ -4,29 +4,20 @@ open_stage
 wire_models
 tile_clock_arrival
 
-# ROUTING CAPACITY
-# Rails, straps and the tiles' obstructions are counted by the router, so the cuts stand only
-# for what it can't see. M2 and M3 keep a fifth back for pin access and the nets inside one
-# gcell, as in the tile. The pass-through bus crosses every channel on every second track of
-# M4 and M6 over its 17.5 um band, about half of those tracks, and M7 is the only layer over
-# the tiles, so M4 to M7 are cut by 0.15 only.
-set_global_routing_layer_adjustment M2-M3 0.20
-set_global_routing_layer_adjustment M4-$top_signal_layer 0.15
+routing_capacity
 
-# The route is finished even with overflow, so that timing and the congestion report are
-# written, and the stage fails at its end. The router writes the report only when overflow is
-# left, one entry per gcell edge.
 set congestion [report_file grt_congestion.rpt]
-file delete $congestion
-global_route -allow_congestion -congestion_report_file $congestion
+route_globally $congestion
+estimate_parasitics -global_routing
+set first_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
-set overflow 0
-if {[file exists $congestion]} {
-    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read_file $congestion]] {
-        incr overflow $tracks
-    }
-}
-
+# REPAIR ON THE ROUTES
+# Placement prices the long hops of the bands with the average wire, and their buffering is
+# judged only here. Setup is repaired on the routes' parasitics, and the route is made again.
+repair_timing -setup -setup_margin $grt_setup_margin
+detailed_placement
+check_placement -verbose
+set overflow [route_globally $congestion]
 estimate_parasitics -global_routing
 
 # TIMING AT SS
@@ -71,13 +62,12 @@ foreach layer_name [lsort [dict keys $lengths]] {
 close $layer_report
 
 set summary [open [report_file grt_summary.rpt] w]
+puts $summary [format "wns_before_repair_ps %.1f" $first_wns]
 puts $summary [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary "overflow $overflow"
 close $summary
 
-if {$overflow} {
-    error "global route left $overflow tracks of overflow, see $congestion"
-}
-
-save_stage
+# The database is saved even with overflow, for the tree, and grt-lane fails on it. The route
+# stage routes again after the tree and judges the overflow there.
+save_stage 1

@@ -3,9 +3,9 @@
 # history registers hold tiles 5 to 7's previous samples for outputs 0 to 4, above both ends.
 # The bias loop adds tiles 0 to 3 and 4 to 7 in its quarter sums before the centre adds the
 # halves. The exchange's relays feed tiles up to four apart, and across the row for the next
-# and previous vectors. Timing-driven placement left many of these registers near one end of
-# their paths, where one hop spanned most of the distance, and global routing made such hops
-# 150 to 300 ps slower than placement had estimated. Each group gets an exclusive region at its
+# and previous vectors. The NCO's tile registers drive one tile each. Timing-driven placement
+# left many of these registers near one end of their paths, where one hop spanned most of the
+# distance, and global routing made such hops 150 to 300 ps slower than placement had estimated. Each group gets an exclusive region at its
 # point of the row, so that the hops on either side of it share the distance.
 set row [tile_row]
 set row_height [ord::dbu_to_microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
@@ -25,7 +25,7 @@ proc snap {value step {origin 0.0}} {
 # Groups of one band whose points lie closer than guide_min_width share one region, at the
 # mean of their points weighted by their counts, so that no two regions overlap.
 set points {}
-foreach {group pattern fraction band} [concat $guide_groups [exchange_relay_groups]] {
+foreach {group pattern fraction band} [guide_entries] {
     lappend points [list $band [row_x $fraction] [guide_members $pattern]]
 }
 set regions {}

@@ -33,10 +33,14 @@ $(LANE_SIGNOFF_TT_LIB): $(LANE_TILE_TT_LIB)
 # LIBRARIES
 # The top's cells come from the same flavours as the tile's. The tile's view comes last.
 LANE_SS_LIBS := $(TILE_SS_LIBS) $(LANE_TILE_SS_LIB)
+LANE_FF_LIBS := $(TILE_FF_LIBS) $(LANE_TILE_FF_LIB)
+LANE_TT_LIBS := $(TILE_TT_LIBS) $(LANE_TILE_TT_LIB)
 LANE_LEFS := $(TILE_LEFS) $(LANE_TILE_LEF)
 LANE_DONT_USE := $(TILE_DONT_USE)
 
 export LANE_BUILD
+
+LANE_FINAL := $(LANE_BUILD)/12_final
 
 # SYNTHESIS
 LANE_NETLIST := $(LANE_BUILD)/synth/$(LANE).v
@@ -54,6 +58,7 @@ $(LANE_BUILD)/$(1).odb: $(LANE_FLOW)/$(2).tcl $(3) $(LANE_STAGE_DEPS)
 	mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
 	STAGE_IN=$(3) STAGE_OUT=$$@ LANE_SDC=$(LANE_SDC_FUNC) LANE_NETLIST=$(LANE_NETLIST) \
 	LANE_LEFS='$(LANE_LEFS)' LANE_LIBS='$(LANE_SS_LIBS)' LANE_DONT_USE='$(LANE_DONT_USE)' \
+	LANE_SS_LIBS='$(LANE_SS_LIBS)' LANE_FF_LIBS='$(LANE_FF_LIBS)' LANE_TT_LIBS='$(LANE_TT_LIBS)' \
 	$$(call run_layout,$(LANE_FLOW)/$(2).tcl,$(LANE_BUILD)/logs/$(1).log)
 endef
 
@@ -65,6 +70,24 @@ $(eval $(call lane_stage,5_global_place,global_place,$(LANE_BUILD)/4_scan_swap.o
 $(eval $(call lane_stage,6_scan_stitch,scan_stitch,$(LANE_BUILD)/5_global_place.odb))
 $(eval $(call lane_stage,7_place,place,$(LANE_BUILD)/6_scan_stitch.odb))
 $(eval $(call lane_stage,8_global_route,global_route,$(LANE_BUILD)/7_place.odb))
+
+# CLOCK TREE, ROUTE, FILL AND FINAL
+# The tree starts from the placement as repaired on the global routes.
+$(eval $(call lane_stage,9_cts,cts,$(LANE_BUILD)/8_global_route.odb))
+$(eval $(call lane_stage,10_route,route,$(LANE_BUILD)/9_cts.odb))
+$(eval $(call lane_stage,11_fill,fill,$(LANE_BUILD)/10_route.odb))
+$(eval $(call lane_stage,12_final,final,$(LANE_BUILD)/11_fill.odb))
+
+$(LANE_BUILD)/9_cts.odb $(LANE_BUILD)/10_route.odb $(LANE_BUILD)/12_final.odb: $(LANE_TILE_FF_LIB)
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(LANE_FINAL).odb
+
+# CLOCK REPORT
+# Register clock pins of the top and the tiles' clk pins at SS, TT and FF on the extracted SPEF.
+$(LANE_BUILD)/reports/clock_final.rpt: $(LANE_FINAL).odb $(LANE_FLOW)/clock_report.tcl $(LANE_STAGE_DEPS)
+	STAGE_IN=$< CLOCK_SPEF=$(LANE_FINAL).spef LANE_SDC=$(LANE_SDC_FUNC) LANE_LEFS='$(LANE_LEFS)' LANE_LIBS='$(LANE_SS_LIBS)' \
+	LANE_SS_LIBS='$(LANE_SS_LIBS)' LANE_FF_LIBS='$(LANE_FF_LIBS)' LANE_TT_LIBS='$(LANE_TT_LIBS)' LANE_DONT_USE='$(LANE_DONT_USE)' \
+	$(call run_layout,$(LANE_FLOW)/clock_report.tcl,$(LANE_BUILD)/logs/clock_final.log)
+	cat $@
 
 # The guides are set up at the start of global placement.
 $(LANE_BUILD)/5_global_place.odb: $(LANE_FLOW)/guides.tcl
@@ -88,6 +111,10 @@ $(LANE_BUILD)/reports/row.png: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/picture.tc
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_BUILD)/7_place.def PICTURE=$@ PICTURE_VIEW=row \
 	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/row_picture.log 2>&1
 
+$(LANE_BUILD)/reports/strip.png: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_BUILD)/7_place.def PICTURE=$@ PICTURE_VIEW=strip \
+	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/strip_picture.log 2>&1
+
 # IR ESTIMATE
 # Before placement, from the grid's settings and the tile's supply pins. The tiles draw their
 # estimated virus power, the top's own cells theirs, as in the floorplan notes.
@@ -100,16 +127,53 @@ $(LANE_BUILD)/reports/ir_estimate.json: scripts/ir_estimate.py $(LANE_FLOW)/sett
 		--json $@.tmp --sources $(LANE_BUILD)/reports/power_sources.toml
 	mv $@.tmp $@
 
+# GDS
+# The final DEF streamed with the platform's layer map, the cells' layouts and the tile's GDS
+# merged in as instances. The technology file names the LEFs relative to the DEF's folder.
+LANE_GDS := $(LANE_BUILD)/$(LANE).gds
+LANE_TILE_GDS ?= $(TILE_BUILD)/$(TILE).gds
+LANE_CELL_GDS := $(foreach vt,$(TILE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_LYT := $(LANE_BUILD)/gds/$(LANE).lyt
+
+$(LANE_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(LANE_TILE_LEF)
+	mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LANE_LEFS) --reference-dir $(LANE_BUILD)
+
+$(LANE_GDS): $(LANE_FINAL).def $(LANE_LYT) $(LANE_CELL_GDS) $(LANE_TILE_GDS)
+	klayout -zz -rd design_name=$(LANE) -rd in_def=$(LANE_FINAL).def -rd in_files="$(LANE_CELL_GDS) $(LANE_TILE_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE_LYT) -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	! grep -q "ERROR\|WARN" $(LANE_BUILD)/logs/gds.log || { grep "ERROR\|WARN" $(LANE_BUILD)/logs/gds.log | head; rm -f $@; exit 1; }
+
 # TARGETS
 synth-lane: $(LANE_NETLIST)
 	$(PYTHON) scripts/slvt_share.py $(LANE_NETLIST)
 
 floorplan-lane: $(LANE_BUILD)/3_pdn.odb $(LANE_BUILD)/reports/grid.png
 
-place-lane: $(LANE_BUILD)/reports/timing.rpt $(LANE_BUILD)/reports/placement.png $(LANE_BUILD)/reports/row.png
+place-lane: $(LANE_BUILD)/reports/timing.rpt $(LANE_BUILD)/reports/placement.png $(LANE_BUILD)/reports/row.png \
+	$(LANE_BUILD)/reports/strip.png
 
 grt-lane: $(LANE_BUILD)/8_global_route.odb
 	cat $(LANE_BUILD)/reports/grt_summary.rpt $(LANE_BUILD)/reports/grt_long_nets.rpt
+	@awk '$$1 == "overflow" && $$2 > 0 {print "global route left " $$2 " tracks of overflow"; exit 1}' $(LANE_BUILD)/reports/grt_summary.rpt
+
+cts-lane: $(LANE_BUILD)/9_cts.odb
+	cat $(LANE_BUILD)/reports/cts_summary.rpt
+
+route-lane: $(LANE_BUILD)/10_route.odb
+	cat $(LANE_BUILD)/reports/route_summary.rpt
+
+final-lane: $(LANE_FINAL).odb
+	cat $(LANE_BUILD)/reports/final_summary.rpt
+
+clock-lane: $(LANE_BUILD)/reports/clock_final.rpt
+
+gds-lane: $(LANE_GDS)
+
+signoff-lane: $(LANE_GDS) $(LANE_FINAL).def
+	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --out build/signoff/$(LANE)_full
 
 ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
 
@@ -129,8 +193,11 @@ ci-lane: $(LANE_CI_NETLIST)
 	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --early $(LANE_CI_NETLIST) --out build/ci/signoff/$(LANE).early
 
 clean-lane:
-	rm -rf $(LANE_BUILD)/synth $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/views $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.def $(LANE_BUILD)/*.v
+	rm -rf $(LANE_BUILD)/synth $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/views $(LANE_BUILD)/gds \
+		$(LANE_BUILD)/*.odb $(LANE_BUILD)/*.def $(LANE_BUILD)/*.v $(LANE_BUILD)/*.spef $(LANE_BUILD)/*.gds
 
 EARLY_TARGETS += early-lane
+SIGNOFF_TARGETS += signoff-lane
 
+.PHONY: cts-lane route-lane final-lane clock-lane gds-lane signoff-lane
 .PHONY: synth-lane floorplan-lane place-lane grt-lane ir-estimate early-lane ci-lane clean-lane

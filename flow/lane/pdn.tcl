@@ -16,13 +16,16 @@ set row [tile_row]
 set x0 [ord::dbu_to_microns [lindex [[lindex $row 0 1] getOrigin] 0]]
 
 # BAND GRID
-# Rails on every row, and M5 and M6 straps as in the tile at twice its pitch, since the bands
-# draw a small part of the tiles' current density.
+# Rails on every row, vertical straps on M3 and M6 straps, at twice the tile's pitch, since the
+# bands draw a small part of the tiles' current density. Vertical straps on M5 (lane-10) took a
+# stack of vias from every rail, whose M4 pads blocked the M4 tracks where the band's buses
+# cross each strap, and global routing overflowed there under the tiles. From M3 the rails need
+# one cut, and a strap climbs through M4 only where it meets an M6 strap.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $m5_strap_pitch -offset $m5_strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer $band_strap_layer -width $band_strap_width -spacing $band_strap_spacing \
+    -pitch $band_strap_pitch -offset $band_strap_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_strap_pitch -offset $m6_strap_offset -starts_with POWER
 
@@ -53,8 +56,8 @@ for {set strap 0} {$strap < 2 * $m9_strap_pairs} {incr strap} {
 # CONNECTIONS
 # Cut pitches above M6 keep the via arrays inside the kit's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers [list M2 $band_strap_layer]
+add_pdn_connect -grid core -layers [list $band_strap_layer M6]
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9

@@ -7,13 +7,24 @@ foreach lef $::env(LANE_LEFS) {
 read_def $::env(STAGE_DEF)
 
 # grid: tiles and the straps above M6; cells: placed cells and tiles, no wires; row: the whole
-# die with the guide regions
+# die with the guide regions; strip: the south band's top under tiles 3 and 4, with M4, M5 and
+# the cuts between them
 if {$::env(PICTURE_VIEW) eq "grid"} {
     save_image -width 2400 \
         -display_option {Layers/* false} \
         -display_option {Layers/M7 true} \
         -display_option {Layers/M8 true} \
         -display_option {Layers/M9 true} \
+        -display_option {Nets/* true} \
+        -display_option {Instances/* true} \
+        -display_option {Instances/Physical/* false} \
+        $::env(PICTURE)
+} elseif {$::env(PICTURE_VIEW) eq "strip"} {
+    save_image -width 2400 -area {515 38 585 62} \
+        -display_option {Layers/* false} \
+        -display_option {Layers/M4 true} \
+        -display_option {Layers/V4 true} \
+        -display_option {Layers/M5 true} \
         -display_option {Nets/* true} \
         -display_option {Instances/* true} \
         -display_option {Instances/Physical/* false} \

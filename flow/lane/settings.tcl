@@ -13,6 +13,7 @@ set die_height 150.0
 set core_margin 1.08
 set bump_pitch 50.0
 set signal_layers M2-M7
+set clock_layers M5-M7                  ;# the tree's trunks run for hundreds of um
 set top_signal_layer M7
 
 # TILE ROW
@@ -23,9 +24,9 @@ set tile_channel_max 10.0
 set tile_grid_x 0.432                   ;# sites, M1, M3 and M5 tracks all repeat here
 set tile_grid_y 8.64                    ;# rows, M2, M4 and M6 tracks all repeat here
 set tile_halo 1.08
+set tile_clock_slew 40.0                ;# ps at the tiles' clk pins at SS, for their insertion delay
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set tile_clock_insertion 0.0            ;# ps, from the tile's view; none before its tree
 
 # BANDS
 set south_band 60.48
@@ -39,10 +40,11 @@ set pin_length 0.3
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap_width 0.12
-set m5_strap_spacing 0.072
-set m5_strap_pitch 10.8
-set m5_strap_offset 0.300
+set band_strap_layer M3                 ;# vertical straps of the bands, on the rails
+set band_strap_width 0.090              ;# M3 takes only some widths
+set band_strap_spacing 0.072
+set band_strap_pitch 10.8
+set band_strap_offset 0.300
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 10.8
@@ -67,7 +69,29 @@ set sync_first_stage_pattern {*first_stage*}
 
 # PLACEMENT
 set place_density 0.45
+set cell_padding 1                      ;# sites kept free on each side of a cell
 set setup_margin 20
+set grt_setup_margin 10
+
+# CLOCK TREE
+# Times in ps. The slew aim is at SS; sign-off's limit of 60 ps holds at TT. Registers on port
+# paths must stay within 30 ps of the mean arrival.
+set clock_wire_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 30
+set cts_max_slew 60
+set scan_en_fanout 40                   ;# pins on one net of the scan_en tree, at most
+set clock_strip_height 8.64             ;# um under the tile row kept free of the tree's cells
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTE AND FINISH
+set route_slack_allowance 20
+set route_overflow_allowance 5          ;# tracks, on gcell edges that still have free tracks
+set extraction_rules $platform_dir/rcx_patterns.rules
+set m8_extraction_ohms_per_um 0.0084    ;# kohm per um, the extraction rules' values
+set m9_extraction_ohms_per_um 0.0089
 
 # PLACEMENT GUIDES
 # Registers of the paths that cross the row, as patterns on instance names, each with the
