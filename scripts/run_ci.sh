@@ -25,8 +25,8 @@ step() {
 }
 
 step model /usr/bin/python3 -m pytest -q tests/test_model.py
-step function-lane signoff run signoff/kkr_lane.toml --only lock,design,bench,mutants --out build/ci/signoff/kkr_lane
-step function-tile signoff run signoff/kkr_tile.toml --only lock,design,bench,mutants --out build/ci/signoff/kkr_tile
+step function-lane signoff run signoff/kkr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/kkr_lane
+step function-tile signoff run signoff/kkr_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/kkr_tile
 step latency tests/run_latency.sh
 step flow-tile make --no-print-directory ci-tile
 step early-lane make --no-print-directory ci-lane
