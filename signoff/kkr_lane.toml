@@ -8,10 +8,10 @@ from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The scan chains are stitched after placement, and scan_en is held at 0 in functional mode."
+reason = "The scan chains are stitched after placement, and scan_en is held at 0 in functional mode. The tiles' scan inputs are tied low in the RTL and joined into the lane's chains by the stitch, so they are held at the RTL's value."
 
 # LAYOUT
 [files]
@@ -283,10 +283,3 @@ reason = "The readback is held stable while the acknowledge is up and is taken o
 what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "No register has bits 31 to 24, and APB writes them as part of every 32-bit word."
-
-# SCAN THROUGH THE TILES
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["u_tile*/scan_in*"]
-stage = "layout"
-reason = "The tiles' scan inputs are tied low in the RTL and joined into the lane's chains after placement."

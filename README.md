@@ -79,8 +79,10 @@ the tools named in `tools/README.rst`.
   because those registers are clocked before the mean arrival that the input budget counts from.
   The scan-enable tree leaves 60 clock-gate SE pins over the slew limit. 18 nets have partial
   parasitics. Power and IR stop on port-buffer names with brackets. check_placement stops on the
-  guide regions, which the final stage now drops. The crossings, structure and inserted-scan
-  entries were written after the run and have not been run yet.
+  guide regions, which the final stage now drops. Structure, crossings, equiv and rtl failed on
+  missing configuration entries and pass with them in `--only` runs (`runs/lane-30_signoff.rst`).
+  The run was stopped after drc, so clocks, routing, sdc, constrained, exceptions, levels, goals
+  and record have not reported at the lane.
 - The lane's four-state check leaves five `scan_out` bits unknown after reset, because those
   chains end on unreset datapath flops.
 - Flat timing has run only on the placed lane, not on the routed one.
