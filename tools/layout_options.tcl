@@ -5,3 +5,11 @@
 proc clock_tree_limits {max_skew max_slew} {
     return [list -max_skew $max_skew -max_slew $max_slew]
 }
+
+# The layout tool buffers nets that switching neighbours could disturb, wires over hardened
+# blocks among them. No sign-off limit asks for that, and at the lane it put 20,378 buffers on
+# the global routes; it is turned off where this is called.
+proc no_noise_cures {} {
+    set_signoff_parts -noise_cures 0
+}
+
