@@ -13,3 +13,10 @@ proc no_noise_cures {} {
     set_signoff_parts -noise_cures 0
 }
 
+
+# Timing repair on the detailed routes: repair on extracted parasitics, route the changes and
+# extract again, with rounds that lose taken back.
+proc repair_on_routes {setup_margin hold_margin extraction_rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $extraction_rules]
+}
