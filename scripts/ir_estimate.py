@@ -30,17 +30,34 @@ ENCLOSURE = 0.02
 
 
 def read_tcl_settings(path):
+    """Reads the 'set NAME VALUE' lines of a settings file. A braced value may run over several
+    lines; it is read up to its balancing brace. A flat braced list becomes a list (of floats
+    where every item is a number); a nested one stays as its text, since no figure here uses it."""
     values = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    lines = Path(path).read_text().splitlines()
+    number = 0
+    while number < len(lines):
+        line = lines[number]
+        number += 1
         text = line.split(";#")[0].strip()
         if not text or text.startswith("#"):
             continue
-        match = re.fullmatch(r"set\s+(\w+)\s+(\{[^}]*\}|\S+)", text)
+        start = number
+        while text.count("{") > text.count("}"):
+            if number >= len(lines):
+                sys.exit(f"{path}:{start}: no closing brace for '{line.strip()}'")
+            text += " " + lines[number].split(";#")[0].strip()
+            number += 1
+        match = re.fullmatch(r"set\s+(\w+)\s+(\{.*\}|\S+)", text, re.S)
         if not match:
-            sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
+            sys.exit(f"{path}:{start}: cannot read '{line.strip()}'")
         name, value = match.groups()
         if value.startswith("{"):
-            items = value[1:-1].split()
+            inner = value[1:-1]
+            if "{" in inner or "}" in inner:
+                values[name] = inner
+                continue
+            items = inner.split()
             try:
                 values[name] = [float(item) for item in items]
             except ValueError:
