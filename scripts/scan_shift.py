@@ -7,7 +7,8 @@ from pathlib import Path
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
+SCAN_OUT_GATE = re.compile(r"^AND2x")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 MARGIN = 16
@@ -186,7 +187,29 @@ class Graph:
                     output = self.pin_net(number, "Y")
                     if output is not None:
                         pending.append((output, inverted ^ bool(INVERTER.match(cell))))
+                elif SCAN_OUT_GATE.match(cell) and pin in ("A", "B"):
+                    # A scan output's gate passes the chain while its other input is scan_en.
+                    other = self.pin_net(number, "B" if pin == "A" else "A")
+                    output = self.pin_net(number, "Y")
+                    if other is not None and output is not None and self.driven_from(other, "scan_en"):
+                        pending.append((output, inverted))
         return found
+
+    # Whether a net is driven from the port through buffers alone.
+    def driven_from(self, net, port):
+        for _ in range(64):
+            if self.port_of.get(net) == port:
+                return True
+            driver = self.drivers.get(net)
+            if driver is None:
+                return False
+            number, pin = driver
+            if not BUFFER.match(self.module.instances[number][0]):
+                return False
+            net = self.pin_net(number, "A")
+            if net is None:
+                return False
+        return False
 
     # The clock port behind a clock pin, through buffers, inverters and clock gates.
     def clock_root(self, net, cache):
