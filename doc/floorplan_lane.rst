@@ -302,8 +302,20 @@ Scan
 A synchronizer's first stage is always followed by its own second stage, so no chain ends on
 it. The last western flop of a chain drives tile 0's scan input, and the tile's model times each
 input alone, so that flop must feed no tile pin through buffers or inverters, nor load the same
-net as a flop that does. The RTL's tie cells on the scan outputs and on the tiles' scan inputs are replaced, and the
-constraints are checked again once the scan ports are live.
+net as a flop that does. That search follows buffers and inverters of every family, clock
+inverters and hold buffers among them, since repair puts those on data nets too (a
+``CKINVDCx16`` on a relay's net hid it in ``lane-31``). The RTL's tie cells on the tiles' scan
+inputs are replaced. Each scan output is driven by an ``AND2`` of the chain's last element and
+``scan_en`` and a ``BUFx2`` after it, in place of the RTL's tie cell, so that it stays low, as
+in the RTL, while ``scan_en`` is 0: in functional mode the scan outputs neither toggle nor come
+out of reset unknown, whatever the last flop of a chain holds (chains 0, 1 and 5 to 7 end on
+datapath flops without reset). The buffer stands there because every switching port needs one
+and the port buffering of placement left these ports out (``lane-31``). The cells are named
+``scan_out_N_gate`` and ``scan_out_N_buffer``, without the port's brackets, which the SPEF and the
+netlist escape differently. The ``scan_en`` net is marked not to be touched from global
+placement to the clock tree, where its own tree is built (below): the repairs of timing-driven
+placement had put inverters on it. The constraints are checked again once the scan ports are
+live.
 
 Placement
 ---------
@@ -312,7 +324,18 @@ Placement
 ``build/lane``, each reading the previous database, and reports timing at SS with 5% derates and
 30 ps of uncertainty. Global placement is timing driven at a target density of 0.45, with one
 free site on each side of every cell, which spreads the logic under the tiles' pin fields
-(``lane-20``). The last
+(``lane-20``). The padding is set again in every stage, since it does not stay in the database:
+without it the tree's and repair's legalization packed 3,000 hold buffers so closely that their
+pins cut one gcell edge's capacity to a third (``lane-33``). The rows within ``pin_keepout``
+(3.24 um) beyond the tile halo, above and below the row, hold no cells at all: there the wires to
+the pin fields make their last turns, and with cells up to the halo global routing overflowed in
+the row just under the tiles' south pins. The 4.32 um of rows below that are held to 30% cell
+density during global placement (``pin_strip_density``); the blockage is taken away after it,
+since the taps under it would fail the placement checks. Before the first legalization, each
+buffer or inverter that drives one south tile pin alone and stands more than 10 um to its side
+moves under its pin, in turns over eight rows below the keep-out (``align_pin_repeaters``): the
+exchange's repeater chains had ended up to 150 um to the side of their pins, so that their last
+hops ran along the rows just under the tiles. The last
 stage buffers the ports, repairs slew, capacitance and fanout (the ``scan_en`` tree among them),
 legalizes, and repairs setup with a margin of 20 ps. Hold waits for the clock tree. The tile's
 views, slow, fast and typical, come from the tile's flow (``make tile-views``), and the lane
@@ -382,10 +405,15 @@ Global route
 
 ``make grt-lane`` adds the stage ``8_global_route``. Signals are routed on M2 to M7 and clock nets
 on M5 to M7. The router counts the rails, straps and the tiles' obstructions itself, so the
-capacity cuts stand only for what it can't see. M2 and M3 keep a fifth back for pin access and the
-nets inside one gcell. M4 to M7 are cut by 0.15 only, because the pass-through bus crosses each
-channel on every second track of M4 and M6 over its band, and M7 is the only layer over the
-tiles. The stage routes, repairs setup on the routes' parasitics with a margin of 10 ps, routes
+capacity cuts stand only for what it can't see. M3 keeps a fifth back and M2 0.15 for pin access
+and the nets inside one gcell, but M2 keeps nothing back in the cell-free keep-out rows along the
+tile row. M4 to M7 are cut by 0.10 only, because the pass-through bus
+crosses each channel on every second track of M4 and M6 over its band, and M7 is the only layer
+over the tiles. The router runs 100 rounds against overflow rather than ending once two rounds
+gain next to nothing. With M2 at 0.20 and M4 to M7 at 0.15, ``lane-31`` kept 1 track over on one
+gcell edge under the tiles' central pin cluster (``clk``, scan, NCO), where every chain hop from
+tile to tile and the 48 NCO bits meet; the edge had free tracks, and the routes of ``lane-29``
+had been clean on such edges. The stage routes, repairs setup on the routes' parasitics with a margin of 10 ps, routes
 again, and writes the timing reports and the layers of the long nets (``grt_long_nets.rpt``). It
 saves its database for the tree in any case, and ``grt-lane`` fails on any overflow. Placement
 prices the long hops of the bands with the average wire, and only the routes show how they must
@@ -426,42 +454,90 @@ be buffered (-94.2 ps before the repair and +39.8 ps after it in ``lane-21``).
      - 2
 
 In ``lane-10`` all 20 tracks lay on the south band's M5 strap columns under the tiles. With the
-straps on M3 none is left on a strap column. The 1 to 5 tracks that remain lie under the tiles'
-pin fields, where ``adc_data``, ``xo_data`` and ``xn_data`` stand on every second M3 track, and
-small changes to placement move them from one field to another (``runs/lane-14_band_grid.rst``).
-Each of those gcell edges still has free tracks. ``grt-lane`` therefore still fails on
-``lane-27``'s 2 tracks.
+straps on M3 none is left on a strap column. The 1 to 5 tracks that remained in ``lane-27`` lay
+under the tiles' pin fields, where ``adc_data``, ``xo_data`` and ``xn_data`` stand on every
+second M3 track, and small changes to placement moved them from one field to another
+(``runs/lane-14_band_grid.rst``). A new netlist (``lane-31``, synthesized on the routed tile's
+views) left 44 tracks there. With the cell-free rows and the low-density strip under the row,
+the repeaters moved under their pins, the padding in every stage, the capacity cuts above and
+the placement guides at a density of 0.35 (0.5 before), every global route of ``lane-33`` ends
+without overflow. The last tracks had moved from one dense spot to another from run to run:
+under the tiles' central pin clusters (``clk``, scan and the 48 NCO bits), in the NCO guide
+regions at the tiles' centres, and among packed hold buffers.
 
 Routing
 -------
 
 ``make final-lane`` runs the stages ``9_cts`` to ``12_final``. The tree starts from the database
-of ``8_global_route``. ``route.tcl`` routes globally, repairs setup and then hold at SS and FF on
-the routes, and routes again. Detailed routing starts only with timing within 20 ps and at most
-``route_overflow_allowance`` (5) tracks over the adjusted capacity, on edges with free tracks.
-``fill.tcl`` fills every row with the filler of its flavour, and ``final.tcl`` writes the database,
-DEF and netlist before it extracts. ``make gds-lane`` streams the final DEF with the platform's
-layer map, with the cells and the tile's GDS merged in as instances.
+of ``8_global_route``. ``cts.tcl`` builds the clock tree, then the ``scan_en`` tree (below), and
+repairs setup and then hold at SS and FF. ``route.tcl`` routes globally, repairs setup and hold on
+the routes, repairs the ``scan_en`` tree and every net's slew and load again, and routes again.
+Detailed routing starts only with timing within 20 ps, no overflow, and no pin over a slew or
+capacitance limit on the global routes (``route_grt_limits.rpt``). ``eco.tcl`` (stage
+``10_eco``) repairs setup and hold once more on extracted parasitics, routes the changes, and
+fails on any router violation or wiring fault. ``fill.tcl`` fills every row
+with the filler of its flavour, and ``final.tcl`` drops the placement guides' regions, writes the
+database, DEF and netlist, and extracts. ``make gds-lane`` streams the final DEF with the
+platform's layer map, with the cells and the tile's GDS merged in as instances.
+
+Port budgets. After the tree the SDC's port delays count from a register pin near the mean
+arrival, which the SDC picks from the arrivals as they are when it is read. Each stage reads the
+SDC again once its parasitics are estimated or read, so that repair judges the port paths from
+the pin that sign-off would take. ``lane-29``, read only right after the database, ended with
+six hold buffers (340 ps at SS) on each ADC input, 81 ps more than hold at FF needed, and missed
+setup there at SS.
+
+Scan enable tree. Both modes hold ``scan_en`` by case analysis, and repair leaves a constant net
+with all its loads. ``cts.tcl`` builds the tree by location: the 6,832 loads are split in halves
+along their wider spread until no group has more than 40 pins, a ``BUFx4`` stands at each
+group's centre, and the buffers are grouped the same way up to the port's buffer (264 buffers in
+two levels in ``lane-31`` and ``lane-33``). The repair of the tree with the case analysis lifted, which
+``lane-29`` used alone, left nets of 66 to 69 pins once the noise cures below were off, and
+nets whose loads had moved away from their buffer after later repairs (60 clock-gate ``SE``
+pins over the 320 ps slew limit in ``lane-29``).
+
+Noise cures. The layout tool buffers nets that switching neighbours could disturb, wires over
+hardened blocks among them. No sign-off limit asks for that, and on the global routes of
+``lane-31`` it put 20,378 buffers into 15,164 nets. The lane turns it off
+(``no_noise_cures`` in ``tools/layout_options.tcl``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``lane-29``
-   * - WNS at SS, extracted
+     - ``lane-33``
+   * - WNS at SS, extracted, in the flow's final report
      - -24.2 ps (TNS -470.1 ps)
+     - -5.6 ps (TNS -7.2 ps, 2 endpoints)
+   * - WNS at SS in the ECO stage, before and after its repair
+     -
+     - -7.3 ps, +11.9 ps
    * - worst hold at SS and FF
      - 17.7 ps, 10.0 ps
+     - 39.7 ps, 13.0 ps
    * - overflow before detailed routing
      - 4 tracks
+     - 0
    * - router violations
+     - 0
      - 0
    * - cells, taps and fill aside
      - 63,926 (8,245.5 um2)
-   * - hold buffers
+     - 45,973 (6,411.1 um2)
+   * - clock skew and mean insertion at SS (own report, top registers)
+     - 37.7 ps, 578.4 ps
+     - 57.9 ps, 575.7 ps
+   * - hold buffers (HB cells in the final netlist)
      - 5,254
+     - 5,174
 
-The worst setup paths run from the ``adc_data`` ports into ``u_adc_input.port_data``. Those
-registers are clocked before the mean arrival that the input budgets count from, and the 5%
-derate on each side of a 580 ps insertion makes up half of that gap. The ``scan_en`` nets to the
-clock gates' ``SE`` pins break the 320 ps slew limit on the extracted wires (746 ps at worst).
+In ``lane-29`` the worst setup paths ran from the ``adc_data`` ports into
+``u_adc_input.port_data``, behind the six hold buffers of each input, and the ``scan_en`` nets
+to the clock gates' ``SE`` pins broke the 320 ps slew limit on the extracted wires (746 ps at
+worst). Both are gone in ``lane-33``. Its worst path in the final report runs from tile 7 to
+``frm_out[188]`` through a port buffer that hold repair sized into an ``HB1xp67``, with 96 ps of
+hold slack at FF left on that path; the ECO's repair does not resize port buffers. The final
+report and the ECO stage read the port budgets from different reference pins, since each picks
+the pin nearest the mean over the corners that it has loaded (SS, TT and FF against SS and FF).
+Sign-off's figures are in ``runs/lane-33_rebuild.rst``.

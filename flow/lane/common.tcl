@@ -1,5 +1,6 @@
 source flow/lane/settings.tcl
 source flow/lane/m7_landings.tcl
+source tools/layout_options.tcl
 set_thread_count $threads
 
 # SESSION
@@ -41,6 +42,11 @@ proc wire_models {} {
     # long nets on M1 to M3, so an estimate on the upper layers alone is far too fast.
     source $::rc_script
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    no_noise_cures
+    # A free site on each side of every cell, which each session must set again: without it the
+    # tree's and repair's legalization packed 3,000 hold buffers, and global routing overflowed on
+    # a gcell edge whose capacity their pins had cut to a third (lane-33).
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
 }
 
 proc block {} {
@@ -102,6 +108,197 @@ proc read_constraints {} {
     if {$failed} {
         error "reading $::env(LANE_SDC): $message"
     }
+}
+
+# REPEATERS
+# Buffers and inverters of every family, the clock inverters and hold buffers that repair uses
+# on data nets among them (a CKINVDCx16 on a relay's net hid it from the stitch, lane-31).
+proc is_repeater {master} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
+# REPEATERS AT THE SOUTH PINS
+# The exchange's buses end in repeater chains whose last cell stood in the band's top row up to
+# 150 um to the side of its tile pin, so that the last hop ran along the rows just under the
+# tiles, where global routing overflowed under the pin fields (lane-32). A buffer or inverter
+# that drives one south tile pin alone moves under that pin, at the top of the band below the
+# keep-out, so that its last hop climbs straight to the pin. Neighbouring pins' repeaters take
+# turns over pin_repeater_rows rows, so that they don't pile into the row under the pin fields.
+# Cells already within pin_repeater_reach of their pin stay: the NCO's inverters, moved too,
+# filled the rows under the central pin cluster (lane-33).
+proc align_pin_repeaters {} {
+    set first_tile [lindex [tile_row] 0 1]
+    set tile_bottom [lindex [$first_tile getOrigin] 1]
+    set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+    set top [expr {$tile_bottom - [microns [expr {$::tile_halo + $::pin_keepout}]] - $row_height}]
+    set moved 0
+    foreach entry [tile_row] {
+        set tile [lindex $entry 1]
+        lassign [$tile getOrigin] tile_x
+        foreach iterm [$tile getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![is_repeater [$driver getMaster]] || [$driver isFixed]} continue
+            set pin_box [lindex [[$iterm getMTerm] getMPins] 0]
+            set box [lindex [$pin_box getGeometry] 0]
+            if {[$box yMin] > [microns 1.0]} continue
+            set x [expr {$tile_x + ([$box xMin] + [$box xMax]) / 2 - [[$driver getMaster] getWidth] / 2}]
+            if {abs([lindex [$driver getLocation] 0] - $x) <= [microns $::pin_repeater_reach]} continue
+            set y [expr {$top - ($moved % $::pin_repeater_rows) * 2 * $row_height}]
+            $driver setLocation $x $y
+            incr moved
+        }
+    }
+    puts "moved $moved repeaters under their south tile pins"
+    return $moved
+}
+
+# SCAN ENABLE TREE
+# The case analysis of both modes holds scan_en constant, and repair leaves a constant net as it
+# is, with all its loads. The tree is built here by location: the loads are split in halves
+# along their wider spread until each group has at most scan_en_fanout pins, a buffer stands at
+# each group's centre, and the buffers are grouped the same way up to the port's net. Repair
+# with the case analysis lifted, or held (-case_ports), left nets of 66 to 69 pins (lane-31).
+proc scan_enable_sinks {net depth} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && $depth > 0} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ![llength [$output getBTerms]]} {
+                lappend sinks {*}[scan_enable_sinks $output [expr {$depth - 1}]]
+                lappend ::scan_enable_old_buffers $inst
+                continue
+            }
+        } elseif {[regexp {^INV} [[$inst getMaster] getName]]} {
+            error "scan_en reaches inverter [$inst getName]"
+        }
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+
+# {x y handle} entries, split until no group has more than fanout.
+proc scan_enable_groups {entries fanout} {
+    if {[llength $entries] <= $fanout} {
+        return [list $entries]
+    }
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [scan_enable_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+        [scan_enable_groups [lrange $sorted $half end] $fanout]]
+}
+
+proc iterm_location {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+proc build_scan_enable_tree {root fanout master} {
+    set ::scan_enable_old_buffers {}
+    set sinks [scan_enable_sinks $root 30]
+    foreach inst $::scan_enable_old_buffers {
+        odb::dbInst_destroy $inst
+    }
+    set entries [lmap iterm $sinks {concat [iterm_location $iterm] [list $iterm]}]
+    set level 0
+    set count 0
+    while {[llength $entries] > $fanout} {
+        set next {}
+        set index 0
+        foreach group [scan_enable_groups $entries $fanout] {
+            set name "scan_en_tree_${level}_$index"
+            set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+            set net [odb::dbNet_create [block] ${name}_net]
+            [$buffer findITerm Y] connect $net
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                lassign $entry x y iterm
+                $iterm disconnect
+                $iterm connect $net
+                incr sx $x
+                incr sy $y
+            }
+            set x [expr {$sx / [llength $group]}]
+            set y [expr {$sy / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr index
+            incr count
+        }
+        set entries $next
+        incr level
+    }
+    foreach entry $entries {
+        set iterm [lindex $entry 2]
+        if {[$iterm getNet] ne $root} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    puts "scan_en tree: [llength $sinks] pins, $count buffers in $level levels, [llength $::scan_enable_old_buffers] earlier buffers removed"
+    return $count
+}
+
+# The tree hangs from the port's input buffer, or from the port. Stages that move or add cells
+# after it repair its nets for slew and load on their parasitics, with the case analysis lifted
+# for that repair, since their repairs and legalization leave its buffers where its loads were
+# before (lane-29: 60 clock-gate SE pins over the slew limit on the routes).
+proc scan_enable_root {} {
+    set net [[[block] findBTerm scan_en] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+proc repair_scan_enable {parasitics} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    refresh_port_budgets $parasitics
+}
+
+# Pins over Liberty's or the SDC's slew and capacitance limits, at every corner loaded.
+proc limit_violations {name} {
+    set report [report_file $name]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    return [regexp -all {\(VIOLATED\)} [read_file $report]]
+}
+
+# PORT BUDGETS ON THE TREE
+# Once the tree stands, the SDC's port delays count from a register pin near the mean arrival,
+# which the SDC picks from the arrivals as they are when it is read. Read right after the
+# database, it picks on wires not yet estimated. Each stage reads it again on its present
+# parasitics, so that repair judges the port paths from the pin that sign-off would take; the
+# parasitics are then estimated or read again, since a load that the SDC sets after them is
+# timed wrongly until then. lane-29, without this, ended with six hold buffers (340 ps at SS)
+# on each ADC input, 81 ps more than hold at FF needed, and missed setup there at SS.
+proc refresh_port_budgets {parasitics} {
+    read_constraints
+    {*}$parasitics
+}
+
+# Pins over Liberty's or the SDC's slew and capacitance limits, at every corner loaded.
+proc limit_violations {name} {
+    set report [report_file $name]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    return [regexp -all {\(VIOLATED\)} [read_file $report]]
 }
 
 proc check_constraints {} {
@@ -183,15 +380,35 @@ proc tile_lib {{corner ss}} {
 # M4 and M6 over its 17.5 um band, about half of those tracks, and M7 is the only layer over
 # the tiles, so M4 to M7 are cut by 0.15 only.
 proc routing_capacity {} {
-    set_global_routing_layer_adjustment M2-M3 0.20
-    set_global_routing_layer_adjustment M4-$::top_signal_layer 0.15
+    set_global_routing_layer_adjustment M2 $::m2_adjustment
+    set_global_routing_layer_adjustment M3 0.20
+    set_global_routing_layer_adjustment M4-$::top_signal_layer $::upper_adjustment
+    # The rows of the keep-out above and below the tile row hold no cells, so M2 there needs
+    # no share kept back for pin access.
+    set first_tile [lindex [tile_row] 0 1]
+    set last_tile [lindex [tile_row] end 1]
+    lassign [$first_tile getOrigin] west bottom
+    set east [expr {[lindex [$last_tile getOrigin] 0] + [[$last_tile getMaster] getWidth]}]
+    set top [expr {$bottom + [[$first_tile getMaster] getHeight]}]
+    set west [expr {[ord::dbu_to_microns $west] - $::tile_halo}]
+    set east [expr {[ord::dbu_to_microns $east] + $::tile_halo}]
+    set bottom [ord::dbu_to_microns $bottom]
+    set top [ord::dbu_to_microns $top]
+    set reach [expr {$::tile_halo + $::pin_keepout}]
+    foreach {low high} [list [expr {$bottom - $reach}] [expr {$bottom - $::tile_halo}] \
+                           [expr {$top + $::tile_halo}] [expr {$top + $reach}]] {
+        set_global_routing_region_adjustment [list $west $low $east $high] -layer M2 -adjustment 0.0
+    }
 }
 
 # The route is finished even with overflow, so that timing and the congestion report are
 # written. The router writes the report only when overflow is left, one entry per gcell edge.
 proc route_globally {congestion} {
     file delete $congestion
-    global_route -allow_congestion -congestion_report_file $congestion
+    # With a number of rounds given, the router does not end early once two rounds gain next
+    # to nothing; 0 keeps its default.
+    set rounds [expr {$::route_congestion_rounds > 0 ? [list -congestion_iterations $::route_congestion_rounds] : {}}]
+    global_route -allow_congestion {*}$rounds -congestion_report_file $congestion
     set overflow 0
     if {[file exists $congestion]} {
         foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read_file $congestion]] {
@@ -347,7 +564,7 @@ proc tiles_fed {net depth} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} {
             lappend found [$inst getName]
-        } elseif {$depth > 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        } elseif {$depth > 0 && [is_repeater [$inst getMaster]]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[tiles_fed $output [expr {$depth - 1}]]

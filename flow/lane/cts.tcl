@@ -21,7 +21,6 @@ set strip [odb::dbBlockage_create [block] [expr {[lindex [$first_tile getOrigin]
 # in this stage: a pin with one would be timed as ideal. Double spacing stays on the upper half
 # of the tree. The tiles cover most of the core, which would put it on the leaves into their clk
 # pins too, and such a leaf found no room at the pin.
-source tools/layout_options.tcl
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     {*}[clock_tree_limits $cts_max_skew $cts_max_slew] -apply_ndr half
 set_propagated_clock [all_clocks]
@@ -31,19 +30,18 @@ odb::dbBlockage_destroy $strip
 # The SDC is read again now that the tree stands, so the port delays count from the mean
 # arrival at the registers.
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+refresh_port_budgets {estimate_parasitics -placement}
 
 report_clock_figures {ss ff} clock_cts_before_repair.rpt
 report_worst_slack -max -digits 1 > [report_file cts_worst_slack_before_repair.rpt]
 report_worst_slack -min -digits 1 >> [report_file cts_worst_slack_before_repair.rpt]
 
 # SCAN ENABLE TREE
-# The case analysis of both modes holds scan_en constant, and repair leaves a constant net as it
-# is. Without it for the time of one repair, the scan_en tree is buffered for slew and load.
-unset_case_analysis [get_ports scan_en]
-repair_design
-read_constraints
+[scan_enable_root] setDoNotTouch 0
+build_scan_enable_tree [scan_enable_root] $scan_en_fanout $scan_en_buffer
+detailed_placement
+repair_scan_enable {estimate_parasitics -placement}
 
 # REPAIR
 repair_design
@@ -65,24 +63,30 @@ check_supply
 # Every net of the scan_en tree, followed through buffers and inverters, stays within the
 # fanout of scan_en_fanout.
 proc scan_enable_widest {net depth} {
-    set widest 0
+    set widest [list 0 ""]
     set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         incr loads
         set master [[$iterm getInst] getMaster]
-        if {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+        if {$depth > 0 && [is_repeater $master]} {
             set output [[[$iterm getInst] findITerm Y] getNet]
             if {$output ne "NULL"} {
-                set widest [expr {max($widest, [scan_enable_widest $output [expr {$depth - 1}]])}]
+                set below [scan_enable_widest $output [expr {$depth - 1}]]
+                if {[lindex $below 0] > [lindex $widest 0]} {
+                    set widest $below
+                }
             }
         }
     }
-    return [expr {max($widest, $loads)}]
+    if {$loads > [lindex $widest 0]} {
+        set widest [list $loads [$net getName]]
+    }
+    return $widest
 }
-set widest [scan_enable_widest [[block] findNet scan_en] 20]
+lassign [scan_enable_widest [[block] findNet scan_en] 20] widest widest_net
 if {$widest > $scan_en_fanout} {
-    error "a net of the scan_en tree drives $widest pins"
+    error "net $widest_net of the scan_en tree drives $widest pins"
 }
 
 # TIMING

@@ -37,9 +37,13 @@ set_layer_rc -layer M8 -resistance $m8_extraction_ohms_per_um
 set_layer_rc -layer M9 -resistance $m9_extraction_ohms_per_um
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $stem.spef
-foreach corner {ss tt ff} {
-    read_spef -corner $corner $stem.spef
+proc read_final_spef {stem} {
+    foreach corner {ss tt ff} {
+        read_spef -corner $corner $stem.spef
+    }
 }
+read_final_spef $stem
+refresh_port_budgets [list read_final_spef $stem]
 
 # TIMING
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [report_file final_timing.rpt]

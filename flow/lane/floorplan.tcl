@@ -60,8 +60,11 @@ foreach entry $row {
 
 # BLOCKAGE
 # Cells stay off the tiles and out of the channels, which carry only wires between the bands.
-set row_low [expr {$y0 - $tile_halo}]
-set row_high [expr {$y0 + $tile_height + $tile_halo}]
+# Above and below the row they also keep pin_keepout clear, where the wires to the tiles' pin
+# fields make their last turns: with cells up to the halo, global routing overflowed in the row
+# just under the tiles' south pins (lane-31).
+set row_low [expr {$y0 - $tile_halo - $pin_keepout}]
+set row_high [expr {$y0 + $tile_height + $tile_halo + $pin_keepout}]
 set row_west [expr {$x0 - $tile_halo}]
 set row_east [expr {$x0 + $row_width + $tile_halo}]
 set blockage [odb::dbBlockage_create [block] [microns $row_west] [microns $row_low] [microns $row_east] [microns $row_high]]
@@ -69,7 +72,7 @@ set blockage [odb::dbBlockage_create [block] [microns $row_west] [microns $row_l
 # TAPS
 # The halo across the row reaches over half the channel, so no row piece is left between tiles.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x [expr {$channel / 2.0 + $tile_halo}] -halo_width_y $tile_halo -row_min_width 14.0
+    -halo_width_x [expr {$channel / 2.0 + $tile_halo}] -halo_width_y [expr {$tile_halo + $pin_keepout}] -row_min_width 14.0
 
 # LAYERS
 wire_models

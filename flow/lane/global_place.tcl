@@ -27,14 +27,34 @@ puts "pass-through nets between tiles: $pass_nets"
 
 source flow/lane/guides.tcl
 
+# SCAN ENABLE
+# The scan_en net keeps all its loads until the clock-tree stage builds its tree: the repairs
+# of timing-driven placement had put inverters on it (lane-33).
+[scan_enable_root] setDoNotTouch 1
+
 # SPREAD
 # The logic at the tiles' south pins gathers in the band's top rows, where global routing ran
-# short of tracks (lane-16). A free site on each side of every cell spreads it and leaves room
-# for pin access on M2.
-set_placement_padding -global -left $cell_padding -right $cell_padding
+# short of tracks (lane-16). A free site on each side of every cell (wire_models) spreads it and
+# leaves room for pin access on M2.
+
+# PIN STRIP
+# Every adc_data, xo_data and xn_data net climbs to its pin on the tile's south edge and runs
+# its last stretch along the band's top rows, where the cells' own pins take M2 as well. Global
+# routing overflowed there, at the pin fields (lane-31). Cells in the rows just under the row
+# are held to a lower density, which leaves those rows' tracks to the wires.
+set first_tile [lindex [tile_row] 0 1]
+set last_tile [lindex [tile_row] end 1]
+set strip_top [expr {[ord::dbu_to_microns [lindex [$first_tile getOrigin] 1]] - $tile_halo}]
+set strip_west [expr {[ord::dbu_to_microns [lindex [$first_tile getOrigin] 0]] - $tile_halo}]
+set strip_east [expr {[ord::dbu_to_microns [lindex [$last_tile getOrigin] 0]] + [ord::dbu_to_microns [[$last_tile getMaster] getWidth]] + $tile_halo}]
+set pin_strip [create_blockage -region [list $strip_west [expr {$strip_top - $pin_strip_height}] $strip_east $strip_top] \
+    -max_density $pin_strip_density]
 
 # The scan flops' SI pins are still open, so the first placement follows the function alone.
 global_placement -timing_driven -density $place_density
+
+# The blockage served the spreading alone; the taps under it would fail the placement checks.
+odb::dbBlockage_destroy $pin_strip
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -50,7 +50,7 @@ $(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC_ALL) $(LANE_TILE_SS_LIB) tools/synth.tcl
 
 # LAYOUT STAGES
 # lane_stage(stage, script, previous database)
-LANE_STAGE_DEPS := $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/m7_landings.tcl $(LANE_FLOW)/common.tcl \
+LANE_STAGE_DEPS := $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/m7_landings.tcl $(LANE_FLOW)/common.tcl tools/layout_options.tcl \
 	$(LANE_SDC_ALL) $(LANE_TILE_LEF) $(LANE_TILE_SS_LIB)
 
 define lane_stage
@@ -75,10 +75,11 @@ $(eval $(call lane_stage,8_global_route,global_route,$(LANE_BUILD)/7_place.odb))
 # The tree starts from the placement as repaired on the global routes.
 $(eval $(call lane_stage,9_cts,cts,$(LANE_BUILD)/8_global_route.odb))
 $(eval $(call lane_stage,10_route,route,$(LANE_BUILD)/9_cts.odb))
-$(eval $(call lane_stage,11_fill,fill,$(LANE_BUILD)/10_route.odb))
+$(eval $(call lane_stage,10_eco,eco,$(LANE_BUILD)/10_route.odb))
+$(eval $(call lane_stage,11_fill,fill,$(LANE_BUILD)/10_eco.odb))
 $(eval $(call lane_stage,12_final,final,$(LANE_BUILD)/11_fill.odb))
 
-$(LANE_BUILD)/9_cts.odb $(LANE_BUILD)/10_route.odb $(LANE_BUILD)/12_final.odb: $(LANE_TILE_FF_LIB)
+$(LANE_BUILD)/9_cts.odb $(LANE_BUILD)/10_route.odb $(LANE_BUILD)/10_eco.odb $(LANE_BUILD)/12_final.odb: $(LANE_TILE_FF_LIB)
 $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(LANE_FINAL).odb
 
 # CLOCK REPORT
@@ -173,7 +174,7 @@ clock-lane: $(LANE_BUILD)/reports/clock_final.rpt
 gds-lane: $(LANE_GDS)
 
 signoff-lane: $(LANE_GDS) $(LANE_FINAL).def
-	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --out build/signoff/$(LANE)_full
+	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --out build/signoff/$(LANE)
 
 ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
 

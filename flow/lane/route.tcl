@@ -11,6 +11,7 @@ routing_capacity
 set congestion [report_file route_congestion.rpt]
 route_globally $congestion
 estimate_parasitics -global_routing
+refresh_port_budgets {estimate_parasitics -global_routing}
 set first_setup [worst_slack -max -corner ss]
 set first_hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 
@@ -21,26 +22,33 @@ repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+# The scan_en tree and the other nets are repaired for slew and load on the global routes.
+repair_scan_enable {estimate_parasitics -global_routing}
 detailed_placement
 check_placement -verbose
 global_connect
-# A few tracks may stay over the adjusted capacity in the rows under the tiles' pin fields, as
-# long as the router reports free tracks on each of those edges (lane-27).
+# Detailed routing starts only from a global route without overflow (lane-29 started from 4
+# tracks over, in the rows under the tiles' pin fields).
 set overflow [route_globally $congestion]
 if {$overflow > $route_overflow_allowance} {
     error "global route left $overflow tracks of overflow, see $congestion"
 }
 
 estimate_parasitics -global_routing
+refresh_port_budgets {estimate_parasitics -global_routing}
 set setup [worst_slack -max -corner ss]
 set hold_ss [worst_slack -min -corner ss]
 set hold_ff [worst_slack -min -corner ff]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [report_file route_grt_timing.rpt]
 puts [format "global route: setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF" $setup $hold_ss $hold_ff]
 
-# Detailed routing is worth its time only on a layout that nearly meets timing.
+# Detailed routing is worth its time only on a layout that nearly meets timing and the limits.
 if {$setup < -$route_slack_allowance || min($hold_ss, $hold_ff) < -$route_slack_allowance} {
     error "timing after global route is too far off for detailed routing"
+}
+set limit_misses [limit_violations route_grt_limits.rpt]
+if {$limit_misses} {
+    error "$limit_misses pins over the slew or capacitance limits on the global routes, see [report_file route_grt_limits.rpt]"
 }
 
 # DETAILED ROUTE
@@ -61,6 +69,7 @@ puts $summary [format "grt_wns_ps %.1f" $setup]
 puts $summary [format "grt_hold_ss_ps %.1f" $hold_ss]
 puts $summary [format "grt_hold_ff_ps %.1f" $hold_ff]
 puts $summary "overflow $overflow"
+puts $summary "grt_limit_violations $limit_misses"
 puts $summary "drc $violations"
 puts $summary "antenna $antennas"
 close $summary

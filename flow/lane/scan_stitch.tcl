@@ -63,7 +63,7 @@ proc data_loads {net} {
             if {$pin eq "D"} {
                 lappend found [$inst getName]
             }
-        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        } elseif {[is_repeater [$inst getMaster]]} {
             lappend found {*}[data_loads [[$inst findITerm Y] getNet]]
         } else {
             lappend found [$inst getName]
@@ -160,7 +160,7 @@ proc net_feeds_tile {net depth} {
         if {[[$inst getMaster] isBlock]} {
             return 1
         }
-        if {$depth > 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {$depth > 0 && [is_repeater [$inst getMaster]]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL" && [net_feeds_tile $out [expr {$depth - 1}]]} {
                 return 1
@@ -207,8 +207,12 @@ proc thread {previous names} {
     return $previous
 }
 
-# The RTL ties the scan outputs low. The tie cell goes, and a buffer drives the port from the
-# chain's last element.
+# The RTL ties the scan outputs low. The tie cell goes, and a gate drives the port from the
+# chain's last element and scan_en, so that each scan output stays low, as in the RTL, while
+# scan_en is 0. In functional mode the outputs then neither toggle nor leave reset unknown,
+# whatever the last flop of a chain holds. A buffer stands between the gate and the port, since
+# every switching port needs one and the port buffering of placement leaves these out (lane-31).
+# Both are named without the port's brackets, which the SPEF and the netlist escape differently.
 proc end_chain {previous port near} {
     set output_net [port_net $port]
     foreach iterm [$output_net getITerms] {
@@ -216,11 +220,22 @@ proc end_chain {previous port near} {
             odb::dbInst_destroy [$iterm getInst]
         }
     }
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${port}_buffer"]
-    [$buffer findITerm A] connect $previous
+    set stem [regsub -all {\W} $port _]
+    set gate [odb::dbInst_create [block] [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] ${stem}gate]
+    set gated [odb::dbNet_create [block] ${stem}gated]
+    [$gate findITerm A] connect $previous
+    set scan_enable [[block] findNet scan_en]
+    $scan_enable setDoNotTouch 0
+    [$gate findITerm B] connect $scan_enable
+    $scan_enable setDoNotTouch 1
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${stem}buffer]
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $output_net
-    $buffer setLocation {*}$near
-    $buffer setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation {*}$near
+        $inst setPlacementStatus PLACED
+    }
 }
 
 set report [open [report_file scan_chains.rpt] w]

@@ -24,6 +24,7 @@ set tile_channel_max 10.0
 set tile_grid_x 0.432                   ;# sites, M1, M3 and M5 tracks all repeat here
 set tile_grid_y 8.64                    ;# rows, M2, M4 and M6 tracks all repeat here
 set tile_halo 1.08
+set pin_keepout 3.24                   ;# um beyond the halo, above and below the row, kept free of cells
 set tile_clock_slew 40.0                ;# ps at the tiles' clk pins at SS, for their insertion delay
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -69,6 +70,10 @@ set sync_first_stage_pattern {*first_stage*}
 
 # PLACEMENT
 set place_density 0.45
+set pin_repeater_reach 10.0             ;# um from its pin within which a repeater stays where it is
+set pin_repeater_rows 8                 ;# rows, every second one, that the repeaters at the south pins take in turn
+set pin_strip_height 4.32               ;# um of rows under the tile row held to a lower density
+set pin_strip_density 30               ;# percent of cell area at most in those rows
 set cell_padding 1                      ;# sites kept free on each side of a cell
 set setup_margin 20
 set grt_setup_margin 10
@@ -82,14 +87,20 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 30
 set cts_max_slew 60
 set scan_en_fanout 40                   ;# pins on one net of the scan_en tree, at most
+set scan_en_buffer BUFx4_ASAP7_75t_R
 set clock_strip_height 8.64             ;# um under the tile row kept free of the tree's cells
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTE AND FINISH
 set route_slack_allowance 20
-set route_overflow_allowance 5          ;# tracks, on gcell edges that still have free tracks
+set m2_adjustment 0.15                  ;# share of M2 kept from global routing; M3 keeps 0.20
+set upper_adjustment 0.10               ;# share of M4 to the top signal layer kept from global routing
+set route_congestion_rounds 100        ;# rounds of the global router against overflow
+set route_overflow_allowance 0          ;# tracks of global-route overflow that detailed routing may start from
 set extraction_rules $platform_dir/rcx_patterns.rules
+set eco_setup_margin 10                 ;# ps aimed for by the repair on the routes
+set eco_hold_margin 5
 set m8_extraction_ohms_per_um 0.0084    ;# kohm per um, the extraction rules' values
 set m9_extraction_ohms_per_um 0.0089
 
@@ -106,7 +117,7 @@ set guide_groups {
     bias_centre     {^u_bias_loop\.(error|accumulator)(\[|_valid)}                              0.50 south
 }
 set exchange_relay_pattern {^u_exchange\.g_copy\[(\d)\]\.g_source_tile\[(\d)\]\.g_direction\[(\d)\]\.g_group\.g_lane\[\d\]\.g_relay\.}
-set guide_density 0.5
+set guide_density 0.35
 set guide_min_width 5.0
 set guide_band_margin 2.0
 set guide_pin_clearance 8.0             ;# um kept free of regions along the tile row
