@@ -153,6 +153,11 @@ ir-maps-lane:
 
 ir-maps: ir-maps-tile ir-maps-lane
 
-SIGNOFF_TARGETS += scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps
+# The inputs above are chosen when make reads this file, so after a clean build the checks run
+# in a make of their own, once the final netlists and sign-off's parasitics are there.
+signoff-checks:
+	$(MAKE) scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps
 
-.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane
+SIGNOFF_TARGETS += signoff-checks
+
+.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane signoff-checks

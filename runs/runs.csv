@@ -43,3 +43,6 @@ lane-27,lane,global route,49.1,0.0,n/a,2,n/a,n/a,n/a,0.0,lane-21 with clock nets
 lane-28,lane,clock tree,8.2,0.0,9.8,n/a,n/a,n/a,n/a,0.0,estimated; skew 24.5 ps and insertion 613.0 ps at SS; tiles' registers within 15 ps of the top's; 1632 hold buffers; scan_en nets at most 26 pins
 lane-29,lane,routed,-24.2,-470.1,10.0,4,0,8245.5,63926,0.0,extracted; hold 17.7 ps at SS and 10.0 at FF; skew 37.7/36.9/47.1 ps and insertion 578.4/412.4/318.5 ps at SS/TT/FF; 5254 hold buffers in all; GDS with the tile merged; scan_en ICG nets over the slew limit
 lane-30,lane,sign-off,-7.5,n/a,n/a,n/a,n/a,8245.5,63926,0.0,sign-off of lane-29; lvs grid macros pass; structure equiv rtl crossings fail; placement power ir error; timing and drc had not finished when this row was written
+lane-31,lane,routed,32.7,0.0,10.0,0,0,6118.8,43143,0.0,netlist synthesized on tile-12's views; scan_out gates; scan_en tree by location; noise cures off; port budgets read on each stage's parasitics; sign-off --only: setup +38.7 ps SS; hold +9.6 ps FF; 9 scan_out ports without a buffer; not kept
+lane-32,lane,global route,n/a,n/a,n/a,2,n/a,n/a,n/a,0.0,lane-31 with a buffer after each scan_out gate; 2 tracks over on the route stage's second global route; stopped there
+lane-33,lane,routed,-5.6,-7.2,13.0,0,0,6411.1,45973,0.0,flow's final report; ECO stage -7.3 to +11.9 ps; repeaters under the south pins; padding in every stage; guides at 0.35; skew 57.9 ps and insertion 575.7 ps at SS; GDS with the tile merged
