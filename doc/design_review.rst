@@ -104,7 +104,9 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - The split is 0.4% tile and 2.0% top, with wide M8 and M9 straps under the bumps, feed
        points spread over each landing pad, and the top grid sized before placement.
      - ``scripts/ir_estimate.py`` at floorplan (runs ``lane-ir-1``, ``lane-ir-2``), sign-off IR
-       on the tile (run ``tile-12``). Sign-off IR at the lane is not run yet.
+       on the tile (run ``tile-12``, 0.288% and 0.337%) and on the lane (run ``lane-34``): the
+       lane misses, 3.08% on VDD and 2.35% on VSS against 2.0%, with the top's cells at 56.9 mW
+       where the estimate took 12.3 mW. Open in ``signoff/pending``.
    * - B3
      - One relay per destination slot and its repeaters, the NCO base phases, the bias loop and
        APB came to about 13,000 cells before the decimator.
@@ -118,7 +120,9 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - serious
      - The top's tree targets the tiles' internal register arrival from the insertion delay in
        the tile's timing view.
-     - flat timing at FF across the hierarchy. Not run yet, because no clock tree is built.
+     - the lane's clock report (tile registers within -17 to +26 ps of the top's mean at SS,
+       ``lane-33``) and flat timing at FF across the hierarchy on the routed lane: hold +5.5 ps,
+       +6.8 ps at the worst crossing (``runs/checks-05_routed_lane.rst``).
    * - B5
      - Cells under a strapless pass-through band are fed from M5 alone, about 1% of drop by
        themselves.

@@ -96,7 +96,8 @@ Lane ports
      - both from flops, held low by the internal APB reset
 
 In the RTL ``scan_out`` is tied low and the tiles' chains are left open. The chains are stitched
-after placement.
+after placement. In the lane's layout each ``scan_out`` is the AND of its chain's last element
+and ``scan_en``, so it stays low, as in the RTL, while ``scan_en`` is 0.
 
 Samples and field
 -----------------

@@ -11,36 +11,43 @@ at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a 
 ![Placed tile, with the two pass-through flop columns in the north band](doc/images/tile_placement.png)
 
 **Status: not signed off.** The tile gives SIGNOFF PASS (run `tile-12`). The lane is routed to a
-GDS with the tile merged in, and its first whole sign-off run (`lane-30`) fails on the items
-listed in `signoff/pending`. The RTL is frozen (`runs/rtl-freeze.rst`).
+GDS with the tile merged in, without global-route overflow or router violations (`lane-33`), and
+its whole sign-off (`lane-34`, then `lane-35` with the pending list corrected) fails only on IR
+drop, 3.08% against 2.0%; that and the own flat-timing miss stand in `signoff/pending`. The RTL
+is frozen (`runs/rtl-freeze.rst`).
+
+![Lane VDD static drop on the virus run (lane-34)](doc/images/ir_lane_VDD.png)
 
 ## Targets and measured results
 
-Each figure names the run that gave it (`runs/runs.csv` and the records beside it). The tile's
-figures are sign-off's own. The lane's are sign-off's where the run `lane-30` reached them.
+Each figure names the run that gave it (`runs/runs.csv` and the records beside it). The figures
+are sign-off's own unless a script is named.
 
 | target | required | tile | lane |
 |---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | slack >= 0 | +37.4 ps (tile-12) | -7.5 ps, 18 endpoints at the ADC port registers (lane-30) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +25.7 / +15.0 / +5.5 ps (tile-12) | met, every corner and mode (lane-30) |
-| clock skew, insertion at SS | bounded | 14.3 ps, 225 ps (tile-12) | 37.7 ps, 578 ps; tile registers within -12 to +8 ps of the top's (lane-29) |
-| IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-12) | 0.94% estimate before placement (lane-ir-2); sign-off run stopped (lane-30) |
-| virus power | | 26.9 mW a tile (tile-12) | not measured (lane-30 stopped) |
-| routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-12) | 0 router violations, DRC and LVS pass (lane-29, lane-30) |
-| signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-12) | M2-M7 (lane-29) |
+| setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | slack >= 0 | +37.4 ps (tile-12) | +11.1 ps (lane-34) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +25.7 / +15.0 / +5.5 ps (tile-12) | +38.9 / +24.3 / +12.2 ps (lane-34) |
+| shift mode, 10 ns | slack >= 0 | met (tile-12) | setup +346.2 ps, hold +12.2 ps (lane-34) |
+| clock skew, insertion at SS | bounded | 14.3 ps, 225 ps (tile-12) | sign-off 60.5 ps, 593 ps (lane-34); own clock report 57.9 ps, 575.7 ps on the top's registers, tile registers within -17 to +26 ps of the top's mean (lane-33) |
+| ports near the mean clock arrival | within 47 ps | 6.1 ps (tile-12) | 30.3 ps (lane-34) |
+| IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-12) | **3.08% VDD, 2.35% VSS (lane-34), open** |
+| virus power | | 26.9 mW a tile (tile-12) | 271.9 mW: 8 tiles at 26.9 mW and the top's own cells at 56.9 mW (lane-34) |
+| routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-12) | 0 overflow, 0 router violations, DRC (330 windows) and LVS pass (lane-33, lane-34) |
+| signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-12) | M2-M7 (lane-33) |
 | throughput | 8*S in, 4*S out per cycle | | 32 in, 16 out per cycle (bench `test=virus`) |
-| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 29,497 final | 23,867 synthesized, 63,926 final with repeaters |
-| SLVT share | at most 25% | 0% | 0% |
-| tile outline | 2:1 at 50% | 127.44 x 63.72 um, 50% core | |
+| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 29,497 final | 23,729 synthesized, 45,973 final with repeaters and 5,174 hold buffers (lane-33); 231,327 over both levels (lane-34) |
+| SLVT share (`scripts/slvt_share.py`) | at most 25% | 0% | 0% (lane-33) |
+| utilization | tile 50% of its core | 60% of the tile's core by cell area (tile-12) | 44.1% of the core with the tiles; the bands' cells 6.6% of the core outside the tiles (6,411 um2 beside 64,964 um2 of tiles in 162,137 um2, lane-34) |
+| tile outline, aspect | 2:1 at 50% | 127.44 x 63.72 um (2.0:1) | die 1100 x 150 um (7.3:1) |
 | channels between tiles | at most 10 um | | 6.05 um, one row |
 | bias loop | at most 9 cycles | | 8 cycles, every tile on the same edge (`tests/run_latency.sh`) |
 | exchange latency | 3 on transport, at most 5 | | 3 for every slot, 5 at most (`tests/run_latency.sh`) |
 | bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | lines 100%, branches 100%, mutants 28/30 and 17/20 | lines 99.6%, branches 98.6%, mutants 30/30 and 19/20 |
-| scan chains | shift through every chain | 8 chains of 641 to 642 (`make scan-tile`) | 9 chains, 5,945 to 5,954 on clk and 171 on pclk (`make scan-lane`) |
-| no unknown control output after reset | none | pass (`make four-state-tile`) | fails: 5 scan_out bits (`make four-state-lane`) |
-| flat timing across the hierarchy | slack >= 0 | | +52.5 ps setup at SS, +5.3 ps hold at FF, at placement (checks-03) |
+| scan chains (`make scan-tile scan-lane`) | shift through every chain | 8 chains of 641 to 642 | 9 chains, 5,945 to 5,955 on clk and 171 on pclk, on the final netlist (lane-33) |
+| no unknown control output after reset (`make four-state-tile four-state-lane`) | none | pass | pass, scan outputs included (lane-33) |
+| flat timing across the hierarchy (`make flat-timing`) | slack >= 0 | | **func setup -19.7 ps at SS from tile 7 to `frm_out`, open**; hold +5.5 ps at FF; shift +327.5 / +5.5 ps (checks-05) |
 
-The figures in this README come from the commit that last changed it.
+The lane figures come from the layout that the flow of commit `efd9f84` builds (lane-33) and its sign-off runs; the tile figures from tile-12. The own checks on the lane ran on the same layout (checks-05).
 
 ## Layout of the repository
 
@@ -75,17 +82,19 @@ the tools named in `tools/README.rst`.
 
 ## Open items
 
-- Lane sign-off (`signoff/pending`): setup at SS is 7.5 ps short on 18 ADC input port registers,
-  because those registers are clocked before the mean arrival that the input budget counts from.
-  The scan-enable tree leaves 60 clock-gate SE pins over the slew limit. 18 nets have partial
-  parasitics. Power and IR stop on port-buffer names with brackets. check_placement stops on the
-  guide regions, which the final stage now drops. Structure, crossings, equiv and rtl failed on
-  missing configuration entries and pass with them in `--only` runs (`runs/lane-30_signoff.rst`).
-  The run was stopped after drc, so clocks, routing, sdc, constrained, exceptions, levels, goals
-  and record have not reported at the lane.
-- The lane's four-state check leaves five `scan_out` bits unknown after reset, because those
-  chains end on unreset datapath flops.
-- Flat timing has run only on the placed lane, not on the routed one.
+- Lane IR drop (`signoff/pending`): 3.08% on VDD and 2.35% on VSS against 2.0% (lane-34). The
+  worst points are at the tiles' supply pins and in the north band's top rows. The top's own
+  cells draw 56.9 mW on the virus run, where the floorplan's estimate assumed 12.3 mW, and
+  `scripts/ir_estimate.py` reads only 1.29% even at the measured power, so the estimate leaves out
+  resistance that sign-off counts. The bands' grid needs another sizing.
+- Flat timing (`signoff/pending`, own check): func setup at SS misses by 19.7 ps on 12 paths from
+  tile 7 to `frm_out` (checks-05), while sign-off's timing with the tile's views meets by 11.1 ps.
+  Hold repair before routing sized those port buffers into hold cells; the flow's sessions with
+  two or three corners pick another reference pin for the port budgets than sign-off's
+  one-corner sessions, so the flow and sign-off judge port paths differently by some ps. A try
+  that swapped the port buffers back in the ECO stage made it worse (`runs/lane-33_rebuild.rst`).
+- The lane's clock skew on its own registers grew from 37.7 ps (lane-29) to 57.9 ps at SS
+  (lane-33); sign-off's clock checks pass.
 - Mutant survivors that no port-level test catches: an inverted pass-through flop (the eight
   tiles invert together and cancel), the tile's valid-pipeline reset (the 32-cycle lane reset
   flushes the 22-stage pipe), and a BIAS write while frozen landing two cycles early (no port rule
