@@ -25,12 +25,13 @@ Sizes at freeze
      - 127.44 x 63.72 um, 8,120.5 um2
      - 125.28 x 61.56 um, 7,712.2 um2
    * - ``kkr_lane``, own cells
-     - 23,867
-     - see ``runs/runs.csv`` for the routed lane
+     - 23,867; 23,729 when synthesized again on the routed tile's views, with no RTL change
+     - 45,973 (run ``lane-33``), taps and fill aside
      - 1,100.00 x 150.00 um, 165,000 um2
      - 1,097.84 x 147.84 um, 162,304.7 um2
 
-The tile's outline follows from its synthesized area at 50% utilization, twice as wide as tall
+Sign-off reads the lane's core as 1,097.82 x 147.69 um (162,137 um2), the rows' span once they are
+snapped to whole rows. The tile's outline follows from its synthesized area at 50% utilization, twice as wide as tall
 (``doc/floorplan_tile.rst``). The lane's die follows from the row of eight tiles with 6.05 um
 channels and from the 50 um bump pitch (``doc/floorplan_lane.rst``). Both cores lie 1.08 um
 inside their dies.
