@@ -73,10 +73,11 @@ the tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of design, bench, coverage and mutants at both levels, latency simulations, the tile through global placement with equivalence, early sign-off and floorplan checks, the lane's early sign-off |
+| `make ci` | the test command: model and script tests, sign-off of design, bench, coverage and mutants at both levels, latency simulations, the tile through global placement with equivalence, early sign-off and floorplan checks, the lane's early sign-off |
 | `make tile-handoff` | tile from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
-| `make place-lane`, `make final-lane`, `make gds-lane` | lane from RTL to placement, routed database and merged GDS |
-| `make signoff` | both levels to GDS, the sign-off command and the own checks |
+| `make place-lane`, `make grt-lane` | lane from RTL to placement and global route |
+| `make signoff` | both levels to GDS, the sign-off command on each (tile, then lane), and the own checks (`make signoff-checks`: scan shift, four-state reset, flat timing, IR maps) |
+| `make final-lane gds-lane clock-lane` | the lane's stages up to `12_final`, its GDS and its own clock report; each stage saves its database under `build/lane` |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
