@@ -144,4 +144,46 @@ that sign-off counts; the bands' grid is the next thing to size.
 Whole run with the corrected pending list (lane-35)
 ---------------------------------------------------
 
-LANE35_TEXT
+``signoff run -j 8 signoff/kkr_lane.toml --out build/signoff/kkr_lane --record`` on the same
+layout, with ``signoff/pending`` listing only the IR drop and the flat-timing miss (commit
+``46b8e97``). The lane's figures were written to ``runs/signoff.csv``. The verdict is
+``SIGNOFF OPEN``: every check passes but ``ir``, which stands in the pending list::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 227 s
+    PASS  coverage     3 of 3 items passed, 304 s
+    PASS  crossings    6 of 6 items passed, 396 s
+    PASS  gatesim      22 of 22 items passed, 424 s
+    PASS  placement    4 of 4 items passed, 591 s
+    PASS  rtl          7 of 7 items passed, 649 s
+    PASS  mutants      2 of 2 items passed, 824 s
+    PASS  lvs          7 of 7 items passed, 2355 s
+    PASS  power        4 of 4 items passed, 2525 s
+    PASS  parasitics   3 of 3 items passed, 2732 s
+    PASS  electrical   13 of 13 items passed, 2732 s
+    PASS  slack        36 of 36 items passed, 2733 s
+    PASS  corners      11 of 11 items passed, 2733 s
+    PASS  drc          3 of 3 items passed, 3276 s
+    PASS  exceptions   3 of 3 items passed, 3922 s
+    PASS  clocks       16 of 16 items passed, 3923 s
+    PASS  constrained  19 of 19 items passed, 3923 s
+    PASS  sdc          23 of 23 items passed, 3925 s
+    PASS  grid         7 of 7 items passed, 4526 s
+    OPEN  ir           0 of 2 items passed, 5029 s
+    PASS  macros       7 of 7 items passed, 5030 s
+    PASS  routing      5 of 5 items passed, 5368 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN kkr_lane (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, fau
+
+The figures equal those of ``lane-34`` (setup +11.1 ps, hold +12.2 ps, 271.9 mW, IR 3.08% and
+2.35%).

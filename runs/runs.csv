@@ -47,3 +47,4 @@ lane-31,lane,routed,32.7,0.0,10.0,0,0,6118.8,43143,0.0,netlist synthesized on ti
 lane-32,lane,global route,n/a,n/a,n/a,2,n/a,n/a,n/a,0.0,lane-31 with a buffer after each scan_out gate; 2 tracks over on the route stage's second global route; stopped there
 lane-33,lane,routed,-5.6,-7.2,13.0,0,0,6411.1,45973,0.0,flow's final report; ECO stage -7.3 to +11.9 ps; repeaters under the south pins; padding in every stage; guides at 0.35; skew 57.9 ps and insertion 575.7 ps at SS; GDS with the tile merged
 lane-34,lane,sign-off,11.1,0.0,12.2,0,0,6411.1,45973,0.0,whole sign-off of lane-33; every check passes but ir (3.08% VDD; 2.35% VSS); stale pending rows and no recorded lane figures fail power parasitics electrical slack record; 271.9 mW
+lane-35,lane,sign-off,11.1,0.0,12.2,0,0,6411.1,45973,0.0,whole sign-off of lane-33 with --record and the pending list corrected; SIGNOFF OPEN; 28 checks pass; ir open (3.08% VDD; 2.35% VSS)

@@ -12,8 +12,9 @@ at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a 
 
 **Status: not signed off.** The tile gives SIGNOFF PASS (run `tile-12`). The lane is routed to a
 GDS with the tile merged in, without global-route overflow or router violations (`lane-33`), and
-its whole sign-off (`lane-34`, then `lane-35` with the pending list corrected) fails only on IR
-drop, 3.08% against 2.0%; that and the own flat-timing miss stand in `signoff/pending`. The RTL
+its whole sign-off gives SIGNOFF OPEN (`lane-35`, recorded in `runs/signoff.csv`): 28 checks
+pass and IR drop, 3.08% against 2.0%, is open. That and the own flat-timing miss stand in
+`signoff/pending`. The RTL
 is frozen (`runs/rtl-freeze.rst`).
 
 ![Lane VDD static drop on the virus run (lane-34)](doc/images/ir_lane_VDD.png)
@@ -64,7 +65,7 @@ The lane figures come from the layout that the flow of commit `efd9f84` builds (
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits; `pending` lists the open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | plan (specification), interface, arithmetic, floorplans, design review, IR maps |
-| `runs/` | run table and records, `signoff.csv` from the recorded tile run |
+| `runs/` | run table and records, `signoff.csv` from the recorded tile and lane runs (`tile-12`, `lane-35`) |
 
 ## Building and testing
 
