@@ -274,45 +274,6 @@ proc repair_scan_enable {parasitics} {
     refresh_port_budgets $parasitics
 }
 
-# Repair can gather more loads on one net of the tree than scan_en_fanout (52 after the clock
-# trunk went in), so this runs after the last repair of a stage. Such a net keeps its first group of loads, and each further group, split by
-# location as in the tree, gets a buffer of its own at its centre.
-proc split_scan_enable_nets {net depth} {
-    set entries {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {$depth > 0 && [is_repeater [$inst getMaster]]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                split_scan_enable_nets $output [expr {$depth - 1}]
-            }
-        }
-        lappend entries [concat [iterm_location $iterm] [list $iterm]]
-    }
-    if {[llength $entries] <= $::scan_en_fanout} return
-    set groups [scan_enable_groups $entries $::scan_en_fanout]
-    foreach group [lrange $groups 1 end] {
-        set name "scan_en_split_[incr ::scan_enable_splits]"
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_en_buffer] $name]
-        set split [odb::dbNet_create [block] ${name}_net]
-        [$buffer findITerm Y] connect $split
-        [$buffer findITerm A] connect $net
-        set sx 0
-        set sy 0
-        foreach entry $group {
-            lassign $entry x y iterm
-            $iterm disconnect
-            $iterm connect $split
-            incr sx $x
-            incr sy $y
-        }
-        $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-    }
-}
-set ::scan_enable_splits 0
-
 # Pins over Liberty's or the SDC's slew and capacitance limits, at every corner loaded.
 proc limit_violations {name} {
     set report [report_file $name]

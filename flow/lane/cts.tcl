@@ -16,16 +16,14 @@ set strip [odb::dbBlockage_create [block] [expr {[lindex [$first_tile getOrigin]
     [expr {[lindex [$last_tile getOrigin] 0] + [[$last_tile getMaster] getWidth] + [microns $tile_halo]}] $strip_top]
 
 # CLOCK TREE
-source flow/lane/clock_trunk.tcl
-foreach nets [list $gated_nets $tap_nets] {
-    clock_tree_synthesis -clk_nets $nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
-        {*}[clock_tree_limits $cts_max_skew $cts_max_slew] -apply_ndr half
-}
+# The tree builder takes the tiles' clock tree paths from their views as sink delays, so each
+# tile's clk pin is reached earlier by the tile's insertion delay. No latency stands on the pins
+# in this stage: a pin with one would be timed as ideal. Double spacing stays on the upper half
+# of the tree. The tiles cover most of the core, which would put it on the leaves into their clk
+# pins too, and such a leaf found no room at the pin.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    {*}[clock_tree_limits $cts_max_skew $cts_max_slew] -apply_ndr half
 set_propagated_clock [all_clocks]
-# The taps are balanced on global routes, where the trunk's wires reach their own layers.
-routing_capacity
-global_route -allow_congestion
-balance_clock_taps {estimate_parasitics -global_routing}
 odb::dbBlockage_destroy $strip
 
 # PORT BUDGETS
@@ -56,7 +54,6 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [[block] getInsts]] - $before}]
 set_dont_use $hold_cells
 
-split_scan_enable_nets [[[block] findBTerm scan_en] getNet] 20
 detailed_placement
 check_placement -verbose
 global_connect

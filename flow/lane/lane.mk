@@ -78,8 +78,6 @@ $(eval $(call lane_stage,10_route,route,$(LANE_BUILD)/9_cts.odb))
 $(eval $(call lane_stage,10_eco,eco,$(LANE_BUILD)/10_route.odb))
 $(eval $(call lane_stage,11_fill,fill,$(LANE_BUILD)/10_eco.odb))
 $(eval $(call lane_stage,12_final,final,$(LANE_BUILD)/11_fill.odb))
-$(LANE_BUILD)/9_cts.odb: $(LANE_FLOW)/clock_trunk.tcl $(LANE_FLOW)/clock_balance.tcl
-$(LANE_BUILD)/10_route.odb: $(LANE_FLOW)/clock_balance.tcl
 
 $(LANE_BUILD)/9_cts.odb $(LANE_BUILD)/10_route.odb $(LANE_BUILD)/10_eco.odb $(LANE_BUILD)/12_final.odb: $(LANE_TILE_FF_LIB)
 $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(LANE_FINAL).odb

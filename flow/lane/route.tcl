@@ -1,5 +1,4 @@
 source flow/lane/common.tcl
-source flow/lane/clock_balance.tcl
 
 set ::clock_tree_built 1
 open_corners {ss ff}
@@ -13,7 +12,6 @@ set congestion [report_file route_congestion.rpt]
 route_globally $congestion
 estimate_parasitics -global_routing
 refresh_port_budgets {estimate_parasitics -global_routing}
-balance_clock_taps {estimate_parasitics -global_routing}
 set first_setup [worst_slack -max -corner ss]
 set first_hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 
@@ -26,7 +24,6 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 # The scan_en tree and the other nets are repaired for slew and load on the global routes.
 repair_scan_enable {estimate_parasitics -global_routing}
-split_scan_enable_nets [[[block] findBTerm scan_en] getNet] 20
 detailed_placement
 check_placement -verbose
 global_connect

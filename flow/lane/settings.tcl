@@ -89,19 +89,6 @@ set cts_max_slew 60
 set scan_en_fanout 40                   ;# pins on one net of the scan_en tree, at most
 set scan_en_buffer BUFx4_ASAP7_75t_R
 set clock_strip_height 8.64             ;# um under the tile row kept free of the tree's cells
-set clock_trunk_y 40.0                  ;# um, the trunk's nodes and repeaters
-set clock_tap_y 49.5                    ;# um, the tiles' taps, just below the strip
-set clock_trunk_span 90.0 
-set clock_trunk_widths *1              ;# um of trunk wire between two of its cells, at most
-set clock_trunk_node BUFx16f_ASAP7_75t_R
-set clock_trunk_repeater BUFx16f_ASAP7_75t_R
-set clock_tile_tap BUFx12f_ASAP7_75t_R
-set clock_delay_cell BUFx4_ASAP7_75t_R
-set clock_delay_step 1.08               ;# um between the chain's cells, downward from the tap
-set clock_tap_stages 0                  ;# chain cells between a tile's tap and its register taps
-set clock_register_tap BUFx16f_ASAP7_75t_R
-set clock_balance_tolerance 12.0        ;# ps at SS that a tap's registers may stay ahead of the latest
-set clock_balance_cells 6               ;# delay cells ahead of one tap, at most
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
