@@ -64,6 +64,8 @@
       "tb/kkr_adc_driver.sv",
       "tb/kkr_field_monitor.sv",
       "tb/kkr_frm_checker.sv",
+      "tb/kkr_bias_step_monitor.sv",
+      "tb/kkr_tile_checker.sv",
       "tb/kkr_lane_tb.sv"
     ],
     "inc": [],
@@ -83,7 +85,8 @@
       "+test=reset_mixed +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=freeze_resume +seed=11",
       "+test=handshake_core +seed=9",
-      "+test=handshake_apb +seed=10"
+      "+test=handshake_apb +seed=10",
+      "+test=bias_step +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -282,6 +282,30 @@ The effect of a value that lands in cycle L:
 A configuration change in mid-stream drops no vector and marks none invalid. Vectors already
 past the point where a field is used keep the old value.
 
+Landing of a frozen BIAS write
+------------------------------
+
+The request of a round reaches the core through the two flops of its ``kkr_sync``. The core takes
+the round in the clk cycle after the request has left the second flop, and its shadows and the
+accumulator load at the end of that cycle. A round whose request rises at a pclk edge therefore
+lands at the third clk rising edge after that pclk edge and never earlier, where a clk edge at the
+same instant as the pclk edge counts as the first. The round that carries a write raises its
+request at the first pclk rising edge after the write's setup phase, or later.
+
+For a ``BIAS`` write while ``FREEZE`` is 1 this gives the following at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - clk edge
+   * - the accumulator loads the new value, so cycle L starts
+     - the third clk rising edge after the first pclk rising edge that follows the end of the
+       write's setup phase, or a later one
+   * - the first vector that uses the new bias is at the ``adc`` ports
+     - the same edge, because the top's 3 input registers match the 3 edges from the accumulator
+       to the tile's bias register
+
 Where requests meet
 -------------------
 

@@ -31,7 +31,7 @@ TARGET_RESET = 0x400
 OP = dict(END=0x00, WRITE=0x01, READ=0x02, JOIN=0x03, WAITS=0x04, CORE_LOW=0x05, CORE_HIGH=0x06,
           APB_LOW=0x07, APB_HIGH=0x08, WAIT_CLK=0x09, WAIT_PCLK=0x0A, WAIT_READY=0x0B, QUIET=0x0C,
           SEGMENT=0x0D, MARK=0x0E, RELEASE=0x0F, DRAIN=0x10, WINDOW=0x11, PICK=0x12, STOP=0x13,
-          LIMIT=0x14)
+          LIMIT=0x14, STEPS=0x15)
 F_SLVERR = 1 << 0
 F_BACK = 1 << 1
 F_NONBLOCK = 1 << 2
@@ -159,6 +159,7 @@ class Script:
         self.name = name
         self.words = []
         self.streams = {}
+        self.tables = {}
 
     def op(self, name, flags=0, a=0, b=0):
         self.words.append((OP[name] << 56) | (flags << 48) | ((a & 0xFFFF) << 32) | (b & 0xFFFFFFFF))
@@ -783,6 +784,66 @@ def run_handshake_apb(steps):
     return script
 
 
+# BIAS WRITES WHILE FROZEN
+# The same vector is sent in every cycle, so the outputs settle at one value per bias and pass
+# through the same two mixed values wherever a write lands. The first mixed output then gives the
+# landing cycle. Output u reads the log values of vectors u-1 to u+1.
+def bias_steps(vector, biases):
+    lines = 24
+    written = 10
+    first_new = written + model.BIAS_RELAY_EDGES
+    samples = np.repeat(np.asarray(vector, dtype=np.int64)[None, :], lines, axis=0)
+    words = []
+    settled = []
+    for old, new in (biases, biases[::-1]):
+        config = lane_config(freeze=True, bias=old)
+        config.bias_writes = {written: new}
+        result = model.run_lane(samples, np.ones(lines, dtype=bool), config)
+        if int(np.flatnonzero(result.bias_used == new)[0]) != first_new:
+            raise ValueError("bias_step: the written bias does not reach the expected vector")
+        outputs = [pack([v for pair in zip(result.out_i[u], result.out_q[u]) for v in pair], 12)
+                   for u in range(first_new - 3, first_new + 3)]
+        if outputs[0] != outputs[1] or outputs[4] != outputs[5]:
+            raise ValueError("bias_step: the outputs do not settle around the step")
+        words.extend(outputs[1:4])
+        settled.append(outputs[4])
+    if settled != [words[3], words[0]]:
+        raise ValueError("bias_step: the settled outputs of the two directions disagree")
+    if len(set(words)) != len(words):
+        raise ValueError("bias_step: two step outputs are the same, the landing would be ambiguous")
+    return words
+
+
+def run_bias_step():
+    script = Script("bias_step")
+    script.power_up(limit=20000)
+    rng = np.random.default_rng(121)
+    vector = rng.integers(0, 256, size=N)
+    biases = (0x300, 0x6A0)
+    words = bias_steps(vector, biases)
+    header = f"{HEADER}, bias steps of run bias_step"
+    script.tables["bias_step.steps.hex"] = "\n".join([header] + [f"{word:0{6 * N // 2}x}" for word in words]) + "\n"
+
+    # Eight pclk cycles after each write lets its step pass the outputs. The extra gap moves the
+    # next write through every phase of the handshake rounds, so that some write is carried by a
+    # round that starts right after its setup phase.
+    stream = Stream("bias_step", lane_config(freeze=True, bias=biases[0]),
+                    np.repeat(vector[None, :], 8, axis=0), np.ones(8, dtype=bool), period=1)
+    script.configure(freeze=True, bias=biases[0])
+    script.segment(stream)
+    script.op("WAIT_CLK", a=60)
+    script.op("STEPS", a=1, b=0)
+    for gap in range(12):
+        script.op("WAIT_PCLK", a=8 + gap)
+        script.write(BIAS, biases[(gap + 1) % 2])
+    script.op("WAIT_PCLK", a=8)
+    script.op("STEPS", a=0)
+    script.op("STOP")
+    script.op("DRAIN")
+    script.op("END")
+    return script
+
+
 def build():
     return [
         run_virus(),
@@ -796,6 +857,7 @@ def build():
         run_freeze_resume(),
         run_handshake_core(steps=112),
         run_handshake_apb(steps=12),
+        run_bias_step(),
     ]
 
 
@@ -805,6 +867,7 @@ def render():
         files[f"{script.name}.script.hex"] = script.render()
         for stream in script.streams.values():
             files.update(stream.files())
+        files.update(script.tables)
     return files
 
 
