@@ -86,11 +86,24 @@ $(TILE_VIEW_SDC): $(TILE_SDC_ALL)
 	  grep -v '^set_driving_cell\|^set_clock_uncertainty' constraints/$(TILE).common.sdc; } > $@
 
 TILE_FINAL := $(TILE_BUILD)/13_final
-TILE_VIEW_DEPS := $(TILE_FINAL).odb $(TILE_FINAL).spef $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl $(TILE_STAGE_DEPS)
+
+# The views are written on sign-off's own extraction of the routed tile. The layout tool's
+# extraction leaves out the cut resistances, and views on it were up to 7.5 ps optimistic on
+# frm_out at SS against the tile's netlist with sign-off's SPEF (checks-06).
+TILE_EXTRACTION := build/signoff/$(TILE)_extraction
+TILE_EXTRACTION_SPEF := $(TILE_EXTRACTION)/parasitics/SS.spef
+
+$(TILE_EXTRACTION_SPEF): $(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_BUILD)/$(TILE).gds
+	signoff run $(TILE_SIGNOFF) -j $(PNR_THREADS) --only parasitics --out $(TILE_EXTRACTION) > $(TILE_BUILD)/logs/extraction.log 2>&1 \
+		|| { tail -20 $(TILE_BUILD)/logs/extraction.log; exit 1; }
+	test -f $(TILE_EXTRACTION)/parasitics/FF.spef && test -f $(TILE_EXTRACTION)/parasitics/TT.spef
+
+TILE_VIEW_DEPS := $(TILE_FINAL).odb $(TILE_EXTRACTION_SPEF) $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl $(TILE_STAGE_DEPS)
 
 # view_session(corner, libraries, liberty out)
-view_session = STAGE_IN=$(TILE_FINAL).odb VIEW_SPEF=$(TILE_FINAL).spef TILE_SDC=$(TILE_VIEW_SDC) \
-	VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_LIB=$(3)
+view_session = STAGE_IN=$(TILE_FINAL).odb VIEW_SPEF=$(TILE_EXTRACTION)/parasitics/$(call upper,$(1)).spef \
+	TILE_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_LIB=$(3)
+upper = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
 
 $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE).lef &: $(TILE_VIEW_DEPS)
 	$(call view_session,ss,$(TILE_SS_LIBS),$(TILE_VIEWS)/$(TILE)_ss.lib) VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef \
