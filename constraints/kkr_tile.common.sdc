@@ -20,16 +20,10 @@ set outside [at_mean_arrival clk]
 set edge_share 0.65
 set pass_share 0.50
 
-# Every input is driven by a register of the top or of a neighbour tile. At FF the earliest of
-# them reaches a tile input 25.6 ps after that tile's mean clock arrival (nco_freq[0] of tile 0,
-# lane-34, scripts/tile_port_arrivals.tcl); 10 ps below that is the tile's hold budget. The
-# lane's own frm_in reaches tile 0 earlier, and the lane's hold repair pads it in the top.
-set input_hold_budget 15
-
 proc budget_inputs {outside share ports} {
     set delay [expr {$share * $::clock_period}]
     set_input_delay {*}$outside -max $delay $ports
-    set_input_delay {*}$outside -min $::input_hold_budget $ports
+    set_input_delay {*}$outside -min 0 $ports
 }
 
 proc budget_outputs {outside share ports} {
