@@ -119,15 +119,20 @@ define estimate_wires
 endef
 
 # flat_session(mode, corner, Liberty files)
+# The sessions run in OpenSTA, the timer that sign-off runs, side by side. The layout tool's timer
+# counts an output's budget from the early arrival at the reference pin with reconvergence
+# credit, and sign-off's from the late one: 30 to 40 ps apart at SS (checks-06).
 define flat_session
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_BUILD)/$(1)_$(2) FLAT_LIBS='$(3)' \
 	FLAT_SDC=constraints/$(LANE).$(1).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_LANE=$(LANE) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(call FLAT_LANE_SPEF,$(2)) \
 	FLAT_LANE_SOURCE=$(FLAT_LANE_SOURCE) FLAT_TILE=$(TILE) FLAT_TILE_COUNT=8 \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call FLAT_TILE_SPEF,$(2)) FLAT_TILE_SOURCE=$(FLAT_TILE_SOURCE) \
-	$(call run_timing,scripts/flat_timing.tcl,$(FLAT_BUILD)/logs/$(1)_$(2).log)
-
+	sta -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_BUILD)/logs/$(1)_$(2).log 2>&1 \
+	|| { tail -40 $(FLAT_BUILD)/logs/$(1)_$(2).log; exit 1; }
 endef
+FLAT_THREADS ?= 2
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 flat-timing:
 	rm -rf $(FLAT_BUILD)
@@ -136,8 +141,11 @@ flat-timing:
 		test -f $$file || { echo "flat timing FAIL: no netlist $$file" >&2; exit 1; }; done
 	$(if $(FLAT_TILE_ODB),$(call estimate_wires,tile,$(FLAT_TILE_ODB),$(TILE_LEFS),$(TILE_SS_LIBS),M2-M6))
 	$(if $(FLAT_LANE_ODB),$(call estimate_wires,lane,$(FLAT_LANE_ODB),$(LANE_LEFS),$(LANE_SS_LIBS),M2-M7))
-	$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),ss,$(TILE_SS_LIBS))$(call flat_session,$(mode),ff,$(TILE_FF_LIBS)))
+	$(MAKE) --no-print-directory -j $(words $(FLAT_SESSIONS)) $(addprefix flat-session-,$(FLAT_SESSIONS))
 	$(PYTHON) scripts/flat_timing_summary.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
+flat-session-%:
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(filter %_ss,$*),$(TILE_SS_LIBS),$(TILE_FF_LIBS)))
 
 # IR PICTURES
 # From sign-off's ir folder of each level, at the typical corner's supply.

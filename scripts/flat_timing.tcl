@@ -39,7 +39,28 @@ foreach tile $tiles {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
+
+# Sign-off reads each tile by its Liberty view, so the mean arrival behind the lane's port
+# budgets is taken over the lane's own registers. Here the tiles' registers are linked too, and
+# they are kept out of the register queries while the SDC picks its reference (checks-06: with
+# them, frm_out[34] counted from a register of tile 1, 16.8 ps earlier at SS).
+set tile_pattern "^([join $tiles |])/"
+set register_queries [lmap query {all_registers sta::all_registers} {
+    expr {[llength [info commands ::$query]] ? $query : [continue]}
+}]
+foreach query $register_queries {
+    rename ::$query ::${query}_flat
+    proc ::$query {args} [string map [list QUERY $query] {
+        lmap object [::QUERY_flat {*}$args] {
+            expr {[regexp $::tile_pattern [get_full_name $object]] ? [continue] : $object}
+        }
+    }]
+}
 read_sdc $::env(FLAT_SDC)
+foreach query $register_queries {
+    rename ::$query {}
+    rename ::${query}_flat ::$query
+}
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
