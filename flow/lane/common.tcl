@@ -405,6 +405,13 @@ proc routing_capacity {} {
 # written. The router writes the report only when overflow is left, one entry per gcell edge.
 proc route_globally {congestion} {
     file delete $congestion
+    # The router keeps its congestion markers in the database and writes an earlier route's into
+    # the report when this one stores none (GRT-1279), which failed a clean route of lane-39 on
+    # one old track. They are dropped first.
+    set markers [[block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
     # With a number of rounds given, the router does not end early once two rounds gain next
     # to nothing; 0 keeps its default.
     set rounds [expr {$::route_congestion_rounds > 0 ? [list -congestion_iterations $::route_congestion_rounds] : {}}]

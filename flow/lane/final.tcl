@@ -24,12 +24,14 @@ foreach group [[block] getGroups] {
 set stem [file rootname $::env(STAGE_OUT)]
 save_stage 1
 set left_out [list $tap_cell]
-foreach inst [[block] getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        lappend left_out [[$inst getMaster] getName]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend left_out [$master getName]
+        }
     }
 }
-write_verilog -remove_cells [lsort -unique $left_out] $stem.v
+write_verilog -remove_cells $left_out $stem.v
 
 # PARASITICS
 # The platform gives M8 and M9 no resistance; they take the extraction rules' values.
@@ -50,13 +52,18 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > [report_file final_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final_limits.rpt]
 
+# Counted by master: the fill makes 2.6 million instances, and asking each of them its master's
+# name and size took 12 minutes.
+set counts {}
+foreach inst [[block] getInsts] {
+    dict incr counts [$inst getMaster]
+}
 set cells 0
 set area 0.0
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
+dict for {master count} $counts {
     if {[$master isBlock] || [$master getName] in $left_out} continue
-    incr cells
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells $count
+    set area [expr {$area + $count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
 set summary [open [report_file final_summary.rpt] w]

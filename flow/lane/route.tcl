@@ -36,6 +36,31 @@ if {$overflow > $route_overflow_allowance} {
 
 estimate_parasitics -global_routing
 refresh_port_budgets {estimate_parasitics -global_routing}
+
+# REPAIR AGAIN ON THE SECOND ROUTE
+# The first repair's cells move wires, and the second global route can leave setup or hold
+# below 0 (lane-40: -33.4 ps from tile 7's fld_data into the decimator) or a few nets over a
+# slew limit (a 323 ps slew against 320). Those are repaired on these routes and routed again,
+# up to route_repair_rounds times.
+proc route_misses {} {
+    set hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+    return [expr {[worst_slack -max -corner ss] < 0 || $hold < 0 || [limit_violations route_grt_limits.rpt]}]
+}
+for {set round 0} {$round < $route_repair_rounds && [route_misses]} {incr round} {
+    repair_timing -setup -setup_margin $grt_setup_margin -skip_vt_swap
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    repair_design
+    detailed_placement
+    set overflow [route_globally $congestion]
+    if {$overflow > $route_overflow_allowance} {
+        error "global route left $overflow tracks of overflow after repair round [expr {$round + 1}], see $congestion"
+    }
+    estimate_parasitics -global_routing
+    refresh_port_budgets {estimate_parasitics -global_routing}
+}
+
 set setup [worst_slack -max -corner ss]
 set hold_ss [worst_slack -min -corner ss]
 set hold_ff [worst_slack -min -corner ff]

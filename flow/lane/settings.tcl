@@ -98,6 +98,7 @@ set m2_adjustment 0.15                  ;# share of M2 kept from global routing;
 set upper_adjustment 0.10               ;# share of M4 to the top signal layer kept from global routing
 set route_congestion_rounds 100        ;# rounds of the global router against overflow
 set route_overflow_allowance 0          ;# tracks of global-route overflow that detailed routing may start from
+set route_repair_rounds 2                ;# repairs on the second global route, at most
 set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_setup_margin 10                 ;# ps aimed for by the repair on the routes
 set eco_hold_margin 5
