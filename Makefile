@@ -27,6 +27,7 @@ synth-lane place-lane:
 endif
 
 include flow/checks.mk
+include flow/handoff.mk
 
 # GOALS OVER ALL LEVELS
 ci:

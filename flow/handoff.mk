@@ -1,0 +1,254 @@
+# HAND-OFF
+# Views of both levels for chip integration, made from the flows' final files. Each view is read
+# back once and compared with what it was made from.
+HANDOFF := build/handoff
+HANDOFF_TILE := $(HANDOFF)/$(TILE)
+HANDOFF_LANE := $(HANDOFF)/$(LANE)
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_COMPARED_CORNERS := ss ff
+HANDOFF_THREADS ?= $(CHECK_THREADS)
+HANDOFF_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# The flows' own goals, which a clean checkout needs first. With HANDOFF_FLOWS empty the views
+# are made from the files that are already in build/ (make handoff-from-build).
+HANDOFF_FLOWS ?= final-tile gds-tile tile-views final-lane gds-lane
+
+# The tile's views are written on sign-off's own extraction where the tile flow has one, and its
+# SPEF is taken from there to match them.
+ifdef TILE_EXTRACTION
+handoff_tile_spef = $(TILE_EXTRACTION)/parasitics/$(call handoff_upper,$(1)).spef
+else
+handoff_tile_spef = $(TILE_FINAL).spef
+endif
+
+HANDOFF_FLOW_FILES := $(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_GDS) $(TILE_VIEWS)/$(TILE).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib $(call handoff_tile_spef,$(corner))) \
+	$(TILE_FINAL).spef $(LANE_FINAL).odb $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef $(LANE_GDS)
+
+# run_sta(script, log)
+define run_sta
+	sta -no_splash -exit -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 || { grep -v '^Warning' $(2) | tail -20; exit 1; }
+	! grep -q '^Error' $(2) || { grep '^Error' $(2) | head; exit 1; }
+endef
+
+# TILE
+# The GDS, LEF and Liberty views are the tile flow's own. Every session below reads these copies,
+# so that the views stay together while the flows write build/ anew. The kit's extraction rules
+# hold one RC model, so the three corners' SPEF are one extraction.
+$(HANDOFF_TILE)/$(TILE).gds: $(TILE_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/$(TILE).lef: $(TILE_VIEWS)/$(TILE).lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/$(TILE).v: $(TILE_FINAL).v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TILE)/$(TILE)_$(corner).spef: $(call handoff_tile_spef,$(corner)) ; \
+	mkdir -p $$(@D) && cp $$< $$@))
+
+# LANE
+# The netlist view holds both modules, the lane's first. The lane's own netlist and database are
+# copied for the sessions that read the tile as a block.
+$(HANDOFF_LANE)/$(LANE).gds: $(LANE_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_WORK)/$(LANE).top.v: $(LANE_FINAL).v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_WORK)/$(LANE).odb: $(LANE_FINAL).odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LANE)/$(LANE).v: $(HANDOFF_WORK)/$(LANE).top.v $(HANDOFF_TILE)/$(TILE).v
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_LANE)/$(LANE)_%.spef: $(LANE_FINAL).spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# The model is written with the SDC that its read-back uses: no driving cell, clock uncertainty
+# or port exception, and every port delay 0 from the clock's edge. The resets then get hold arcs
+# as well, which their bound in the project's SDC leaves out.
+HANDOFF_LANE_VIEW_SDC := $(HANDOFF_WORK)/$(LANE).measure.sdc
+
+HANDOFF_LANE_VIEW_DEPS := $(HANDOFF_WORK)/$(LANE).odb $(HANDOFF_LANE_VIEW_SDC) flow/handoff/lane_views.tcl \
+	$(HANDOFF_TILE)/$(TILE).lef
+
+# lane_model(corner)
+lane_model = mkdir -p $(HANDOFF_LANE) $(HANDOFF_WORK)/logs; \
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEFS='$(TILE_LEFS) $(HANDOFF_TILE)/$(TILE).lef' \
+	HANDOFF_LIBS='$(TILE_$(call handoff_upper,$(1))_LIBS) $(HANDOFF_TILE)/$(TILE)_$(1).lib' \
+	HANDOFF_ODB=$(HANDOFF_WORK)/$(LANE).odb HANDOFF_SPEF=$(HANDOFF_LANE)/$(LANE)_$(1).spef HANDOFF_SDC=$(HANDOFF_LANE_VIEW_SDC) \
+	HANDOFF_LIBRARY=$(LANE)_$(1) HANDOFF_LIB=$(HANDOFF_LANE)/$(LANE)_$(1).lib
+
+$(HANDOFF_LANE)/$(LANE)_ss.lib $(HANDOFF_LANE)/$(LANE).lef &: $(HANDOFF_LANE_VIEW_DEPS) $(HANDOFF_LANE)/$(LANE)_ss.spef \
+		$(HANDOFF_TILE)/$(TILE)_ss.lib
+	$(call lane_model,ss) HANDOFF_LEF=$(HANDOFF_LANE)/$(LANE).lef \
+	$(call run_timing,flow/handoff/lane_views.tcl,$(HANDOFF_WORK)/logs/lane_views_ss.log)
+
+$(HANDOFF_LANE)/$(LANE)_tt.lib: $(HANDOFF_LANE_VIEW_DEPS) $(HANDOFF_LANE)/$(LANE)_tt.spef $(HANDOFF_TILE)/$(TILE)_tt.lib
+	$(call lane_model,tt) $(call run_timing,flow/handoff/lane_views.tcl,$(HANDOFF_WORK)/logs/lane_views_tt.log)
+
+$(HANDOFF_LANE)/$(LANE)_ff.lib: $(HANDOFF_LANE_VIEW_DEPS) $(HANDOFF_LANE)/$(LANE)_ff.spef $(HANDOFF_TILE)/$(TILE)_ff.lib
+	$(call lane_model,ff) $(call run_timing,flow/handoff/lane_views.tcl,$(HANDOFF_WORK)/logs/lane_views_ff.log)
+
+# TIMING SESSIONS
+# Each level with its own netlist, SPEF and blocks' Liberty, one mode and one corner a session.
+HANDOFF_TIMING_DEPS := flow/handoff/timing.tcl flow/handoff/sdc_writer.tcl
+
+handoff_tile_design = HANDOFF_LIBS='$(TILE_$(call handoff_upper,$(1))_LIBS)' HANDOFF_NETLISTS=$(HANDOFF_TILE)/$(TILE).v \
+	HANDOFF_TOP=$(TILE) HANDOFF_SPEF=$(HANDOFF_TILE)/$(TILE)_$(1).spef
+handoff_lane_design = HANDOFF_LIBS='$(TILE_$(call handoff_upper,$(1))_LIBS) $(HANDOFF_TILE)/$(TILE)_$(1).lib' \
+	HANDOFF_NETLISTS=$(HANDOFF_WORK)/$(LANE).top.v HANDOFF_TOP=$(LANE) HANDOFF_SPEF=$(HANDOFF_LANE)/$(LANE)_$(1).spef
+
+# timing_sessions(level, design, mode, corner, netlist and SPEF files)
+# With the project's SDC each session also finds the arrivals that its budgets count from, and
+# with the stand-alone SDC it times the same layout again.
+define timing_sessions
+$(HANDOFF_WORK)/$(1).$(3).$(4).project $(HANDOFF_WORK)/$(1).$(3).$(4).references &: \
+		constraints/$(2).$(3).sdc constraints/$(2).common.sdc $(5) $(HANDOFF_TIMING_DEPS)
+	mkdir -p $(HANDOFF_WORK)/logs
+	$$(call handoff_$(1)_design,$(4)) HANDOFF_SDC=constraints/$(2).$(3).sdc \
+	HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1).$(3).$(4).project HANDOFF_REFERENCES=$(HANDOFF_WORK)/$(1).$(3).$(4).references \
+	$$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/$(1).$(3).$(4).project.log)
+
+$(HANDOFF_WORK)/$(1).$(3).$(4).standalone: $(HANDOFF_$(call handoff_level,$(1)))/$(2).$(3).$(4).sdc $(5) $(HANDOFF_TIMING_DEPS)
+	$$(call handoff_$(1)_design,$(4)) HANDOFF_SDC=$$< HANDOFF_FIGURES=$$@ \
+	$$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/$(1).$(3).$(4).standalone.log)
+
+$(HANDOFF_$(call handoff_level,$(1)))/$(2).$(3).$(4).sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1).$(3).$(corner).references) \
+		flow/handoff/write_sdc.tcl flow/handoff/sdc_writer.tcl
+	mkdir -p $$(@D)
+	HANDOFF_VARIANT=standalone HANDOFF_SDC=constraints/$(2).$(3).sdc HANDOFF_DESIGN=$(2) HANDOFF_CORNER=$(4) \
+	HANDOFF_REFERENCES='$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_WORK)/$(1).$(3).$(corner).references)' \
+	HANDOFF_OUT=$$@ tclsh flow/handoff/write_sdc.tcl
+endef
+
+handoff_level = $(subst tile,TILE,$(subst lane,LANE,$(1)))
+handoff_session_files = $(if $(filter tile,$(1)),$(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE)_$(2).spef,\
+	$(HANDOFF_WORK)/$(LANE).top.v $(HANDOFF_LANE)/$(LANE)_$(2).spef $(HANDOFF_TILE)/$(TILE)_$(2).lib)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call timing_sessions,tile,$(TILE),$(mode),$(corner),$(call handoff_session_files,tile,$(corner))))\
+	$(eval $(call timing_sessions,lane,$(LANE),$(mode),$(corner),$(call handoff_session_files,lane,$(corner))))))
+
+# LIBERTY READ-BACK
+# The model under a wrapper of the same ports, and the netlist with its SPEF (for the lane, each
+# tile's netlist and SPEF under its instance), both with every port delay 0 and the SDC's
+# derates. The model's setup and hold tables hold the derated paths already, and the timer
+# derates only its clock-to-output arcs.
+$(HANDOFF_WORK)/%.measure.sdc: constraints/%.func.sdc constraints/%.common.sdc flow/handoff/write_sdc.tcl flow/handoff/sdc_writer.tcl
+	mkdir -p $(@D)
+	HANDOFF_VARIANT=measure HANDOFF_SDC=$< HANDOFF_DESIGN=$* HANDOFF_OUT=$@ tclsh flow/handoff/write_sdc.tcl
+
+$(HANDOFF_WORK)/$(TILE)_model.v: $(HANDOFF_TILE)/$(TILE).v scripts/handoff_wrapper.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_wrapper.py --netlist $< --top $(TILE) --wrapper $(TILE)_model --out $@
+
+$(HANDOFF_WORK)/$(LANE)_model.v: $(HANDOFF_WORK)/$(LANE).top.v scripts/handoff_wrapper.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_wrapper.py --netlist $< --top $(LANE) --wrapper $(LANE)_model --out $@
+
+# readback_sessions(level, design, corner, libraries, netlists, SPEF, block SPEF)
+define readback_sessions
+$(HANDOFF_WORK)/$(1).model.$(3).figures: $(HANDOFF_$(call handoff_level,$(1)))/$(2)_$(3).lib $(HANDOFF_WORK)/$(2)_model.v \
+		$(HANDOFF_WORK)/$(2).measure.sdc $(HANDOFF_TIMING_DEPS)
+	HANDOFF_LIBS=$(HANDOFF_$(call handoff_level,$(1)))/$(2)_$(3).lib \
+	HANDOFF_NETLISTS=$(HANDOFF_WORK)/$(2)_model.v HANDOFF_TOP=$(2)_model HANDOFF_SPEF= \
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(2).measure.sdc HANDOFF_FIGURES=$$@ \
+	$$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/$(1).model.$(3).log)
+
+$(HANDOFF_WORK)/$(1).netlist.$(3).figures: $(4) $(5) $(6) $(word 2,$(7)) $(HANDOFF_WORK)/$(2).measure.sdc $(HANDOFF_TIMING_DEPS)
+	HANDOFF_LIBS='$(4)' HANDOFF_NETLISTS='$(5)' HANDOFF_TOP=$(2) HANDOFF_SPEF=$(6) HANDOFF_BLOCK_SPEF='$(7)' \
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(2).measure.sdc HANDOFF_FIGURES=$$@ \
+	$$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/$(1).netlist.$(3).log)
+endef
+
+$(foreach corner,$(HANDOFF_COMPARED_CORNERS),\
+	$(eval $(call readback_sessions,tile,$(TILE),$(corner),$(TILE_$(call handoff_upper,$(corner))_LIBS),\
+		$(HANDOFF_TILE)/$(TILE).v,$(HANDOFF_TILE)/$(TILE)_$(corner).spef))\
+	$(eval $(call readback_sessions,lane,$(LANE),$(corner),$(TILE_$(call handoff_upper,$(corner))_LIBS),\
+		$(HANDOFF_LANE)/$(LANE).v,$(HANDOFF_LANE)/$(LANE)_$(corner).spef,$(TILE) $(HANDOFF_TILE)/$(TILE)_$(corner).spef)))
+
+# SCAN ENABLE IN SHIFT MODE
+# Both modes hold scan_en by case analysis, so no view has an arc for it. Its setup and hold
+# times at the port, on the shift clocks, come from the whole netlist with the case lifted.
+$(HANDOFF_WORK)/$(LANE).scan_en.sdc: $(LANE_SDC_ALL) flow/handoff/write_sdc.tcl flow/handoff/sdc_writer.tcl
+	mkdir -p $(@D)
+	HANDOFF_FREE=scan_en HANDOFF_VARIANT=measure HANDOFF_SDC=$(LANE_SDC_SHIFT) HANDOFF_DESIGN=$(LANE) HANDOFF_OUT=$@ \
+	tclsh flow/handoff/write_sdc.tcl
+
+$(HANDOFF_WORK)/lane.scan_en.%.figures: $(HANDOFF_LANE)/$(LANE).v $(HANDOFF_LANE)/$(LANE)_%.spef $(HANDOFF_TILE)/$(TILE)_%.spef \
+		$(HANDOFF_WORK)/$(LANE).scan_en.sdc $(HANDOFF_TIMING_DEPS)
+	HANDOFF_LIBS='$(TILE_$(call handoff_upper,$*)_LIBS)' HANDOFF_NETLISTS=$(HANDOFF_LANE)/$(LANE).v HANDOFF_TOP=$(LANE) \
+	HANDOFF_SPEF=$(HANDOFF_LANE)/$(LANE)_$*.spef HANDOFF_BLOCK_SPEF='$(TILE) $(HANDOFF_TILE)/$(TILE)_$*.spef' \
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(LANE).scan_en.sdc HANDOFF_FIGURES=$@ \
+	$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/lane.scan_en.$*.log)
+
+# VIEWS AND READ-BACK
+# The copies come first, so that they are taken from build/ together.
+HANDOFF_INPUTS := $(HANDOFF_TILE)/$(TILE).gds $(HANDOFF_TILE)/$(TILE).lef $(HANDOFF_TILE)/$(TILE).v \
+	$(HANDOFF_LANE)/$(LANE).gds $(HANDOFF_WORK)/$(LANE).top.v $(HANDOFF_WORK)/$(LANE).odb \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/$(TILE)_$(corner).lib $(HANDOFF_TILE)/$(TILE)_$(corner).spef \
+		$(HANDOFF_LANE)/$(LANE)_$(corner).spef)
+
+handoff_views = $(HANDOFF_$(1))/$($(1)).gds $(HANDOFF_$(1))/$($(1)).lef $(HANDOFF_$(1))/$($(1)).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1))/$($(1))_$(corner).lib $(HANDOFF_$(1))/$($(1))_$(corner).spef \
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$(1))/$($(1)).$(mode).$(corner).sdc))
+HANDOFF_VIEWS := $(call handoff_views,TILE) $(call handoff_views,LANE)
+
+handoff_pairs = $(foreach corner,$(HANDOFF_COMPARED_CORNERS),\
+	--pair $(corner) $(HANDOFF_WORK)/$(1).netlist.$(corner).figures $(HANDOFF_WORK)/$(1).model.$(corner).figures)
+handoff_sdc_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	--pair $(mode)_$(corner) $(HANDOFF_WORK)/$(1).$(mode).$(corner).project $(HANDOFF_WORK)/$(1).$(mode).$(corner).standalone))
+HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF_WORK)/lane.scan_en.$(corner).figures) \
+	$(foreach level,tile lane,\
+	$(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF_WORK)/$(level).netlist.$(corner).figures $(HANDOFF_WORK)/$(level).model.$(corner).figures) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(HANDOFF_WORK)/$(level).$(mode).$(corner).project $(HANDOFF_WORK)/$(level).$(mode).$(corner).standalone)))
+
+# Every comparison runs, and the goal fails if any of them does.
+handoff: $(HANDOFF_FLOWS) $(HANDOFF_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
+	failed=0; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/layout_tile.rpt layout --layer-map $(HANDOFF_LAYER_MAP) \
+		--lef $(HANDOFF_TILE)/$(TILE).lef --gds $(HANDOFF_TILE)/$(TILE).gds || failed=1; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/layout_lane.rpt layout --layer-map $(HANDOFF_LAYER_MAP) \
+		--lef $(HANDOFF_LANE)/$(LANE).lef --gds $(HANDOFF_LANE)/$(LANE).gds || failed=1; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/liberty_tile.rpt timing $(call handoff_pairs,tile) || failed=1; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/liberty_lane.rpt timing $(call handoff_pairs,lane) || failed=1; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/sdc_tile.rpt sdc $(call handoff_sdc_pairs,tile) || failed=1; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/sdc_lane.rpt sdc $(call handoff_sdc_pairs,lane) || failed=1; \
+	for corner in $(HANDOFF_COMPARED_CORNERS); do \
+		awk -v corner=$$corner '$$1 == "port" && $$2 == "scan_en" {printf "scan_en in shift mode at %s: setup %.1f ps, hold %.1f ps\n", \
+			corner, $$5 - $$6, -$$7}' $(HANDOFF_WORK)/lane.scan_en.$$corner.figures; \
+	done; \
+	ls -l $(HANDOFF_TILE) $(HANDOFF_LANE); \
+	exit $$failed
+
+handoff-from-build:
+	$(MAKE) --no-print-directory handoff HANDOFF_FLOWS= $(addprefix -o ,$(HANDOFF_FLOW_FILES))
+
+# PIN TABLE
+# The lane's pins by edge, layer and track, for the integration notes, from the hand-off LEF and
+# the tracks of the final DEF.
+HANDOFF_PIN_TABLE := doc/integration_pins.rst
+
+handoff-pins: $(HANDOFF_LANE)/$(LANE).lef scripts/handoff_pin_table.py
+	$(PYTHON) scripts/handoff_pin_table.py --lef $< --def $(LANE_FINAL).def --out $(HANDOFF_PIN_TABLE)
+
+.PHONY: handoff handoff-from-build handoff-pins
