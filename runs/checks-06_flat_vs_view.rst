@@ -520,6 +520,5 @@ Fixes applied
   ``470 - [mean_clock_arrival clk]`` would no longer read as the specification's 470 ps. The
   layout flow keeps timing outputs from the reference pin's early edge, 42 to 58 ps more
   pessimistic than sign-off; a shift of the flow's output budgets by half of the reference pin's
-  early-late gap was tried (lane-37 in ``runs/lane-37_clock_trunk.rst`` names the build) and not
-  kept, since the route stage of that build stopped at -87.9 ps on a path that the shift did not
-  touch.
+  early-late gap was tried (lane-38, ``runs/lane-38_flow_trials.rst``) and not kept, since the
+  route stage of that build stopped at -87.9 ps on a path that the shift did not touch.

@@ -28,11 +28,22 @@ detailed_placement
 check_placement -verbose
 global_connect
 # Detailed routing starts only from a global route without overflow (lane-29 started from 4
-# tracks over, in the rows under the tiles' pin fields).
-set overflow [route_globally $congestion]
-if {$overflow > $route_overflow_allowance} {
-    error "global route left $overflow tracks of overflow, see $congestion"
+# tracks over, in the rows under the tiles' pin fields). The repairs' cells can leave a track or
+# two over in a crowded row (lane-41: one track at 752, 47.3 um); the placement is then annealed
+# for room within two rows, and routed again.
+proc route_without_overflow {congestion} {
+    set overflow [route_globally $congestion]
+    for {set round 0} {$round < $::route_repair_rounds && $overflow > $::route_overflow_allowance} {incr round} {
+        puts "global route left $overflow tracks of overflow; placement annealed for room"
+        improve_placement -max_displacement 2
+        set overflow [route_globally $congestion]
+    }
+    if {$overflow > $::route_overflow_allowance} {
+        error "global route left $overflow tracks of overflow, see $congestion"
+    }
+    return $overflow
 }
+set overflow [route_without_overflow $congestion]
 
 estimate_parasitics -global_routing
 refresh_port_budgets {estimate_parasitics -global_routing}
@@ -53,10 +64,7 @@ for {set round 0} {$round < $route_repair_rounds && [route_misses]} {incr round}
     set_dont_use $hold_cells
     repair_design
     detailed_placement
-    set overflow [route_globally $congestion]
-    if {$overflow > $route_overflow_allowance} {
-        error "global route left $overflow tracks of overflow after repair round [expr {$round + 1}], see $congestion"
-    }
+    set overflow [route_without_overflow $congestion]
     estimate_parasitics -global_routing
     refresh_port_budgets {estimate_parasitics -global_routing}
 }
