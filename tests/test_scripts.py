@@ -1,7 +1,9 @@
 """Own checks' parsers, each on a good input and on a bad one that must fail."""
 import importlib.util
+import sys
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -38,3 +40,168 @@ def test_settings_reader_fails_on_a_line_it_cannot_read(tmp_path):
     path.write_text("puts hello\n")
     with pytest.raises(SystemExit, match="cannot read"):
         ir_estimate.read_tcl_settings(path)
+
+
+# IR ESTIMATE
+def tile_lef(path):
+    rects = {"VDD": [], "VSS": []}
+    for k in range(12):
+        rects["VDD"].append(f"        RECT 1.08 {1.833 + 5.4 * k:.3f} 126.36 {2.121 + 5.4 * k:.3f} ;")
+        rects["VSS"].append(f"        RECT 1.08 {2.217 + 5.4 * k:.3f} 126.36 {2.505 + 5.4 * k:.3f} ;")
+    pins = "".join(f"  PIN {net}\n    PORT\n      LAYER M6 ;\n" + "\n".join(lines) + f"\n    END\n  END {net}\n"
+                   for net, lines in rects.items())
+    path.write_text(f"MACRO kkr_tile\n  CLASS BLOCK ;\n  SIZE 127.44 BY 63.72 ;\n{pins}END kkr_tile\n")
+    return path
+
+
+def small_lane(ir_estimate):
+    settings = ir_estimate.read_tcl_settings(ROOT / "flow" / "lane" / "settings.tcl")
+    settings.update({"die_width": 300.0, "tile_count": 2.0, "m9_strap_pairs": 2.0})
+    landings = ir_estimate.read_tcl_settings(ROOT / "flow" / "lane" / "m7_landings.tcl")
+    return settings, landings
+
+
+def estimate(ir_estimate, tmp_path, rail, model, cells=None):
+    settings, landings = small_lane(ir_estimate)
+    tile = ir_estimate.read_tile_lef(tile_lef(tmp_path / "tile.lef"), "kkr_tile")
+    mesh, fixed, sinks, tile_nodes, rail_nodes, detail = ir_estimate.build(
+        rail, settings, landings, tile, 26.875, 5.0, 0.7, model, cells)
+    drop = ir_estimate.solve(len(mesh.index), mesh.edges, fixed, sinks)
+    return drop, sinks, tile_nodes, rail_nodes, detail
+
+
+def test_estimate_counts_the_cuts_of_the_built_arrays():
+    ir_estimate = load("ir_estimate")
+    assert ir_estimate.cuts("V6", 0.288, 0.544, 0.078) == 28
+    assert ir_estimate.cuts("V7", 0.544, 1.9, 0.078) == 168
+    assert ir_estimate.cuts("V8", 1.9, 1.9, 0.114) == 272
+
+
+def test_estimate_draws_a_tile_at_its_terminal_as_signoff_does(tmp_path):
+    ir_estimate = load("ir_estimate")
+    centre, sinks, tile_nodes, _, detail = estimate(ir_estimate, tmp_path, "VDD", "centre")
+    assert detail["landings_per_tile"] == 144
+    assert all(len(nodes) == 1 for nodes in tile_nodes)
+    assert sinks[tile_nodes[0][0]] == pytest.approx(26.875e-3 / 0.7)
+    spread, _, spread_nodes, _, _ = estimate(ir_estimate, tmp_path, "VDD", "landings")
+    assert all(len(nodes) == 144 for nodes in spread_nodes)
+    worst_centre = max(centre[nodes[0]] for nodes in tile_nodes)
+    worst_spread = max(spread[node] for nodes in spread_nodes for node in nodes)
+    assert worst_centre > 2 * worst_spread
+
+
+def test_estimate_puts_the_top_cells_on_their_rails(tmp_path):
+    ir_estimate = load("ir_estimate")
+    cells = np.array([[150.0, 147.285, 1.0]])
+    drop, sinks, _, rail_nodes, _ = estimate(ir_estimate, tmp_path, "VSS", "centre", cells)
+    loaded = [node for node in rail_nodes if sinks.get(node, 0) > 0]
+    assert len(loaded) == 1
+    assert drop[loaded[0]] == max(drop[node] for node in rail_nodes)
+
+
+def test_estimate_fails_on_a_power_map_line_it_cannot_read(tmp_path):
+    ir_estimate = load("ir_estimate")
+    path = tmp_path / "power.csv"
+    path.write_text("x_um,y_um,mw\n1.0,2.0,0.5\n1.0;2.0;0.5\n")
+    with pytest.raises(ir_estimate.InputError, match=":3: cannot read"):
+        ir_estimate.read_power_map(path)
+    with pytest.raises(ir_estimate.InputError, match="no file"):
+        ir_estimate.read_power_map(tmp_path / "missing.csv")
+
+
+def test_estimate_fails_on_an_unknown_setting(monkeypatch, capsys):
+    ir_estimate = load("ir_estimate")
+    monkeypatch.setattr(sys, "argv", ["ir_estimate.py", "--tile-lef", "none.lef", "--set", "m10_strap_pitch=3"])
+    with pytest.raises(SystemExit, match="no setting m10_strap_pitch"):
+        ir_estimate.main()
+
+
+# IR BREAKDOWN
+CURRENT_HEADER = ("Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,"
+                  "Node1 Y location,Current\n")
+
+
+def test_breakdown_reads_a_current_file(tmp_path):
+    ir_breakdown = load("ir_breakdown")
+    path = tmp_path / "VDD.current.csv"
+    path.write_text(CURRENT_HEADER + "M1,1.0980,1.3500,M1,1.3140,1.3500,6.202e-10\n"
+                    "M8,17.9380,2.1750,M9,17.9380,2.1750,4.723e-07\n")
+    layers, points, amps = ir_breakdown.read_currents(path)
+    assert layers.tolist() == [[1, 1], [8, 9]]
+    assert points[0].tolist() == [1098, 1350, 1314, 1350]
+    assert amps[1] == pytest.approx(4.723e-07)
+
+
+def test_breakdown_fails_on_a_current_line_it_cannot_read(tmp_path):
+    ir_breakdown = load("ir_breakdown")
+    path = tmp_path / "VDD.current.csv"
+    path.write_text(CURRENT_HEADER + "M1,1.0980,1.3500,M1,1.3140,1.3500,6.202e-10\nM1,1.0980,1.3500,M1\n")
+    with pytest.raises(ir_breakdown.InputError, match=":3: cannot read"):
+        ir_breakdown.read_currents(path)
+    with pytest.raises(ir_breakdown.InputError, match="no file"):
+        ir_breakdown.read_currents(tmp_path / "VSS.current.csv")
+
+
+def test_breakdown_reads_the_signoff_ir_script(tmp_path):
+    ir_breakdown = load("ir_breakdown")
+    path = tmp_path / "VDD.tcl"
+    path.write_text('set ::so::net "VDD"\nset ::so::volts "0.7"\n'
+                    'set ::so::watts [list "u_a\\$_DFF_P_" "1e-6" "u_tile0" "0.02"]\n'
+                    'set ::so::ohms [list "M1" "1.268" "V1" "17.2"]\n'
+                    'set ::so::sources [list [list "M9" [list "17900" "18050" "19800" "19950"]]]\n')
+    script = ir_breakdown.read_ir_script(path)
+    assert script["watts"] == {"u_a$_DFF_P_": 1e-6, "u_tile0": 0.02}
+    assert script["ohms"]["V1"] == 17.2
+    assert script["sources"] == [("M9", 17900, 18050, 19800, 19950)]
+    path.write_text(path.read_text().replace("set ::so::sources", "set ::so::feeds"))
+    with pytest.raises(ir_breakdown.InputError, match="no ::so::sources"):
+        ir_breakdown.read_ir_script(path)
+
+
+def test_breakdown_counts_the_kits_long_cuts():
+    ir_breakdown = load("ir_breakdown")
+    classes = {"V5": {(24, 32): 1, (24, 288): 8}}
+    text = ("    - via5_6_90_288_1_2_58_322 + VIARULE M6_M5widePWR1p152 + CUTSIZE 24 288  + LAYERS M5 V5 M6  "
+            "+ CUTSPACING 34 34  + ENCLOSURE 0 0 0 0  + ROWCOL 1 2  ;\n")
+    name, via = ir_breakdown.read_via(text, 1.0, classes)
+    assert name == "via5_6_90_288_1_2_58_322"
+    assert via["cut"] == "V5" and via["cuts"] == 16
+
+
+def test_breakdown_traces_a_drop_back_to_its_source():
+    ir_breakdown = load("ir_breakdown")
+    # from the source at M9 (0, 0) to node B at M8 (1000, 0) over M9 and a via or over a via alone,
+    # 2 ohm either way, then 2 ohm of M8 to the sink of 1 A at (2000, 0)
+    layers = np.array([[9, 9], [9, 8], [9, 8], [8, 8]])
+    points = np.array([[0, 0, 1000, 0], [1000, 0, 1000, 0], [0, 0, 1000, 0], [1000, 0, 2000, 0]])
+    network = ir_breakdown.Network(layers, points, np.zeros(4))
+    graph = ir_breakdown.Graph(network, np.array([1.0, 1.0, 0.5, 0.5]))
+    source = network.node_of(9, 0, 0)
+    sink = network.node_of(8, 2000, 0)
+    sinks = np.zeros(network.size)
+    sinks[sink] = 1.0
+    drop = ir_breakdown.solve(graph, np.array([source]), sinks)
+    assert drop[sink] == pytest.approx(3.0)
+    classes = ir_breakdown.edge_classes(network, {})
+    by_class, delivered = ir_breakdown.trace(graph, drop, classes, [(sink, 1.0)])
+    assert by_class == pytest.approx({"M8": 2.0, "V8": 0.75, "M9": 0.25})
+    assert delivered == pytest.approx({graph.group[source]: 1.0})
+
+
+def test_breakdown_sorts_the_tops_power():
+    ir_breakdown = load("ir_breakdown")
+    clock = {"clkbuf_1_0_0_clk"}
+    assert ir_breakdown.kind_of("clkbuf_1_0_0_clk", "BUFx12f", clock) == "clock tree"
+    assert ir_breakdown.kind_of("u_a.q_reg", "SDFHx1", clock) == "registers"
+    assert ir_breakdown.kind_of("hold12", "HB1xp67", clock) == "hold cells (HB)"
+    assert ir_breakdown.kind_of("rebuffer3", "BUFx2", clock) == "repeaters and port buffers"
+    assert ir_breakdown.kind_of("TAP_1", "TAPCELL", clock) == "taps, fill and other"
+    assert ir_breakdown.kind_of("u_a._12_", "NAND2x1", clock) == "combinational"
+
+
+def test_breakdown_fails_on_a_power_line_it_cannot_read(tmp_path):
+    ir_breakdown = load("ir_breakdown")
+    path = tmp_path / "instances.tsv"
+    path.write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tBUFx2\t1e-6\t1e-6\tx\t2e-6\n")
+    with pytest.raises(ir_breakdown.InputError, match=":2: cannot read"):
+        ir_breakdown.power_table(path, {}, set())
