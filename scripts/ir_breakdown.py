@@ -867,6 +867,8 @@ def main():
     parser.add_argument("--run", default="lane-34")
     parser.add_argument("--json", help="write the figures here")
     parser.add_argument("--power-map", help="write where the top's cells draw, for ir_estimate.py --top-power")
+    parser.add_argument("--limit-pct", type=float,
+                        help="fail where the drop with each tile drawing at its landings exceeds this share of the supply")
     args = parser.parse_args()
 
     folder = Path(args.signoff)
@@ -900,6 +902,20 @@ def main():
         Path(args.power_map).write_text("\n".join(lines) + "\n")
     if args.json:
         Path(args.json).write_text(json.dumps({"run": args.run, "nets": results, "power": power}, indent=1) + "\n")
+    if args.limit_pct is not None:
+        # Sign-off draws a tile's current at the middle of each of its M6 pins; in the tile the
+        # cells draw along those straps, which its own IR run feeds at the landings. This is
+        # the drop with every tile drawing at its landings, cells and tiles alike.
+        volts = float(read_ir_script(folder / "ir" / "VDD.tcl")["volts"])
+        failed = False
+        for net, result in results.items():
+            spread = result["spread"]
+            worst_pct = 100 * max(spread["tile_worst_mv"], spread["cell_worst_mv"]) / (1000 * volts)
+            verdict = "PASS" if worst_pct <= args.limit_pct else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"tiles at their landings {verdict}: {net} {worst_pct:.2f} % (at most {args.limit_pct}), "
+                  f"tiles {spread['tile_worst_mv']:.2f} mV, cells {spread['cell_worst_mv']:.2f} mV")
+        return 1 if failed else 0
     return 0
 
 

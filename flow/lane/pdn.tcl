@@ -16,8 +16,9 @@ set row [tile_row]
 set x0 [ord::dbu_to_microns [lindex [[lindex $row 0 1] getOrigin] 0]]
 
 # BAND GRID
-# Rails on every row, vertical straps on M3 and M6 straps, at twice the tile's pitch, since the
-# bands draw a small part of the tiles' current density. Vertical straps on M5 (lane-10) took a
+# Rails on every row, vertical straps on M3 and horizontal M6 straps. The bands' cells cluster
+# along the tile row, and with the M3 straps at 10.8 um a third of the worst cell's drop lay in
+# M3 (lane-34), so they stand at 5.4 um like the tile's. Vertical straps on M5 (lane-10) took a
 # stack of vias from every rail, whose M4 pads blocked the M4 tracks where the band's buses
 # cross each strap, and global routing overflowed there under the tiles. From M3 the rails need
 # one cut, and a strap climbs through M4 only where it meets an M6 strap.
@@ -28,6 +29,13 @@ add_pdn_stripe -grid core -layer $band_strap_layer -width $band_strap_width -spa
     -pitch $band_strap_pitch -offset $band_strap_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_strap_pitch -offset $m6_strap_offset -starts_with POWER
+
+# The north band's top rows stand above the last M6 pair of that pitch, and their current ran 5
+# to 7 um down the M3 straps to it: 6.3 of the 18.4 mV at the worst cell of lane-34 lay in M3, and
+# 2.9 mV more in the stacks below the pair. One more pair runs along the core's top edge.
+set core_height [expr {$die_height - 2 * $core_margin}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $core_height -offset [expr {$core_height - $m6_edge_strap_inset}] -starts_with POWER
 
 # M7 ON THE LANDINGS
 # The straps run the whole core height on the landing pattern, so over every tile they sit at

@@ -44,19 +44,20 @@ set rail_width 0.018
 set band_strap_layer M3                 ;# vertical straps of the bands, on the rails
 set band_strap_width 0.090              ;# M3 takes only some widths
 set band_strap_spacing 0.072
-set band_strap_pitch 10.8
+set band_strap_pitch 5.4                ;# 10.8 left 6.3 mV in M3 at the north band's worst cell (lane-34)
 set band_strap_offset 0.300
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 10.8
 set m6_strap_offset 0.513
+set m6_edge_strap_inset 1.92            ;# um from the core's top edge down to the centre of the last VDD strap
 set m8_strap_width 1.9
 set m8_strap_spacing 1.0
 set m8_strap_pitch 6.0
 set m8_strap_offset 1.0
 set m9_strap_width 1.9
 set m9_strap_spacing 2.2
-set m9_strap_pairs 2
+set m9_strap_pairs 6
 set bump_pad 16.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
