@@ -145,10 +145,14 @@ adds, in ``pdn.tcl``:
      - 0.018 um
      - rows
      - band rows
-   * - M3, M6
-     - 0.090 um, 0.288 um
-     - 10.8 um
-     - bands (twice the tile's pitch, for a small part of its current density)
+   * - M3
+     - 0.090 um
+     - 5.4 um
+     - bands, vertical
+   * - M6
+     - 0.288 um
+     - 10.8 um, and one pair along the core's top edge
+     - bands, horizontal
    * - M7
      - 0.544 um
      - 11.124 um
@@ -159,8 +163,15 @@ adds, in ``pdn.tcl``:
      - whole core
    * - M9
      - 1.9 um, 2.2 um apart
-     - two pairs under each bump column
-     - whole core height
+     - six pairs in every 50 um column, centred on the bump column
+     - whole core
+
+The grid was sized again on sign-off's own drop (``runs/lane-34_ir_diagnosis.rst``,
+``runs/lane-44_ir_grid.rst``). A third of the worst band cell's drop lay in the bands' M3 straps,
+which stood at 10.8 um then, and in the stacks below the last M6 pair, which the north band's top
+rows stand above. The M3 straps are now at the tile's 5.4 um, and one more M6 pair runs 1.9 um
+under the core's top edge. M9 covered only the bump columns and now covers the whole core, with
+six pairs in every column, of which the two nearest the middle lie under the bumps' pads.
 
 The bands' vertical straps are on M3, not on M5 as in the tile. On M5 each strap took a stack of
 vias from every rail of its net, whose M4 pads blocked the M4 tracks where the band's buses
@@ -184,12 +195,21 @@ extraction rules' 8.4 and 8.9 ohm/um before it extracts.
 
 The bumps are 16 um pads on a 50 um grid starting at (25, 25) um, 22 columns by 3 rows, VDD where
 column plus row is even and VSS elsewhere, so each rail has 33 bumps (one per 5,000 um2). Each pad
-covers the two M9 straps of its rail in its column and is a pin of that rail there. The sign-off
+covers the two M9 straps of its rail nearest the middle of its column and is a pin of that rail
+there. The sign-off
 configuration feeds each rail at four points along each of those straps under the pad, and
 nowhere else. ``scripts/ir_estimate.py --sources`` writes these points from the settings.
 
 IR estimate
 -----------
+
+The estimate below sized M8 and M9 before placement. It read 1.29% where sign-off read 3.08% on
+lane-34, because it left out the bands' grid below M6, drew the tiles at their landings where
+sign-off draws them at the middle of their M6 pins, and spread the top's power evenly. It now
+models the bands' M3 straps, stacks, rails and cuts, takes either tile model
+(``--tile-current centre`` or ``landings``) and the placed power of a sign-off run
+(``--top-power``, written by ``scripts/ir_breakdown.py --power-map``), and reads 6.1% under
+sign-off on VDD and 3.6% over on VSS on lane-34. It ranked the grid options of lane-41 to lane-44.
 
 ``scripts/ir_estimate.py`` solves the top's grid as a resistor mesh before placement. Every strap
 of M6 (bands), M7, M8 and M9 is a chain of resistors between its crossings, each crossing of

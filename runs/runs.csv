@@ -48,3 +48,14 @@ lane-32,lane,global route,n/a,n/a,n/a,2,n/a,n/a,n/a,0.0,lane-31 with a buffer af
 lane-33,lane,routed,-5.6,-7.2,13.0,0,0,6411.1,45973,0.0,flow's final report; ECO stage -7.3 to +11.9 ps; repeaters under the south pins; padding in every stage; guides at 0.35; skew 57.9 ps and insertion 575.7 ps at SS; GDS with the tile merged
 lane-34,lane,sign-off,11.1,0.0,12.2,0,0,6411.1,45973,0.0,whole sign-off of lane-33; every check passes but ir (3.08% VDD; 2.35% VSS); stale pending rows and no recorded lane figures fail power parasitics electrical slack record; 271.9 mW
 lane-35,lane,sign-off,11.1,0.0,12.2,0,0,6411.1,45973,0.0,whole sign-off of lane-33 with --record and the pending list corrected; SIGNOFF OPEN; 28 checks pass; ir open (3.08% VDD; 2.35% VSS)
+tile-13,tile,routed,34.3,0.0,4.8,0,0,4604.1,29323,0.0,input hold budget 15 ps from the measured drivers; 1436 hold buffers (1727); sign-off sdc check failed (min input delay above 0); not kept
+tile-14,tile,sign-off,37.4,0.0,5.5,0,0,4630.6,29497,0.0,tile-12 layout again with views on sign-off's extraction; whole sign-off SIGNOFF PASS with the standalone-tile bench; 26.88 mW
+lane-36,lane,routed,14.4,0.0,10.1,0,0,6296.6,44782,0.0,tile-13 views; flow's final report; flat check in sta PASS (+16.1 ps SS setup; +5.4 ps FF hold)
+lane-37,lane,global route,-218.1,n/a,-43.1,0,n/a,n/a,n/a,0.0,clock trunk trial (H-tree to the tile pins; taps balanced by delay cells); registers at 705 to 780 ps SS; stopped before detailed routing; not kept
+lane-38,lane,global route,-87.9,n/a,10.6,0,n/a,n/a,n/a,0.0,output budgets shifted for the flow by half the reference pin's early-late gap; stopped before detailed routing; not kept
+lane-39,lane,global route,n/a,n/a,n/a,2,n/a,n/a,n/a,0.0,BUFx12f/16f/24 clock tree at 70 ps slew; insertion 559.5 ps SS at the tree stage; 2 tracks over after the route stage's repair; not kept
+lane-40,lane,routed,14.1,0.0,9.5,0,0,6087.1,42473,0.0,tile-14 views; second repair on the route stage's global route; 4138 hold buffers; insertion 519.9 ps and skew 42.1 ps SS; flat check PASS (+15.5 ps SS; +5.5 ps FF)
+lane-41,lane,routed,25.2,0.0,10.4,0,0,6303.3,44622,0.0,M9 pairs over the whole core; annealing after overflow on the route stage (3 tracks to 0)
+lane-42,lane,global route,-47.4,n/a,8.7,0,n/a,n/a,n/a,0.0,lane-41 with the bands' M3 straps at 5.4 um; setup on exchange relays into u_tile0 whose clock came 120 ps late; stopped before detailed routing
+lane-43,lane,routed,14.9,0.0,11.5,0,0,6435.3,46834,0.0,lane-41 with an M6 pair along the core's top edge; sign-off --only power ir: VDD 2.87% at u_tile2 (bands 2.45%); VSS 2.00%; 272.3 mW; flat check PASS
+lane-44,lane,routed,5.7,0.0,8.5,0,0,6280.6,45596,0.0,lane-43 with the bands' M3 straps at 5.4 um; sign-off --only power ir: VDD 2.87% at u_tile2 only (bands 1.40%); VSS 1.47%; 270.7 mW; flat check PASS (+5.1 ps SS; +5.5 ps FF); scan shift and four-state PASS

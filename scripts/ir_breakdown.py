@@ -903,20 +903,28 @@ def main():
     if args.json:
         Path(args.json).write_text(json.dumps({"run": args.run, "nets": results, "power": power}, indent=1) + "\n")
     if args.limit_pct is not None:
-        # Sign-off draws a tile's current at the middle of each of its M6 pins; in the tile the
-        # cells draw along those straps, which its own IR run feeds at the landings. This is
-        # the drop with every tile drawing at its landings, cells and tiles alike.
         volts = float(read_ir_script(folder / "ir" / "VDD.tcl")["volts"])
-        failed = False
-        for net, result in results.items():
-            spread = result["spread"]
-            worst_pct = 100 * max(spread["tile_worst_mv"], spread["cell_worst_mv"]) / (1000 * volts)
-            verdict = "PASS" if worst_pct <= args.limit_pct else "FAIL"
-            failed |= verdict == "FAIL"
-            print(f"tiles at their landings {verdict}: {net} {worst_pct:.2f} % (at most {args.limit_pct}), "
-                  f"tiles {spread['tile_worst_mv']:.2f} mV, cells {spread['cell_worst_mv']:.2f} mV")
+        lines, failed = landing_verdicts(results, volts, args.limit_pct)
+        print("\n".join(lines))
         return 1 if failed else 0
     return 0
+
+
+# Sign-off draws a tile's current at the middle of each of its M6 pins; in the tile the cells
+# draw along those straps, which its own IR run feeds at the landings. The verdict takes the
+# drop with every tile drawing at its landings, cells and tiles alike.
+def landing_verdicts(results, volts, limit_pct):
+    lines, failed = [], False
+    for net in ("VDD", "VSS"):
+        if net not in results or "spread" not in results[net]:
+            raise InputError(f"no drop at the landings for {net}")
+        spread = results[net]["spread"]
+        worst_pct = 100 * max(spread["tile_worst_mv"], spread["cell_worst_mv"]) / (1000 * volts)
+        verdict = "PASS" if worst_pct <= limit_pct else "FAIL"
+        failed |= verdict == "FAIL"
+        lines.append(f"tiles at their landings {verdict}: {net} {worst_pct:.2f} % (at most {limit_pct}), "
+                     f"tiles {spread['tile_worst_mv']:.2f} mV, cells {spread['cell_worst_mv']:.2f} mV")
+    return lines, failed
 
 
 if __name__ == "__main__":

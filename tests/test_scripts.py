@@ -205,3 +205,15 @@ def test_breakdown_fails_on_a_power_line_it_cannot_read(tmp_path):
     path.write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tBUFx2\t1e-6\t1e-6\tx\t2e-6\n")
     with pytest.raises(ir_breakdown.InputError, match=":2: cannot read"):
         ir_breakdown.power_table(path, {}, set())
+
+
+def test_breakdown_judges_the_drop_with_tiles_at_their_landings():
+    ir_breakdown = load("ir_breakdown")
+    results = {"VDD": {"spread": {"tile_worst_mv": 5.21, "cell_worst_mv": 10.12}},
+               "VSS": {"spread": {"tile_worst_mv": 4.96, "cell_worst_mv": 9.65}}}
+    lines, failed = ir_breakdown.landing_verdicts(results, 0.7, 2.0)
+    assert not failed and lines[0].startswith("tiles at their landings PASS: VDD 1.45 %")
+    lines, failed = ir_breakdown.landing_verdicts(results, 0.7, 1.4)
+    assert failed and lines[0].startswith("tiles at their landings FAIL: VDD")
+    with pytest.raises(ir_breakdown.InputError, match="no drop at the landings for VSS"):
+        ir_breakdown.landing_verdicts({"VDD": results["VDD"]}, 0.7, 2.0)

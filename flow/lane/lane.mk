@@ -117,15 +117,17 @@ $(LANE_BUILD)/reports/strip.png: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/picture.
 	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/strip_picture.log 2>&1
 
 # IR ESTIMATE
-# Before placement, from the grid's settings and the tile's supply pins. The tiles draw their
-# estimated virus power, the top's own cells theirs, as in the floorplan notes.
-LANE_TILE_MW ?= 20.0
-LANE_TOP_MW ?= 12.3
+# Before placement, from the grid's settings and the tile's supply pins, at the virus power that
+# sign-off measured (tile-14, lane-44). The tiles draw at their landings as in silicon; sign-off
+# draws them in the middle of their M6 pins (--tile-current centre). Without a sign-off run's
+# placed power (--top-power) the bands read low.
+LANE_TILE_MW ?= 26.88
+LANE_TOP_MW ?= 55.7
 
 $(LANE_BUILD)/reports/ir_estimate.json: scripts/ir_estimate.py $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/m7_landings.tcl $(LANE_TILE_LEF)
 	mkdir -p $(LANE_BUILD)/reports
 	$(PYTHON) scripts/ir_estimate.py --tile-lef $(LANE_TILE_LEF) --tile-mw $(LANE_TILE_MW) --top-mw $(LANE_TOP_MW) \
-		--json $@.tmp --sources $(LANE_BUILD)/reports/power_sources.toml
+		--tile-current landings --json $@.tmp --sources $(LANE_BUILD)/reports/power_sources.toml
 	mv $@.tmp $@
 
 # GDS
