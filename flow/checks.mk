@@ -161,11 +161,24 @@ ir-maps-lane:
 
 ir-maps: ir-maps-tile ir-maps-lane
 
+# IR WITH THE TILES AT THEIR LANDINGS
+# Sign-off draws each tile's current in the middle of its M6 pins (signoff/pending). This solves
+# sign-off's own network of the lane again with every tile drawing at its landings, and fails
+# above the top's share of the drop.
+IR_TOP_LIMIT_PCT := 2.0
+
+ir-landings:
+	mkdir -p $(CHECKS_BUILD)/ir
+	$(PYTHON) scripts/ir_breakdown.py --signoff $(CHECK_LANE_SIGNOFF) --run $(notdir $(CHECK_LANE_SIGNOFF)) \
+		--json $(CHECKS_BUILD)/ir/breakdown.json --limit-pct $(IR_TOP_LIMIT_PCT) > $(CHECKS_BUILD)/ir/breakdown.txt \
+		|| { tail -20 $(CHECKS_BUILD)/ir/breakdown.txt; exit 1; }
+	grep "tiles at their landings" $(CHECKS_BUILD)/ir/breakdown.txt
+
 # The inputs above are chosen when make reads this file, so after a clean build the checks run
 # in a make of their own, once the final netlists and sign-off's parasitics are there.
 signoff-checks:
-	$(MAKE) scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps
+	$(MAKE) scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-landings
 
 SIGNOFF_TARGETS += signoff-checks
 
-.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane signoff-checks
+.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane ir-landings signoff-checks
