@@ -104,9 +104,11 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - The split is 0.4% tile and 2.0% top, with wide M8 and M9 straps under the bumps, feed
        points spread over each landing pad, and the top grid sized before placement.
      - ``scripts/ir_estimate.py`` at floorplan (runs ``lane-ir-1``, ``lane-ir-2``), sign-off IR
-       on the tile (run ``tile-12``, 0.288% and 0.337%) and on the lane (run ``lane-34``): the
-       lane misses, 3.08% on VDD and 2.35% on VSS against 2.0%, with the top's cells at 56.9 mW
-       where the estimate took 12.3 mW. Open in ``signoff/pending``.
+       on the tile (run ``tile-14``, 0.288% and 0.337%) and on the lane (run ``lane-45``, grid
+       sized again in ``runs/lane-44_ir_grid.rst``): VSS 1.47%, the bands' worst cell 1.40% on
+       VDD, and 2.87% at the tiles' terminals, where sign-off draws each tile at the middle of
+       its M6 pins; 1.45% with the tiles at their landings (``make ir-landings``). The VDD item
+       is open in ``signoff/pending`` with a ``tool:`` reason.
    * - B3
      - One relay per destination slot and its repeaters, the NCO base phases, the bias loop and
        APB came to about 13,000 cells before the decimator.
@@ -120,9 +122,9 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - serious
      - The top's tree targets the tiles' internal register arrival from the insertion delay in
        the tile's timing view.
-     - the lane's clock report (tile registers within -17 to +26 ps of the top's mean at SS,
-       ``lane-33``) and flat timing at FF across the hierarchy on the routed lane: hold +5.5 ps,
-       +6.8 ps at the worst crossing (``runs/checks-05_routed_lane.rst``).
+     - the lane's clock report (tile registers 15 to 27 ps after the top's mean at SS,
+       ``lane-44``) and flat timing at FF across the hierarchy on the routed lane in OpenSTA:
+       hold +5.5 ps in both modes (``lane-44``, ``runs/checks-06_flat_vs_view.rst``).
    * - B5
      - Cells under a strapless pass-through band are fed from M5 alone, about 1% of drop by
        themselves.

@@ -1,0 +1,405 @@
+Lane integration
+================
+
+``kkr_lane`` is a hardened block of 1,100 x 150 um that takes 32 ADC samples and gives 16 complex
+field samples in every ``clk`` cycle of 941 ps at SS. The chip places it four times, once for
+each receive lane. Inside, eight ``kkr_tile`` macros of 127.44 x 63.72 um stand in one row
+between a south band and a north band (``floorplan_lane.rst``). The ports, registers and resets
+are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
+it. The hand-off views and their read-back are those of run ``handoff-02``
+(``runs/handoff-01_views.rst``), made from the routed lane of ``lane-44``, whose whole sign-off is
+``lane-45``, and the tile of ``tile-14``.
+
+Views
+-----
+
+``make handoff`` builds every view from the flows' final files into ``build/handoff`` and reads
+each one back. ``make handoff-from-build`` does the same from the files that are already in
+``build/``, without running any flow stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - lane (``build/handoff/kkr_lane``)
+     - tile (``build/handoff/kkr_tile``)
+   * - layout
+     - ``kkr_lane.gds``, the tile and the cells merged in
+     - ``kkr_tile.gds``
+   * - abstract
+     - ``kkr_lane.lef``
+     - ``kkr_tile.lef``
+   * - timing model
+     - ``kkr_lane_ss.lib``, ``kkr_lane_tt.lib``, ``kkr_lane_ff.lib``
+     - ``kkr_tile_ss.lib``, ``kkr_tile_tt.lib``, ``kkr_tile_ff.lib``
+   * - netlist
+     - ``kkr_lane.v``, with the module ``kkr_tile`` in the same file
+     - ``kkr_tile.v``
+   * - parasitics
+     - ``kkr_lane_ss.spef``, ``kkr_lane_tt.spef``, ``kkr_lane_ff.spef``, the top level alone
+     - ``kkr_tile_ss.spef``, ``kkr_tile_tt.spef``, ``kkr_tile_ff.spef``
+   * - constraints
+     - ``kkr_lane.func.ss.sdc`` and so on, one for each mode and corner
+     - ``kkr_tile.func.ss.sdc`` and so on
+
+Each timing model was written in a session with one corner loaded, from an SDC without a driving
+cell or clock uncertainty. The kit's extraction rules hold one RC model, so the three SPEF files
+of a level hold the same extraction. The lane's comes from the layout flow, the tile's from
+sign-off's own extraction, on which the tile's models are written too. For a flat view of the
+lane, the tile's SPEF is read under each of the eight tile instances
+(``read_spef -path u_tileN``).
+
+Outline and placement
+---------------------
+
+The lane's origin is the lower left corner of its outline, and the LEF has no offset. The lane
+must be placed in R0 or mirrored about the x axis (MX). A mirror about the y axis would put
+``frm_in`` on the east edge and swap VDD and VSS on every bump.
+
+Supply enters only at bumps on a 50 um grid that starts 25 um inside the outline, 22 columns by
+3 rows. The bump at (25, 25) um from the origin is VDD, and VDD stands where column plus row is
+even. A lane keeps this pattern on the chip's grid when its origin lies on the grid's 50 um pitch
+and the chip's bump at the origin plus (25, 25) um is VDD. For a chip grid with VDD where column
+plus row is even, that is an origin (X, Y) with (X + Y) / 50 um even.
+
+* In a row from west to east at a pitch of 1,100 um, 22 columns and so an even count, every lane
+  keeps its parity. The framer bus then runs straight through, because each ``frm_out`` bit
+  stands on the same track, layer and height as the ``frm_in`` bit of the same index.
+* In a stack from south to north, a pitch of 150 um is 3 bump rows, an odd count, and every
+  second lane would land on the other rail. A stack needs a pitch of 200 um, one bump row free
+  between the lanes, or every second lane moved by one bump column (50 um) in x. Mirroring about
+  the x axis does not help, since row 0 and row 2 have the same parity.
+
+.. list-table:: Four lanes in a row
+   :header-rows: 1
+
+   * - lane
+     - origin (um)
+     - orientation
+     - bump at origin + (25, 25) um
+   * - 0
+     - (0, 0)
+     - R0
+     - VDD
+   * - 1
+     - (1,100, 0)
+     - R0
+     - VDD
+   * - 2
+     - (2,200, 0)
+     - R0
+     - VDD
+   * - 3
+     - (3,300, 0)
+     - R0
+     - VDD
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.3 um deep, on a whole track of its layer at the edge of
+the outline. Samples, APB, clocks, resets and scan enter on the south edge on M5, the field
+leaves on the north edge on M5, and the framer bus crosses from west to east on M4 and M6.
+``clk`` sits on the middle M5 track of the south edge at x = 549.996 um, and ``fld_valid`` at the
+same x on the north edge. The ``adc_data`` pins of each tile lane stand under that lane, and each
+``fld_data`` output above the tile and lane of its centre sample.
+
+The framer bus enters on the west edge and leaves on the east edge at the same heights, between
+y = 106.188 and 123.084 um, bit 0 at the top. The bits take every second track of M4 (177 bits)
+or M6 (111 bits), and ``frm_in[i]`` and ``frm_out[i]`` share their layer and height.
+
+The table below is generated from the hand-off LEF and the tracks of the final DEF by
+``scripts/handoff_pin_table.py`` (``make handoff-pins``). Tracks are counted from the first track
+of each layer, at x = 0.012 + 0.048 n um on M5, y = 0.012 + 0.048 n um on M4 and
+y = 0.016 + 0.064 n um on M6. Pins of one bus that stand more than 10 um apart along an edge are
+in separate rows.
+
+.. include:: integration_pins.rst
+
+Supply
+------
+
+VDD and VSS are pins on M9 only, 33 bumps for each rail. Each bump's pad is 16 um square and
+covers two M9 straps of its own rail, so each rail has 66 pin shapes of 1.9 x 16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - what the lane draws
+     - share of the layer
+   * - M9
+     - vertical straps of 1.9 um, 2.2 um apart, two VDD and two VSS in a group 14.2 um wide,
+       centred on each bump column, over the whole core height
+     - 15%
+   * - M8
+     - horizontal straps of 1.9 um, 1.0 um apart, a VDD and VSS pair every 6.0 um over the
+       whole core
+     - 63%
+   * - M7
+     - vertical straps of 0.544 um, a pair every 11.124 um, landing on the tiles' M6 straps
+     - 10%
+
+The LEF obstructs every layer that the lane draws on, M1 to M9, over the whole outline, so the
+chip routes nothing over the lane. That includes the free M9 between the strap groups, about
+35 um of every 50 um. Only the bump connections land on the lane, on the M9 pins.
+
+Clocks
+------
+
+The lane has two clocks, ``clk`` (941 ps in ``func``, 10 ns in ``shift``) and ``pclk`` (10 ns),
+which are asynchronous to each other. Every crossing between them passes a handshake into
+two-flop synchronizers inside the lane, so the chip must not time any path between the two. Both
+clocks enter on the south edge at the centre.
+
+The chip's tree should reach the lane's ``clk`` pin early by the lane's own insertion delay, so
+that the lane's registers see the chip's clock edge. The port budgets count from the mean arrival
+at the lane's own registers, the tiles' left out (run ``handoff-02`` on ``lane-44``, midway between
+early and late). The earliest and latest of the lane's registers on ``clk`` come from the flow's
+clock report of ``lane-44`` (``make clock-lane``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest register (ps)
+     - latest register (ps)
+     - mean of the lane's registers (ps)
+   * - ``clk``
+     - SS
+     - 519.2
+     - 567.5
+     - 541.7
+   * - ``clk``
+     - TT
+     - 374.6
+     - 408.0
+     - 389.1
+   * - ``clk``
+     - FF
+     - 289.1
+     - 317.5
+     - 302.4
+   * - ``pclk``
+     - SS
+     -
+     -
+     - 137.3
+   * - ``pclk``
+     - TT
+     -
+     -
+     - 96.3
+   * - ``pclk``
+     - FF
+     -
+     -
+     - 73.4
+
+The tiles' own registers reach the clock 15 to 27 ps after the lane's mean at SS (``lane-44``).
+
+The lane's SDC (``constraints/kkr_lane.common.sdc``) gives each port group a share of the period
+outside the lane. The delays count from the mean clock arrival at the lane's own registers, in
+both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the lane, max (ps)
+     - outside the lane, min (ps)
+   * - ``adc_data``, ``adc_valid`` (in)
+     - ``clk``
+     - 424
+     - 0
+   * - ``fld_data``, ``fld_valid`` (out)
+     - ``clk``
+     - 376
+     - 0
+   * - ``frm_in`` (in), ``frm_out`` (out)
+     - ``clk``
+     - 470
+     - 0
+   * - ``apb_*`` (in and out)
+     - ``pclk``
+     - 4,000
+     - 0
+   * - ``scan_in[0:7]`` (in), ``scan_out[0:7]`` (out)
+     - ``clk``
+     - half the period
+     - 0
+   * - ``scan_in[8]`` (in), ``scan_out[8]`` (out)
+     - ``pclk``
+     - 5,000
+     - 0
+
+The hand-off SDC writes these budgets as numbers from the clock's edge at the lane's port, in one
+file for each mode and corner, since the reference moves with the corner. A max delay counts from
+the late arrival at the register nearest the mean, and a min delay from its early arrival. At SS
+the ``clk`` reference is 481.8 ps early and 557.3 ps late, so the ADC inputs get a max delay of
+981.3 ps and a min delay of 481.8 ps (run ``handoff-01``). Each file names its reference and the
+mean at every corner in its header. It reads in a plain timing session with the lane's netlist,
+SPEF and Liberty views alone, and gives the same port slacks as the project's SDC within 0.01 ps.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the ports, with a
+minimum length of 4 cycles of their own clock, and both must be asserted together at power-up.
+Their behaviour alone and together is given in ``interface.rst``. Each enters only the first
+stage of its own synchronizer, and the lane bounds that wire by 941 ps, so the chip needs no
+timing on either reset beyond getting it to the pin.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - shift clock
+   * - ``scan_in[0:7]`` to ``scan_out[0:7]``
+     - ``clk``
+     - 5,945 to 5,955, through all eight tiles
+     - 100 MHz
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - ``pclk``
+     - 171
+     - 100 MHz
+
+The chain lengths are those of ``lane-33`` (``checks-05``). Every link is a scan flop with an
+inverted output, and the lane's stitch report (``reports/scan_chains.rpt`` of the lane's build)
+gives the order of each chain. Each ``scan_out`` is the AND of its chain's last flop and
+``scan_en``, so it stays low in functional mode.
+
+``scan_en`` is held by case analysis in both modes, so neither the models nor the SDC time it. It
+must be stable around every shift edge. With the case lifted in shift mode and the whole netlist
+timed, ``scan_en`` must be at the port 1,847.8 ps before a clock edge at the port and stay until
+383.4 ps after it at SS, and 890.8 ps before and 215.9 ps after at FF (run ``handoff-02``). The
+longest branch runs through the ``scan_en`` buffers of a tile. With 1.8 ns of setup, ``scan_en``
+cannot change within one cycle of 941 ps, so it must change while the clocks run at the shift
+rate or are stopped.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - one lane
+     - four lanes
+     - run
+   * - power virus (``test=virus``)
+     - 270.7 mW, of which eight tiles at 26.88 mW and the top's own cells at 55.7 mW
+     - 1,083 mW
+     - ``lane-44``
+   * - typical load
+     - not measured; sign-off runs the virus workload only
+     -
+     -
+
+The plan's target is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus power,
+split into 0.4% for the tile and 2.0% for the lane's top. The two drops add, because the tile is
+fed only where the lane's M7 lands on its M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile at virus power (``tile-12``)
+     - top at virus power (``lane-44``)
+     - sum at virus power
+     - sum at 1.25 times
+     - target
+   * - VDD
+     - 0.288%
+     - 2.87% by sign-off, 1.45% with the tiles at their landings
+     - 3.16%, 1.74%
+     - 3.95%, 2.17%
+     - 3.0%
+   * - VSS
+     - 0.337%
+     - 1.47% by sign-off, 1.38% with the tiles at their landings
+     - 1.81%, 1.72%
+     - 2.26%, 2.15%
+     - 3.0%
+
+Sign-off draws each tile's current at 12 nodes in the middle of the tile's M6 supply pins, so
+its 2.87% on VDD lies at the tiles' terminals, where the tile's own pins carry current that the
+cells draw along the whole of those straps in silicon; the worst cell of the lane's bands reads
+1.40%. The figure with the tiles drawing at their landings solves sign-off's own network again
+(``scripts/ir_breakdown.py``, ``runs/lane-44_ir_grid.rst``); it is the one that adds to the tile's
+share as in silicon, and it meets the 3% target at 1.25 times the virus power on both rails. The
+VDD item stays open in ``signoff/pending`` with that reason. The chip's own drop from its bumps to
+the lane's M9 pins comes on top.
+
+Reading the models
+------------------
+
+The models are for ``func`` mode, with ``scan_en`` at 0. Their setup and hold tables hold the 5%
+on-chip variation of the paths inside. Their clock-to-output arcs do not, so a session that reads
+them must set the project's derates (5% late and 5% early on cells and nets), which act on those
+arcs alone. Read that way, the tile's models give the tile netlist's port figures within 0.7 ps at
+SS and FF, and the lane's give the whole netlist's within 5 ps on every port but two groups (run
+``handoff-01``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - netlist at SS
+     - model at SS
+     - largest difference, SS and FF
+   * - ``frm_out``
+     - clock to output, max
+     - 832.8 ps
+     - 835.2 ps
+     - 36.2 ps, 14.7 ps
+   * - ``frm_out``
+     - clock to output, min
+     - 639.0 ps
+     - 650.8 ps
+     - 24.8 ps, 11.9 ps
+   * - ``apb_pwdata``
+     - hold
+     - 104.5 ps
+     - 104.9 ps
+     - 14.7 ps, 7.6 ps
+
+The ``frm_out`` difference comes from the tile's models. Timed with them, the lane reads
+812.8 ps on ``frm_out[45]`` at SS, where the whole netlist reads 777.6 ps and the lane's model
+813.8 ps. Under the lane's load the tile's model puts a slower edge on its ``frm_out`` pins than
+its netlist does. The model's earliest clock-to-output on ``frm_out`` is up to 11.9 ps late
+at FF, which is optimistic for hold at the next lane's ``frm_in``. The APB difference comes from
+the layout tool that writes the models, which takes a faster arc of the ``AO32`` cells in the APB
+register file on early paths than the timer that reads them back does, so the model's hold is on
+the safe side.
+
+Open items and limitations
+--------------------------
+
+* Sign-off reads 2.87% of IR drop on VDD at the tiles' terminals against the top's 2.0%
+  (``lane-45``), from its model of a tile's current; with the tiles at their landings the top
+  reads 1.45% and the sum at 1.25 times the virus power 2.17%. VSS reads 1.47%.
+* The model's earliest ``frm_out`` is up to 11.9 ps late at FF and 24.8 ps at SS against the
+  netlist (``handoff-01``, ``handoff-02``). Until the tile's models come closer, a chain of lanes in a row needs
+  that margin for hold on the ``frm_out`` to ``frm_in`` hops.
+* The models' hold on ``apb_pwdata`` is up to 14.7 ps higher than the netlist's at SS
+  (``handoff-01``, ``handoff-02``), on the safe side.
+* The models cover ``func`` only. Shift mode has its SDC but no model, and ``scan_en`` has no arc
+  in either mode.
+* The LEF obstructs M1 to M9 over the whole outline; M9 carries the lane's supply straps over
+  the whole core.
+* The SPEF files of the three corners are one extraction, and the lane's is the layout flow's,
+  which leaves out the cut resistances that sign-off's extraction counts.
+* The stand-alone SDC holds for the layout that it was resolved on and must be made again with
+  every layout.
+* The hand-off has no description of the scan chains for test generation beyond the stitch
+  report.
+* Typical-load power has not been measured.
