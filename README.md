@@ -10,14 +10,15 @@ at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a 
 
 ![Placed tile, with the two pass-through flop columns in the north band](doc/images/tile_placement.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (run `tile-12`). The lane is routed to a
-GDS with the tile merged in, without global-route overflow or router violations (`lane-33`), and
-its whole sign-off gives SIGNOFF OPEN (`lane-35`, recorded in `runs/signoff.csv`): 28 checks
-pass and IR drop, 3.08% against 2.0%, is open. That and the own flat-timing miss stand in
-`signoff/pending`. The RTL
-is frozen (`runs/rtl-freeze.rst`).
+**Status: not signed off.** The tile gives SIGNOFF PASS (run `tile-14`). The lane, routed to a
+GDS with the tile merged in (`lane-44`), gives SIGNOFF OPEN in its whole sign-off (`lane-45`,
+recorded in `runs/signoff.csv`): 28 checks pass, and the one item open is the IR drop on VDD
+at the tiles' terminals, 2.87% against 2.0%, which comes from the way the sign-off command draws a
+hardened tile's current (`signoff/pending`, reason `tool:`). The own check that stands in for it,
+with every tile drawing at its landings on sign-off's own network, reads 1.45% on VDD and 1.38% on
+VSS and passes. Every other own check passes. The RTL is frozen (`runs/rtl-freeze.rst`).
 
-![Lane VDD static drop on the virus run (lane-34)](doc/images/ir_lane_VDD.png)
+![Lane VDD static drop on the virus run (lane-45): the bright squares are the tiles' terminals, where sign-off draws each tile's current](doc/images/ir_lane_VDD.png)
 
 ## Targets and measured results
 
@@ -26,29 +27,31 @@ are sign-off's own unless a script is named.
 
 | target | required | tile | lane |
 |---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | slack >= 0 | +37.4 ps (tile-12) | +11.1 ps (lane-34) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +25.7 / +15.0 / +5.5 ps (tile-12) | +38.9 / +24.3 / +12.2 ps (lane-34) |
-| shift mode, 10 ns | slack >= 0 | met (tile-12) | setup +346.2 ps, hold +12.2 ps (lane-34) |
-| clock skew, insertion at SS | bounded | 14.3 ps, 225 ps (tile-12) | sign-off 60.5 ps, 593 ps (lane-34); own clock report 57.9 ps, 575.7 ps on the top's registers, tile registers within -17 to +26 ps of the top's mean (lane-33) |
-| ports near the mean clock arrival | within 47 ps | 6.1 ps (tile-12) | 30.3 ps (lane-34) |
-| IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-12) | **3.08% VDD, 2.35% VSS (lane-34), open** |
-| virus power | | 26.9 mW a tile (tile-12) | 271.9 mW: 8 tiles at 26.9 mW and the top's own cells at 56.9 mW (lane-34) |
-| routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-12) | 0 overflow, 0 router violations, DRC (330 windows) and LVS pass (lane-33, lane-34) |
-| signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-12) | M2-M7 (lane-33) |
+| setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | slack >= 0 | +37.4 ps (tile-14) | +18.3 ps (lane-45) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +25.7 / +15.0 / +5.5 ps (tile-14) | +29.0 / +14.9 / +9.0 ps (lane-45) |
+| shift mode, 10 ns | slack >= 0 | setup +3,224 ps, hold +5.5 ps (tile-14) | setup +345.0 ps, hold +9.0 ps (lane-45) |
+| clock skew, insertion at SS | bounded | 14.3 ps, 225 ps (tile-14) | sign-off 54.8 ps, 559 ps (lane-45); own clock report 48.4 ps, 541.9 ps on the top's registers, the tiles' registers 15 to 27 ps after the top's mean (lane-44) |
+| ports near the mean clock arrival | within 47 ps | 6.1 ps (tile-14) | 25.8 ps (lane-45) |
+| IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-14) | VSS 1.47%; **VDD 2.87% at the tiles' terminals, open (`tool:`)**, 1.40% at the worst cell of the bands (lane-45); with the tiles at their landings 1.45% VDD, 1.38% VSS (`make ir-landings`, lane-44) |
+| virus power | | 26.9 mW a tile (tile-14) | 270.7 mW: 8 tiles at 26.9 mW and the top's own cells at 55.7 mW (lane-45) |
+| routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-14) | 0 overflow before detailed routing, 0 router violations, DRC (330 windows) and LVS pass (lane-44, lane-45) |
+| signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-14) | M2-M7 (lane-44) |
 | throughput | 8*S in, 4*S out per cycle | | 32 in, 16 out per cycle (bench `test=virus`) |
-| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 29,497 final | 23,729 synthesized, 45,973 final with repeaters and 5,174 hold buffers (lane-33); 231,327 over both levels (lane-34) |
-| SLVT share (`scripts/slvt_share.py`) | at most 25% | 0% | 0% (lane-33) |
-| utilization | tile 50% of its core | 60% of the tile's core by cell area (tile-12) | 44.1% of the core with the tiles; the bands' cells 6.6% of the core outside the tiles (6,411 um2 beside 64,964 um2 of tiles in 162,137 um2, lane-34) |
+| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 29,497 final | 23,729 synthesized, 45,596 final with repeaters and 5,342 hold buffers (lane-44); 231,254 over both levels (lane-45) |
+| SLVT share (`scripts/slvt_share.py`) | at most 25% | 0% | 0% (lane-44) |
+| utilization | tile 50% of its core | 60% of the tile's core by cell area (tile-14) | 44.1% of the core with the tiles; the bands' cells 6.5% of the core outside the tiles (6,281 um2 beside 64,964 um2 of tiles in 162,137 um2) (lane-45) |
 | tile outline, aspect | 2:1 at 50% | 127.44 x 63.72 um (2.0:1) | die 1100 x 150 um (7.3:1) |
 | channels between tiles | at most 10 um | | 6.05 um, one row |
 | bias loop | at most 9 cycles | | 8 cycles, every tile on the same edge (`tests/run_latency.sh`) |
 | exchange latency | 3 on transport, at most 5 | | 3 for every slot, 5 at most (`tests/run_latency.sh`) |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | lines 100%, branches 100%, mutants 28/30 and 17/20 | lines 99.6%, branches 98.6%, mutants 30/30 and 19/20 |
-| scan chains (`make scan-tile scan-lane`) | shift through every chain | 8 chains of 641 to 642 | 9 chains, 5,945 to 5,955 on clk and 171 on pclk, on the final netlist (lane-33) |
-| no unknown control output after reset (`make four-state-tile four-state-lane`) | none | pass | pass, scan outputs included (lane-33) |
-| flat timing across the hierarchy (`make flat-timing`) | slack >= 0 | | **func setup -19.7 ps at SS from tile 7 to `frm_out`, open**; hold +5.5 ps at FF; shift +327.5 / +5.5 ps (checks-05) |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | lines 100%, branches 100%, mutants 30/30 and 20/20 | lines 99.6%, branches 98.6%, mutants 30/30 and 20/20 (lane-45) |
+| scan chains (`make scan-tile scan-lane`) | shift through every chain | 8 chains of 641 to 642 (tile-14) | 9 chains, 5,944 to 5,954 on clk and 171 on pclk, on the final netlist (lane-44) |
+| no unknown control output after reset (`make four-state-tile four-state-lane`) | none | pass (tile-14) | pass, scan outputs included (lane-44) |
+| flat timing across the hierarchy (`make flat-timing`) | slack >= 0 | | func +5.1 ps setup at SS, +5.5 ps hold at FF; shift +750.7 / +9.5 ps (lane-44, OpenSTA) |
 
-The lane figures come from the layout that the flow of commit `efd9f84` builds (lane-33) and its sign-off runs; the tile figures from tile-12. The own checks on the lane ran on the same layout (checks-05).
+The lane figures come from the layout that the flow of commit `1d1303a` builds (lane-44) and its
+sign-off run lane-45; the tile figures from tile-14. The own checks on the lane ran on the same
+layout, with the lane's SPEF from the flow's extraction and the tile's from sign-off's.
 
 ## Layout of the repository
 
@@ -61,11 +64,11 @@ The lane figures come from the layout that the flow of commit `efd9f84` builds (
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/tile/`, `flow/lane/` | one Tcl script per layout stage, OpenROAD commands only; `flow/checks.mk` runs the own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | own checks: floorplan, SLVT share, IR estimate and maps, clock reports, scan, four-state, flat timing, CI runner |
+| `scripts/` | own checks: floorplan, SLVT share, IR estimate, breakdown and maps, clock reports, scan, four-state, flat timing, tile port arrivals, view comparison, hand-off comparisons and pin table, CI runner |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits; `pending` lists the open items |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | plan (specification), interface, arithmetic, floorplans, design review, IR maps |
-| `runs/` | run table and records, `signoff.csv` from the recorded tile and lane runs (`tile-12`, `lane-35`) |
+| `doc/` | plan (specification), interface, arithmetic, floorplans, design review, integration notes, IR maps |
+| `runs/` | run table and records, `signoff.csv` from the recorded tile and lane runs (`tile-12`, which `tile-14` matches, and `lane-45`) |
 
 ## Building and testing
 
@@ -77,29 +80,35 @@ the tools named in `tools/README.rst`.
 | `make ci` | the test command: model and script tests, sign-off of design, bench, coverage and mutants at both levels, latency simulations, the tile through global placement with equivalence, early sign-off and floorplan checks, the lane's early sign-off |
 | `make tile-handoff` | tile from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
 | `make place-lane`, `make grt-lane` | lane from RTL to placement and global route |
-| `make signoff` | both levels to GDS, the sign-off command on each (tile, then lane), and the own checks (`make signoff-checks`: scan shift, four-state reset, flat timing, IR maps) |
+| `make signoff` | both levels to GDS, the sign-off command on each (tile, then lane), and the own checks (`make signoff-checks`: scan shift, four-state reset, flat timing in OpenSTA, IR maps, IR with the tiles at their landings) |
+| `make handoff` | the hand-off views of both levels into `build/handoff`, each read back and compared (`doc/integration.rst`) |
 | `make final-lane gds-lane clock-lane` | the lane's stages up to `12_final`, its GDS and its own clock report; each stage saves its database under `build/lane` |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Open items
 
-- Lane IR drop (`signoff/pending`): 3.08% on VDD and 2.35% on VSS against 2.0% (lane-34). The
-  worst points are at the tiles' supply pins and in the north band's top rows. The top's own
-  cells draw 56.9 mW on the virus run, where the floorplan's estimate assumed 12.3 mW, and
-  `scripts/ir_estimate.py` reads only 1.29% even at the measured power, so the estimate leaves out
-  resistance that sign-off counts. The bands' grid needs another sizing.
-- Flat timing (`signoff/pending`, own check): func setup at SS misses by 19.7 ps on 12 paths from
-  tile 7 to `frm_out` (checks-05), while sign-off's timing with the tile's views meets by 11.1 ps.
-  Hold repair before routing sized those port buffers into hold cells; the flow's sessions with
-  two or three corners pick another reference pin for the port budgets than sign-off's
-  one-corner sessions, so the flow and sign-off judge port paths differently by some ps. A try
-  that swapped the port buffers back in the ECO stage made it worse (`runs/lane-33_rebuild.rst`).
-- The lane's clock skew on its own registers grew from 37.7 ps (lane-29) to 57.9 ps at SS
-  (lane-33); sign-off's clock checks pass.
-- Mutant survivors that no port-level test catches: an inverted pass-through flop (the eight
-  tiles invert together and cancel), the tile's valid-pipeline reset (the 32-cycle lane reset
-  flushes the 22-stage pipe), and a BIAS write while frozen landing two cycles early (no port rule
-  fixes that cycle).
+- Lane IR drop on VDD (`signoff/pending`, `tool:`): sign-off draws each tile's 38.4 mA at 12
+  nodes, one in the middle of each of the tile's M6 supply pins, so most of its 2.87% at the
+  tiles' terminals lies along the tile's own pins (12.8 of 21.5 mV on lane-34), where in silicon
+  the tile's cells draw along the whole of those straps. No change of the top's grid gets that
+  figure under 2.0% while the M7 landings stay where the tile's own IR run takes them
+  (`runs/lane-34_ir_diagnosis.rst`, `runs/lane-44_ir_grid.rst`). `make ir-landings` stands in.
+- Hold buffers: the top holds 5,342 (lane-44; lane-33 5,174) and each tile 1,727. Hold at SS binds,
+  with 5% OCV on clock paths of 540 ps in the top and 228 ps in the tile. A hold budget of 15 ps
+  at the tile's inputs, taken from their real drivers, saved 17% of the tile's but broke the
+  specification's port limit of 0 (`runs/tile-13_input_hold_budget.rst`).
+- The top's clock is the tree builder's: 541.9 ps of insertion and 48.4 ps of skew at SS
+  (lane-44). A designed trunk to the tiles' pins balanced the tiles within 4 ps but put the
+  registers 130 to 180 ps later (`runs/lane-37_clock_trunk.rst`); stronger clock buffers
+  shortened the tree and overflowed (`runs/lane-38_flow_trials.rst`).
+- The layout tool's timer judges the lane's outputs 42 to 58 ps more pessimistically than
+  sign-off, from the edge it takes at the port budgets' reference pin, so the flow pads and
+  repairs outputs that sign-off would pass (`runs/lane-38_flow_trials.rst`).
+- The lane's timing models miss the whole netlist on `frm_out` clock-to-output (36 ps late at SS)
+  and on `apb_pwdata` hold (18 ps, on the safe side), so `make handoff` ends with a failure
+  (`runs/handoff-01_views.rst`).
+- The route stage's results move by tens of ps with small changes upstream: lane-42 stopped at
+  -47 ps on the global routes, lane-44 routed after repair rounds and annealing.
 - In CI the lane's early sign-off reads a netlist synthesized with the tile as a black box, so
   the tile's paths are not judged there.
