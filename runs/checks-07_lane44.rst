@@ -22,8 +22,8 @@ tile of ``tile-14`` (netlist and SPEF of its sign-off), beside the lane's whole 
      - PASS, 8 chains
    * - four-state reset, lane and tile
      - PASS at both levels, scan outputs included
-   * - IR with the tiles at their landings (``make ir-landings`` on ``lane44_ir``)
-     - PASS, VDD 1.45%, VSS 1.38% against 2.0%
+   * - IR with the tiles at their landings (``make ir-landings`` on ``lane44_ir`` and on ``lane-45``)
+     - PASS, VDD 1.45%, VSS 1.38% against 2.0% on both
 
 The flat check before its fix (``checks-05``) failed by -19.7 ps on lane-33's layout. With the
 reference over the lane's own registers and the timer that sign-off runs it read +16.8 ps on that

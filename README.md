@@ -32,7 +32,7 @@ are sign-off's own unless a script is named.
 | shift mode, 10 ns | slack >= 0 | setup +3,224 ps, hold +5.5 ps (tile-14) | setup +345.0 ps, hold +9.0 ps (lane-45) |
 | clock skew, insertion at SS | bounded | 14.3 ps, 225 ps (tile-14) | sign-off 54.8 ps, 559 ps (lane-45); own clock report 48.4 ps, 541.9 ps on the top's registers, the tiles' registers 15 to 27 ps after the top's mean (lane-44) |
 | ports near the mean clock arrival | within 47 ps | 6.1 ps (tile-14) | 25.8 ps (lane-45) |
-| IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-14) | VSS 1.47%; **VDD 2.87% at the tiles' terminals, open (`tool:`)**, 1.40% at the worst cell of the bands (lane-45); with the tiles at their landings 1.45% VDD, 1.38% VSS (`make ir-landings`, lane-44) |
+| IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-14) | VSS 1.47%; **VDD 2.87% at the tiles' terminals, open (`tool:`)**, 1.40% at the worst cell of the bands (lane-45); with the tiles at their landings 1.45% VDD, 1.38% VSS (`make ir-landings`, lane-45) |
 | virus power | | 26.9 mW a tile (tile-14) | 270.7 mW: 8 tiles at 26.9 mW and the top's own cells at 55.7 mW (lane-45) |
 | routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-14) | 0 overflow before detailed routing, 0 router violations, DRC (330 windows) and LVS pass (lane-44, lane-45) |
 | signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-14) | M2-M7 (lane-44) |
