@@ -16,7 +16,9 @@ recorded in `runs/signoff.csv`): 28 checks pass, and the one item open is the IR
 at the tiles' terminals, 2.87% against 2.0%, which comes from the way the sign-off command draws a
 hardened tile's current (`signoff/pending`, reason `tool:`). The own check that stands in for it,
 with every tile drawing at its landings on sign-off's own network, reads 1.45% on VDD and 1.38% on
-VSS and passes. Every other own check passes. The RTL is frozen (`runs/rtl-freeze.rst`).
+VSS and passes. The other own checks of `make signoff-checks` pass; the read-back of the lane's
+timing models in `make handoff` misses on two port groups (see the open items). The RTL is frozen
+(`runs/rtl-freeze.rst`).
 
 ![Lane VDD static drop on the virus run (lane-45): the bright squares are the tiles' terminals, where sign-off draws each tile's current](doc/images/ir_lane_VDD.png)
 
