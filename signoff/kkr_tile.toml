@@ -120,6 +120,18 @@ VDD = [
     ["M6", 58.158, 50.577],
     ["M6", 58.158, 55.977],
     ["M6", 58.158, 61.377],
+    ["M6", 64.764, 1.977],
+    ["M6", 64.764, 7.377],
+    ["M6", 64.764, 12.777],
+    ["M6", 64.764, 18.177],
+    ["M6", 64.764, 23.577],
+    ["M6", 64.764, 28.977],
+    ["M6", 64.764, 34.377],
+    ["M6", 64.764, 39.777],
+    ["M6", 64.764, 45.177],
+    ["M6", 64.764, 50.577],
+    ["M6", 64.764, 55.977],
+    ["M6", 64.764, 61.377],
     ["M6", 69.282, 1.977],
     ["M6", 69.282, 7.377],
     ["M6", 69.282, 12.777],

@@ -16,6 +16,9 @@ endef
 PNR_TOOL := laypnr
 PNR_THREADS ?= 8
 
+# Added to each level's whole sign-off run of make signoff, such as --record.
+SIGNOFF_FLAGS ?=
+
 # run_layout(script, log)
 define run_layout
 	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }

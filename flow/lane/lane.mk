@@ -176,7 +176,7 @@ clock-lane: $(LANE_BUILD)/reports/clock_final.rpt
 gds-lane: $(LANE_GDS)
 
 signoff-lane: $(LANE_GDS) $(LANE_FINAL).def
-	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --out build/signoff/$(LANE)
+	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --out build/signoff/$(LANE) $(SIGNOFF_FLAGS)
 
 ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
 

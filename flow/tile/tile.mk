@@ -216,7 +216,7 @@ checks-tile: $(TILE_BUILD)/8_place.odb
 	$(PYTHON) scripts/slvt_share.py $(TILE_BUILD)/8_place.v
 
 signoff-tile: tile-handoff
-	signoff run $(TILE_SIGNOFF) -j $(PNR_THREADS) --out build/signoff/$(TILE)
+	signoff run $(TILE_SIGNOFF) -j $(PNR_THREADS) --out build/signoff/$(TILE) $(SIGNOFF_FLAGS)
 
 clean-tile:
 	rm -rf $(TILE_BUILD) $(TILE_CI_BUILD)
