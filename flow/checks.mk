@@ -162,9 +162,9 @@ ir-maps-lane:
 ir-maps: ir-maps-tile ir-maps-lane
 
 # IR WITH THE TILES AT THEIR LANDINGS
-# Sign-off draws each tile's current in the middle of its M6 pins (signoff/pending). This solves
-# sign-off's own network of the lane again with every tile drawing at its landings, and fails
-# above the top's share of the drop.
+# Sign-off draws each tile's current in the middle of its M6 pins. This solves sign-off's own
+# network of the lane again with every tile drawing at its landings, as a cross-check of the
+# top's own share of the drop, and fails above it.
 IR_TOP_LIMIT_PCT := 2.0
 
 ir-landings:
