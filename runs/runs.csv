@@ -60,3 +60,4 @@ lane-42,lane,global route,-47.4,n/a,8.7,0,n/a,n/a,n/a,0.0,lane-41 with the bands
 lane-43,lane,routed,14.9,0.0,11.5,0,0,6435.3,46834,0.0,lane-41 with an M6 pair along the core's top edge; sign-off --only power ir: VDD 2.87% at u_tile2 (bands 2.45%); VSS 2.00%; 272.3 mW; flat check PASS
 lane-44,lane,routed,5.7,0.0,8.5,0,0,6280.6,45596,0.0,lane-43 with the bands' M3 straps at 5.4 um; sign-off --only power ir: VDD 2.87% at u_tile2 only (bands 1.40%); VSS 1.47%; 270.7 mW; flat check PASS (+5.1 ps SS; +5.5 ps FF); scan shift and four-state PASS
 lane-45,lane,sign-off,18.3,0.0,9.0,0,0,6280.6,45596,0.0,whole sign-off of lane-44 with --record; SIGNOFF OPEN; 28 checks pass; ir open on drop/VDD only (2.87% at u_tile2 from the tool's tile model; pending tool:); VSS 1.47%; 270.7 mW; skew 54.8 ps; port skew 25.8 ps
+lane-46,lane,routed,17.7,0.0,11.5,0,0,6299.6,45129,0.0,lane-44 with a 13th VDD M7 strap over each tile beside its middle VSS strap; sign-off --only power ir: VDD 1.88% at u_tile2 (bands 1.44%); VSS 1.47%; 271.8 mW
