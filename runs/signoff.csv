@@ -4,20 +4,20 @@ kkr_lane,bench_samples_out_per_cycle,16
 kkr_lane,bench_steady_cycles,2105
 kkr_lane,bench_steady_end_ns,3256.8
 kkr_lane,bench_steady_start_ns,1276
-kkr_lane,cell_area_um2,6280.55
+kkr_lane,cell_area_um2,6299.64
 kkr_lane,core_area_um2,162137
 kkr_lane,decimation_balance,0
 kkr_lane,die_area_um2,165000
 kkr_lane,excepted_endpoints,824
 kkr_lane,exceptions,8
-kkr_lane,hold_slack_ns,0.009021
+kkr_lane,hold_slack_ns,0.01073
 kkr_lane,max_delays_ns,0.941
 kkr_lane,period_ns,0.941
-kkr_lane,power_mw,270.745
-kkr_lane,setup_slack_ns,0.018252
+kkr_lane,power_mw,271.76
+kkr_lane,setup_slack_ns,0.018732
 kkr_lane,synth_cells,23656
 kkr_lane,timed_endpoints,40483
-kkr_lane,wire_length_um,1.15475e+06
+kkr_lane,wire_length_um,1.15251e+06
 kkr_tile,bench_samples_in_per_cycle,32
 kkr_tile,bench_samples_out_per_cycle,16
 kkr_tile,bench_steady_cycles,2105

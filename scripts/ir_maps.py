@@ -98,7 +98,8 @@ def macro_size(path, macro):
 
 # PICTURE
 def colour(values):
-    position = np.clip(values, 0.0, 1.0) * (len(COLOURS) - 1)
+    # Points without a figure (NaN) take the first colour here; the caller paints them grey.
+    position = np.clip(np.nan_to_num(values, nan=0.0), 0.0, 1.0) * (len(COLOURS) - 1)
     low = np.floor(position).astype(int).clip(0, len(COLOURS) - 2)
     fraction = (position - low)[..., None]
     return COLOURS[low] * (1 - fraction) + COLOURS[low + 1] * fraction
