@@ -6,9 +6,10 @@ field samples in every ``clk`` cycle of 941 ps at SS. The chip places it four ti
 each receive lane. Inside, eight ``kkr_tile`` macros of 127.44 x 63.72 um stand in one row
 between a south band and a north band (``floorplan_lane.rst``). The ports, registers and resets
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
-it. The hand-off views and their read-back are those of run ``handoff-02``
-(``runs/handoff-01_views.rst``), made from the routed lane of ``lane-44``, whose whole sign-off is
-``lane-45``, and the tile of ``tile-14``.
+it. The hand-off views and their read-back are those of run ``handoff-03`` of release 1.0
+(``runs/release-1.0.rst``), made by ``make handoff`` after one ``make signoff`` from a clean
+checkout of commit ``4431f25``: the routed lane of ``lane-46``, whose whole sign-off is ``lane-47``
+(SIGNOFF PASS), and the tile whose sign-off is ``tile-15`` (SIGNOFF PASS).
 
 Views
 -----
@@ -137,7 +138,8 @@ covers two M9 straps of its own rail, so each rail has 66 pin shapes of 1.9 x 16
        whole core
      - 63%
    * - M7
-     - vertical straps of 0.544 um, a pair every 11.124 um, landing on the tiles' M6 straps
+     - vertical straps of 0.544 um, a pair every 11.124 um, landing on the tiles' M6 straps, and
+       over each tile one more VDD strap beside the middle VSS strap, 0.5 um from it
      - 10%
 
 The LEF obstructs every layer that the lane draws on, M1 to M9, over the whole outline, so the
@@ -154,9 +156,9 @@ clocks enter on the south edge at the centre.
 
 The chip's tree should reach the lane's ``clk`` pin early by the lane's own insertion delay, so
 that the lane's registers see the chip's clock edge. The port budgets count from the mean arrival
-at the lane's own registers, the tiles' left out (run ``handoff-02`` on ``lane-44``, midway between
+at the lane's own registers, the tiles' left out (run ``handoff-03`` on ``lane-46``, midway between
 early and late). The earliest and latest of the lane's registers on ``clk`` come from the flow's
-clock report of ``lane-44`` (``make clock-lane``).
+clock report of ``lane-46`` (``make clock-lane``).
 
 .. list-table::
    :header-rows: 1
@@ -168,36 +170,37 @@ clock report of ``lane-44`` (``make clock-lane``).
      - mean of the lane's registers (ps)
    * - ``clk``
      - SS
-     - 519.2
-     - 567.5
-     - 541.7
+     - 526.1
+     - 563.7
+     - 540.2
    * - ``clk``
      - TT
-     - 374.6
-     - 408.0
+     - 376.2
+     - 406.9
      - 389.1
    * - ``clk``
      - FF
-     - 289.1
-     - 317.5
-     - 302.4
+     - 291.4
+     - 322.6
+     - 304.4
    * - ``pclk``
      - SS
      -
      -
-     - 137.3
+     - 166.0
    * - ``pclk``
      - TT
      -
      -
-     - 96.3
+     - 116.2
    * - ``pclk``
      - FF
      -
      -
-     - 73.4
+     - 88.1
 
-The tiles' own registers reach the clock 15 to 27 ps after the lane's mean at SS (``lane-44``).
+The tiles' own registers reach the clock between 1.4 ps before and 20.5 ps after the lane's mean
+at SS (``lane-46``).
 
 The lane's SDC (``constraints/kkr_lane.common.sdc``) gives each port group a share of the period
 outside the lane. The delays count from the mean clock arrival at the lane's own registers, in
@@ -238,8 +241,10 @@ both modes.
 The hand-off SDC writes these budgets as numbers from the clock's edge at the lane's port, in one
 file for each mode and corner, since the reference moves with the corner. A max delay counts from
 the late arrival at the register nearest the mean, and a min delay from its early arrival. At SS
-the ``clk`` reference is 481.8 ps early and 557.3 ps late, so the ADC inputs get a max delay of
-981.3 ps and a min delay of 481.8 ps (run ``handoff-01``). Each file names its reference and the
+the ``clk`` reference is 498.9 ps early and 580.6 ps late, so the ADC inputs get a max delay of
+1,004.6 ps and a min delay of 498.9 ps (run ``handoff-03``). The ``pclk`` means above come from
+the same run; the ``clk`` table from the flow's clock report, whose mean at SS is 0.5 ps from the
+hand-off SDC's 539.7 ps. Each file names its reference and the
 mean at every corner in its header. It reads in a plain timing session with the lane's netlist,
 SPEF and Liberty views alone, and gives the same port slacks as the project's SDC within 0.01 ps.
 
@@ -264,23 +269,24 @@ Scan
      - shift clock
    * - ``scan_in[0:7]`` to ``scan_out[0:7]``
      - ``clk``
-     - 5,945 to 5,955, through all eight tiles
+     - 5,944 to 5,954, through all eight tiles
      - 100 MHz
    * - ``scan_in[8]`` to ``scan_out[8]``
      - ``pclk``
      - 171
      - 100 MHz
 
-The chain lengths are those of ``lane-33`` (``checks-05``). Every link is a scan flop with an
+The chain lengths are those of the release build's final netlist (``make scan-lane`` in the clean
+``make signoff`` of ``4431f25``, every chain shifted through). Every link is a scan flop with an
 inverted output, and the lane's stitch report (``reports/scan_chains.rpt`` of the lane's build)
 gives the order of each chain. Each ``scan_out`` is the AND of its chain's last flop and
 ``scan_en``, so it stays low in functional mode.
 
 ``scan_en`` is held by case analysis in both modes, so neither the models nor the SDC time it. It
 must be stable around every shift edge. With the case lifted in shift mode and the whole netlist
-timed, ``scan_en`` must be at the port 1,847.8 ps before a clock edge at the port and stay until
-383.4 ps after it at SS, and 890.8 ps before and 215.9 ps after at FF (run ``handoff-02``). The
-longest branch runs through the ``scan_en`` buffers of a tile. With 1.8 ns of setup, ``scan_en``
+timed, ``scan_en`` must be at the port 1,895.2 ps before a clock edge at the port and stay until
+334.3 ps after it at SS, and 909.8 ps before and 209.4 ps after at FF (run ``handoff-03``). The
+longest branch runs through the ``scan_en`` buffers of a tile. With 1.9 ns of setup, ``scan_en``
 cannot change within one cycle of 941 ps, so it must change while the clocks run at the shift
 rate or are stopped.
 
@@ -295,9 +301,9 @@ Power and IR drop
      - four lanes
      - run
    * - power virus (``test=virus``)
-     - 270.7 mW, of which eight tiles at 26.88 mW and the top's own cells at 55.7 mW
-     - 1,083 mW
-     - ``lane-44``
+     - 271.8 mW, of which eight tiles at 26.88 mW and the top's own cells at 56.8 mW
+     - 1,087 mW
+     - ``lane-47``
    * - typical load
      - not measured; sign-off runs the virus workload only
      -
@@ -311,32 +317,34 @@ fed only where the lane's M7 lands on its M6.
    :header-rows: 1
 
    * - rail
-     - tile at virus power (``tile-12``)
-     - top at virus power (``lane-44``)
+     - tile at virus power (``tile-15``)
+     - top at virus power (``lane-47``)
      - sum at virus power
      - sum at 1.25 times
      - target
    * - VDD
      - 0.288%
-     - 2.87% by sign-off, 1.45% with the tiles at their landings
-     - 3.16%, 1.74%
-     - 3.95%, 2.17%
+     - 1.88% by sign-off, 1.51% with the tiles at their landings
+     - 2.17%, 1.80%
+     - 2.71%, 2.25%
      - 3.0%
    * - VSS
      - 0.337%
-     - 1.47% by sign-off, 1.38% with the tiles at their landings
-     - 1.81%, 1.72%
-     - 2.26%, 2.15%
+     - 1.47% by sign-off, 1.41% with the tiles at their landings
+     - 1.81%, 1.75%
+     - 2.26%, 2.18%
      - 3.0%
 
 Sign-off draws each tile's current at 12 nodes in the middle of the tile's M6 supply pins, so
-its 2.87% on VDD lies at the tiles' terminals, where the tile's own pins carry current that the
-cells draw along the whole of those straps in silicon; the worst cell of the lane's bands reads
-1.40%. The figure with the tiles drawing at their landings solves sign-off's own network again
-(``scripts/ir_breakdown.py``, ``runs/lane-44_ir_grid.rst``); it is the one that adds to the tile's
-share as in silicon, and it meets the 3% target at 1.25 times the virus power on both rails. The
-VDD item stays open in ``signoff/pending`` with that reason. The chip's own drop from its bumps to
-the lane's M9 pins comes on top.
+its worst VDD point lies at a tile's terminal (the middle of ``u_tile2``), where in silicon the
+tile's cells draw along the whole of those straps; the worst cell of the lane's bands reads
+1.44%. Over each tile a 13th VDD strap stands beside the middle VSS strap, so that both rails
+land next to that point (``runs/lane-46_middle_strap.rst``). The figure with the tiles drawing at
+their landings solves sign-off's own network again (``scripts/ir_breakdown.py``, ``make
+ir-landings``). Both sums meet the 3% target at 1.25 times the virus power on both rails. The
+chip's own drop from its bumps to the lane's M9 pins comes on top. The maps of both levels are in
+``images/ir_lane_VDD.png``, ``images/ir_lane_VSS.png``, ``images/ir_tile_VDD.png`` and
+``images/ir_tile_VSS.png`` (``make ir-maps``, from ``lane-47`` and ``tile-15``).
 
 Reading the models
 ------------------
@@ -344,9 +352,9 @@ Reading the models
 The models are for ``func`` mode, with ``scan_en`` at 0. Their setup and hold tables hold the 5%
 on-chip variation of the paths inside. Their clock-to-output arcs do not, so a session that reads
 them must set the project's derates (5% late and 5% early on cells and nets), which act on those
-arcs alone. Read that way, the tile's models give the tile netlist's port figures within 0.7 ps at
-SS and FF, and the lane's give the whole netlist's within 5 ps on every port but two groups (run
-``handoff-01``).
+arcs alone. Read that way, the tile's models give the tile netlist's port figures within 2.3 ps at
+SS and FF, and the lane's give the whole netlist's within 5 ps on 62 of 68 rows, all but two
+groups (run ``handoff-03``, ``build/handoff/liberty_lane.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -358,40 +366,41 @@ SS and FF, and the lane's give the whole netlist's within 5 ps on every port but
      - largest difference, SS and FF
    * - ``frm_out``
      - clock to output, max
-     - 832.8 ps
-     - 835.2 ps
-     - 36.2 ps, 14.7 ps
+     - 878.6 ps
+     - 881.1 ps
+     - 35.6 ps, 14.5 ps
    * - ``frm_out``
      - clock to output, min
-     - 639.0 ps
-     - 650.8 ps
-     - 24.8 ps, 11.9 ps
+     - 656.5 ps
+     - 670.4 ps
+     - 24.4 ps, 11.7 ps
    * - ``apb_pwdata``
      - hold
-     - 104.5 ps
-     - 104.9 ps
-     - 14.7 ps, 7.6 ps
+     - 94.1 ps
+     - 94.6 ps
+     - 18.2 ps, 9.3 ps
 
-The ``frm_out`` difference comes from the tile's models. Timed with them, the lane reads
-812.8 ps on ``frm_out[45]`` at SS, where the whole netlist reads 777.6 ps and the lane's model
-813.8 ps. Under the lane's load the tile's model puts a slower edge on its ``frm_out`` pins than
-its netlist does. The model's earliest clock-to-output on ``frm_out`` is up to 11.9 ps late
-at FF, which is optimistic for hold at the next lane's ``frm_in``. The APB difference comes from
-the layout tool that writes the models, which takes a faster arc of the ``AO32`` cells in the APB
-register file on early paths than the timer that reads them back does, so the model's hold is on
-the safe side.
+The netlist and model columns are the worst of each group; the last column is the largest
+difference on any one port. On ``frm_out[45]`` at SS the model reads 830.5 ps for a late edge
+where the netlist reads 794.9 ps, and 700.5 ps for an early one against 676.1 ps. The
+``frm_out`` difference comes from the tile's models: under the lane's load the tile's model puts a
+slower edge on its ``frm_out`` pins than its netlist does (``runs/handoff-01_views.rst``). The
+model's earliest clock-to-output on ``frm_out`` is up to 11.7 ps late at FF, which is optimistic
+for hold at the next lane's ``frm_in``. The APB difference comes from the layout tool that writes
+the models, which takes a faster arc of the ``AO32`` cells in the APB register file on early
+paths than the timer that reads them back does, so the model's hold is on the safe side.
 
 Open items and limitations
 --------------------------
 
-* Sign-off reads 2.87% of IR drop on VDD at the tiles' terminals against the top's 2.0%
-  (``lane-45``), from its model of a tile's current; with the tiles at their landings the top
-  reads 1.45% and the sum at 1.25 times the virus power 2.17%. VSS reads 1.47%.
-* The model's earliest ``frm_out`` is up to 11.9 ps late at FF and 24.8 ps at SS against the
-  netlist (``handoff-01``, ``handoff-02``). Until the tile's models come closer, a chain of lanes in a row needs
-  that margin for hold on the ``frm_out`` to ``frm_in`` hops.
-* The models' hold on ``apb_pwdata`` is up to 14.7 ps higher than the netlist's at SS
-  (``handoff-01``, ``handoff-02``), on the safe side.
+* The lane's VDD drop passes sign-off with 0.12% to spare (1.88% against 2.0%, ``lane-47``),
+  at the middle of ``u_tile2``, where sign-off draws each tile's current.
+* The model's earliest ``frm_out`` is up to 11.7 ps late at FF and 24.4 ps at SS against the
+  netlist (``handoff-03``). Until the tile's models come closer, a chain of lanes in a row needs
+  that margin for hold on the ``frm_out`` to ``frm_in`` hops. The late edge is 35.6 ps
+  pessimistic at SS. ``make handoff`` fails on these rows and the next.
+* The models' hold on ``apb_pwdata`` is up to 18.2 ps higher than the netlist's at SS
+  (``handoff-03``), on the safe side.
 * The models cover ``func`` only. Shift mode has its SDC but no model, and ``scan_en`` has no arc
   in either mode.
 * The LEF obstructs M1 to M9 over the whole outline; M9 carries the lane's supply straps over
