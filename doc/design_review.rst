@@ -104,11 +104,11 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - The split is 0.4% tile and 2.0% top, with wide M8 and M9 straps under the bumps, feed
        points spread over each landing pad, and the top grid sized before placement.
      - ``scripts/ir_estimate.py`` at floorplan (runs ``lane-ir-1``, ``lane-ir-2``), sign-off IR
-       on the tile (run ``tile-14``, 0.288% and 0.337%) and on the lane (run ``lane-45``, grid
-       sized again in ``runs/lane-44_ir_grid.rst``): VSS 1.47%, the bands' worst cell 1.40% on
-       VDD, and 2.87% at the tiles' terminals, where sign-off draws each tile at the middle of
-       its M6 pins; 1.45% with the tiles at their landings (``make ir-landings``). The VDD item
-       is open in ``signoff/pending`` with a ``tool:`` reason.
+       on the tile (run ``tile-15``, 0.288% and 0.337%) and on the lane (run ``lane-47``, grid
+       sized again in ``runs/lane-44_ir_grid.rst`` and a VDD strap added at each tile's middle
+       in ``runs/lane-46_middle_strap.rst``): VDD 1.88% at the middle of ``u_tile2``, where
+       sign-off draws each tile's current, 1.44% at the bands' worst cell, VSS 1.47%; 1.51% and
+       1.41% with the tiles at their landings (``make ir-landings``). Both pass.
    * - B3
      - One relay per destination slot and its repeaters, the NCO base phases, the bias loop and
        APB came to about 13,000 cells before the decimator.
@@ -122,9 +122,10 @@ runs the two own latency simulations. Rows whose covering run has not been made 
      - serious
      - The top's tree targets the tiles' internal register arrival from the insertion delay in
        the tile's timing view.
-     - the lane's clock report (tile registers 15 to 27 ps after the top's mean at SS,
-       ``lane-44``) and flat timing at FF across the hierarchy on the routed lane in OpenSTA:
-       hold +5.5 ps in both modes (``lane-44``, ``runs/checks-06_flat_vs_view.rst``).
+     - the lane's clock report (tile registers 1.4 ps before to 20.5 ps after the top's mean at
+       SS, ``lane-46``) and flat timing at FF across the hierarchy on the routed lane in OpenSTA:
+       hold +5.5 ps in func and +12.7 ps in shift (``lane-47``, release 1.0,
+       ``runs/checks-06_flat_vs_view.rst``).
    * - B5
      - Cells under a strapless pass-through band are fed from M5 alone, about 1% of drop by
        themselves.

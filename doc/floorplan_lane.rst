@@ -155,8 +155,8 @@ adds, in ``pdn.tcl``:
      - bands, horizontal
    * - M7
      - 0.544 um
-     - 11.124 um
-     - whole core, on the landing pattern
+     - 11.124 um, and one more VDD strap over each tile's middle
+     - whole core, on the landing pattern; the extra strap over the tiles alone
    * - M8
      - 1.9 um, 1.0 um apart
      - 6.0 um
@@ -183,7 +183,12 @@ the nearest to the tile's 0.12 um.
 M7 repeats twelve times in a tile pitch, so every tile sees the same landings: VDD at 2.538 um
 from the tile's west edge and every 11.124 um after, VSS 5.562 um after each VDD strap, 12 VDD
 and 11 VSS straps over the tile (the twelfth VSS strap runs in the channel). Crossing the tile's
-12 M6 straps of each rail, they make 144 VDD and 132 VSS landings. These positions are
+12 M6 straps of each rail, they make 144 VDD and 132 VSS landings. Over each tile alone one more
+VDD strap stands 64.764 um from its west edge, 0.5 um from the middle VSS strap, so that both
+rails land within about 1 um of the middle of the tile's pins, where sign-off draws the tile's
+current (``runs/lane-46_middle_strap.rst``): 156 VDD landings. ``pdn.tcl`` draws it after pdngen
+with the vias of its western neighbour moved east, since a strap over the whole core height cost
+the south band a track under the tiles' pins. These positions are
 in ``flow/lane/m7_landings.tcl``, which the tile's IR run reads as well, because the drop along
 the tile's M6 between landings is the tile's share. ``pdn.tcl`` checks the built straps against
 the file over every tile. The M6 to M7 vias use a cut pitch of 0.078 um, M7 to M8 0.078 um and
@@ -210,6 +215,7 @@ models the bands' M3 straps, stacks, rails and cuts, takes either tile model
 (``--tile-current centre`` or ``landings``) and the placed power of a sign-off run
 (``--top-power``, written by ``scripts/ir_breakdown.py --power-map``), and reads 6.1% under
 sign-off on VDD and 3.6% over on VSS on lane-34. It ranked the grid options of lane-41 to lane-44.
+It does not model the 13th VDD strap over each tile.
 
 ``scripts/ir_estimate.py`` solves the top's grid as a resistor mesh before placement. Every strap
 of M6 (bands), M7, M8 and M9 is a chain of resistors between its crossings, each crossing of
