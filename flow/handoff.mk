@@ -77,9 +77,20 @@ $(HANDOFF_LANE)/$(LANE).v: $(HANDOFF_WORK)/$(LANE).top.v $(HANDOFF_TILE)/$(TILE)
 	mkdir -p $(@D)
 	cat $^ > $@
 
-$(HANDOFF_LANE)/$(LANE)_%.spef: $(LANE_FINAL).spef
+# The lane's SPEF is sign-off's own extraction of the routed lane, as the tile's is, since the
+# layout tool's extraction leaves out the cut resistances.
+LANE_EXTRACTION := build/signoff/$(LANE)_extraction
+LANE_EXTRACTION_SPEF := $(LANE_EXTRACTION)/parasitics/SS.spef
+
+$(LANE_EXTRACTION_SPEF): $(LANE_FINAL).odb $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_GDS)
+	mkdir -p $(HANDOFF_WORK)/logs
+	signoff run signoff/$(LANE).toml -j $(PNR_THREADS) --only parasitics --out $(LANE_EXTRACTION) \
+		> $(HANDOFF_WORK)/logs/lane_extraction.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/lane_extraction.log; exit 1; }
+	test -f $(LANE_EXTRACTION)/parasitics/FF.spef && test -f $(LANE_EXTRACTION)/parasitics/TT.spef
+
+$(HANDOFF_LANE)/$(LANE)_%.spef: $(LANE_EXTRACTION_SPEF)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(LANE_EXTRACTION)/parasitics/$(call handoff_upper,$*).spef $@
 
 # The model is written with the SDC that its read-back uses: no driving cell, clock uncertainty
 # or port exception, and every port delay 0 from the clock's edge. The resets then get hold arcs
