@@ -6,9 +6,9 @@ field samples in every ``clk`` cycle of 941 ps at SS. The chip places it four ti
 each receive lane. Inside, eight ``kkr_tile`` macros of 127.44 x 63.72 um stand in one row
 between a south band and a north band (``floorplan_lane.rst``). The ports, registers and resets
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
-it. The hand-off views and their read-back are those of run ``handoff-03`` of release 1.0
-(``runs/release-1.0.rst``), made by ``make handoff`` after one ``make signoff`` from a clean
-checkout of commit ``4431f25``: the routed lane of ``lane-46``, whose whole sign-off is ``lane-47``
+it. The hand-off views and their read-back are those of run ``handoff-04`` of release 1.0
+(``runs/release-1.0.rst``), made by ``make handoff`` of commit ``141b16e`` on the build of one
+``make signoff`` from a clean checkout of commit ``4431f25``: the routed lane of ``lane-46``, whose whole sign-off is ``lane-47``
 (SIGNOFF PASS), and the tile whose sign-off is ``tile-15`` (SIGNOFF PASS).
 
 Views
@@ -45,8 +45,8 @@ each one back. ``make handoff-from-build`` does the same from the files that are
 
 Each timing model was written in a session with one corner loaded, from an SDC without a driving
 cell or clock uncertainty. The kit's extraction rules hold one RC model, so the three SPEF files
-of a level hold the same extraction. The lane's comes from the layout flow, the tile's from
-sign-off's own extraction, on which the tile's models are written too. For a flat view of the
+of a level hold the same extraction. Both levels' come from sign-off's own extraction, on which
+the models are written too. For a flat view of the
 lane, the tile's SPEF is read under each of the eight tile instances
 (``read_spef -path u_tileN``).
 
@@ -156,48 +156,43 @@ clocks enter on the south edge at the centre.
 
 The chip's tree should reach the lane's ``clk`` pin early by the lane's own insertion delay, so
 that the lane's registers see the chip's clock edge. The port budgets count from the mean arrival
-at the lane's own registers, the tiles' left out (run ``handoff-03`` on ``lane-46``, midway between
-early and late). The earliest and latest of the lane's registers on ``clk`` come from the flow's
-clock report of ``lane-46`` (``make clock-lane``).
+at the lane's own registers, the tiles' left out. The means below are those of the hand-off SDC
+(run ``handoff-04`` on ``lane-46``, on sign-off's extraction; sign-off's own ``clk`` latency at SS
+is 565.5 ps in ``lane-47``). The spread of the lane's registers about the mean comes from the
+flow's clock report of ``lane-46`` (``make clock-lane``), which reads the layout tool's extraction
+and 25 ps less insertion at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - earliest register (ps)
-     - latest register (ps)
      - mean of the lane's registers (ps)
+     - earliest and latest register from the mean (ps)
    * - ``clk``
      - SS
-     - 526.1
-     - 563.7
-     - 540.2
+     - 565.2
+     - -14.1, +23.5
    * - ``clk``
      - TT
-     - 376.2
-     - 406.9
-     - 389.1
+     - 411.6
+     - -12.9, +17.8
    * - ``clk``
      - FF
-     - 291.4
-     - 322.6
-     - 304.4
+     - 324.2
+     - -13.0, +18.2
    * - ``pclk``
      - SS
+     - 164.6
      -
-     -
-     - 166.0
    * - ``pclk``
      - TT
+     - 115.3
      -
-     -
-     - 116.2
    * - ``pclk``
      - FF
+     - 87.5
      -
-     -
-     - 88.1
 
 The tiles' own registers reach the clock between 1.4 ps before and 20.5 ps after the lane's mean
 at SS (``lane-46``).
@@ -241,10 +236,8 @@ both modes.
 The hand-off SDC writes these budgets as numbers from the clock's edge at the lane's port, in one
 file for each mode and corner, since the reference moves with the corner. A max delay counts from
 the late arrival at the register nearest the mean, and a min delay from its early arrival. At SS
-the ``clk`` reference is 498.9 ps early and 580.6 ps late, so the ADC inputs get a max delay of
-1,004.6 ps and a min delay of 498.9 ps (run ``handoff-03``). The ``pclk`` means above come from
-the same run; the ``clk`` table from the flow's clock report, whose mean at SS is 0.5 ps from the
-hand-off SDC's 539.7 ps. Each file names its reference and the
+the ``clk`` reference is 524.6 ps early and 605.9 ps late, so the ADC inputs get a max delay of
+1,029.9 ps and a min delay of 524.6 ps (run ``handoff-04``). Each file names its reference and the
 mean at every corner in its header. It reads in a plain timing session with the lane's netlist,
 SPEF and Liberty views alone, and gives the same port slacks as the project's SDC within 0.01 ps.
 
@@ -284,9 +277,9 @@ gives the order of each chain. Each ``scan_out`` is the AND of its chain's last 
 
 ``scan_en`` is held by case analysis in both modes, so neither the models nor the SDC time it. It
 must be stable around every shift edge. With the case lifted in shift mode and the whole netlist
-timed, ``scan_en`` must be at the port 1,895.2 ps before a clock edge at the port and stay until
-334.3 ps after it at SS, and 909.8 ps before and 209.4 ps after at FF (run ``handoff-03``). The
-longest branch runs through the ``scan_en`` buffers of a tile. With 1.9 ns of setup, ``scan_en``
+timed, ``scan_en`` must be at the port 1,787.3 ps before a clock edge at the port and stay until
+362.1 ps after it at SS, and 853.9 ps before and 229.3 ps after at FF (run ``handoff-04``). The
+longest branch runs through the ``scan_en`` buffers of a tile. With 1.8 ns of setup, ``scan_en``
 cannot change within one cycle of 941 ps, so it must change while the clocks run at the shift
 rate or are stopped.
 
@@ -354,7 +347,8 @@ on-chip variation of the paths inside. Their clock-to-output arcs do not, so a s
 them must set the project's derates (5% late and 5% early on cells and nets), which act on those
 arcs alone. Read that way, the tile's models give the tile netlist's port figures within 2.3 ps at
 SS and FF, and the lane's give the whole netlist's within 5 ps on 62 of 68 rows, all but two
-groups (run ``handoff-03``, ``build/handoff/liberty_lane.rpt``).
+groups (run ``handoff-04``, ``build/handoff/liberty_lane.rpt``; ``handoff-03`` on the layout
+tool's extraction missed on the same rows by the same amounts within 0.6 ps).
 
 .. list-table::
    :header-rows: 1
@@ -366,26 +360,26 @@ groups (run ``handoff-03``, ``build/handoff/liberty_lane.rpt``).
      - largest difference, SS and FF
    * - ``frm_out``
      - clock to output, max
-     - 878.6 ps
-     - 881.1 ps
-     - 35.6 ps, 14.5 ps
+     - 895.9 ps
+     - 898.5 ps
+     - 35.5 ps, 14.6 ps
    * - ``frm_out``
      - clock to output, min
-     - 656.5 ps
-     - 670.4 ps
-     - 24.4 ps, 11.7 ps
+     - 674.9 ps
+     - 688.5 ps
+     - 25.0 ps, 12.0 ps
    * - ``apb_pwdata``
      - hold
-     - 94.1 ps
-     - 94.6 ps
+     - 94.5 ps
+     - 95.0 ps
      - 18.2 ps, 9.3 ps
 
 The netlist and model columns are the worst of each group; the last column is the largest
-difference on any one port. On ``frm_out[45]`` at SS the model reads 830.5 ps for a late edge
-where the netlist reads 794.9 ps, and 700.5 ps for an early one against 676.1 ps. The
+difference on any one port. On ``frm_out[45]`` at SS the model reads 848.5 ps for a late edge
+where the netlist reads 813.1 ps, and 718.1 ps for an early one against 693.1 ps. The
 ``frm_out`` difference comes from the tile's models: under the lane's load the tile's model puts a
 slower edge on its ``frm_out`` pins than its netlist does (``runs/handoff-01_views.rst``). The
-model's earliest clock-to-output on ``frm_out`` is up to 11.7 ps late at FF, which is optimistic
+model's earliest clock-to-output on ``frm_out`` is up to 12.0 ps late at FF, which is optimistic
 for hold at the next lane's ``frm_in``. The APB difference comes from the layout tool that writes
 the models, which takes a faster arc of the ``AO32`` cells in the APB register file on early
 paths than the timer that reads them back does, so the model's hold is on the safe side.
@@ -395,18 +389,17 @@ Open items and limitations
 
 * The lane's VDD drop passes sign-off with 0.12% to spare (1.88% against 2.0%, ``lane-47``),
   at the middle of ``u_tile2``, where sign-off draws each tile's current.
-* The model's earliest ``frm_out`` is up to 11.7 ps late at FF and 24.4 ps at SS against the
-  netlist (``handoff-03``). Until the tile's models come closer, a chain of lanes in a row needs
-  that margin for hold on the ``frm_out`` to ``frm_in`` hops. The late edge is 35.6 ps
+* The model's earliest ``frm_out`` is up to 12.0 ps late at FF and 25.0 ps at SS against the
+  netlist (``handoff-04``). Until the tile's models come closer, a chain of lanes in a row needs
+  that margin for hold on the ``frm_out`` to ``frm_in`` hops. The late edge is 35.5 ps
   pessimistic at SS. ``make handoff`` fails on these rows and the next.
 * The models' hold on ``apb_pwdata`` is up to 18.2 ps higher than the netlist's at SS
-  (``handoff-03``), on the safe side.
+  (``handoff-04``), on the safe side.
 * The models cover ``func`` only. Shift mode has its SDC but no model, and ``scan_en`` has no arc
   in either mode.
 * The LEF obstructs M1 to M9 over the whole outline; M9 carries the lane's supply straps over
   the whole core.
-* The SPEF files of the three corners are one extraction, and the lane's is the layout flow's,
-  which leaves out the cut resistances that sign-off's extraction counts.
+* The SPEF files of the three corners are one extraction (the kit's rules hold one RC model).
 * The stand-alone SDC holds for the layout that it was resolved on and must be made again with
   every layout.
 * The hand-off has no description of the scan chains for test generation beyond the stitch

@@ -139,7 +139,8 @@ Hand-off views
      - ``kkr_lane.v`` (with the module ``kkr_tile``)
      - ``kkr_tile.v``
    * - SPEF
-     - ``kkr_lane_ss.spef``, ``_tt.spef``, ``_ff.spef`` (the layout flow's extraction)
+     - ``kkr_lane_ss.spef``, ``_tt.spef``, ``_ff.spef`` (the layout flow's extraction in
+       ``handoff-03``, sign-off's in ``handoff-04``)
      - ``kkr_tile_ss.spef``, ``_tt.spef``, ``_ff.spef`` (sign-off's extraction)
    * - SDC
      - ``kkr_lane.{func,shift}.{ss,tt,ff}.sdc``
@@ -182,6 +183,31 @@ within 2.7 ps on every group (``frm_out`` 2.45 ps), but its early clock-to-outpu
 late and its setup and hold checks 7 to 51 ps pessimistic on every input group; the model was the
 same file with the derates set to 1, so that writer leaves them out. It was not kept.
 
+Run handoff-04: the lane's SPEF from sign-off's extraction
+---------------------------------------------------------
+
+Commit ``141b16e`` makes ``make handoff`` hand off the lane's SPEF from sign-off's own extraction
+of the routed lane (``signoff run signoff/kkr_lane.toml -j 4 --only parasitics --out
+build/signoff/kkr_lane_extraction``, 16.7 minutes; its SPEF equals the whole run's ``lane-47``
+extraction but for the date line), as the tile's already was. In the same clean clone, pulled to
+``141b16e``, ``build/handoff`` was removed and ``make handoff`` ran again (16.5 minutes, exit 2).
+Every view was written anew; the results are those of ``handoff-03``: both LEF files match their
+GDS, the tile's models match its netlist within 2.25 ps, both stand-alone SDC sets match the
+project's SDC, and the lane's models miss on the same rows::
+
+    ss         apb_pwdata   hold                      24       94.47          95.04       18.21  MISMATCH
+    ss         frm_out      clock to output, max     288      895.91         898.45       35.48  MISMATCH
+    ss         frm_out      clock to output, min     288      674.89         688.51       24.95  MISMATCH
+    ff         apb_pwdata   hold                      24       53.28          53.47        9.28  MISMATCH
+    ff         frm_out      clock to output, max     288      478.25         479.48       14.56  MISMATCH
+    ff         frm_out      clock to output, min     288      376.53         383.60       11.95  MISMATCH
+    handoff timing FAIL
+
+On sign-off's extraction the hand-off SDC's ``clk`` mean at the lane's registers is 565.23 ps at
+SS (sign-off: 565.5 ps), where ``handoff-03`` on the layout tool's extraction read 539.74 ps;
+411.55 ps at TT and 324.19 ps at FF. ``scan_en`` in shift mode: setup 1,787.3 ps and hold
+362.1 ps at SS, 853.9 and 229.3 ps at FF. ``doc/integration.rst`` quotes this run.
+
 Not run, failed, or left out
 ----------------------------
 
@@ -189,8 +215,10 @@ Not run, failed, or left out
   rows as open items in ``README.md`` and ``doc/integration.rst``.
 * The TT models are written but not read back. The LEF's implant obstructions are not compared.
   The tile inside the lane's GDS is not compared with the tile's own GDS.
-* The lane's handed-off SPEF is the layout flow's extraction, which leaves out cut resistances;
-  the tile's is sign-off's.
+* In ``handoff-03`` the lane's handed-off SPEF was the layout flow's extraction, which leaves out
+  cut resistances; ``handoff-04`` hands off sign-off's (below).
+* ``handoff-04`` ran on the clean build after a ``git pull`` to ``141b16e``, not from a clean
+  checkout of that commit.
 * ``lock`` was not applicable in the clean clone's runs (above); ``signoff lock`` passed in the
   working tree.
 * What sign-off's notes say it left out: DRC ran on 330 of the lane's 1,650 windows and 36 of the

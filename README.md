@@ -16,7 +16,8 @@ tile (run `tile-15`, 26 checks passed) and for the lane (run `lane-47`, 28 check
 tile merged in), and its own checks passed (scan shift, four-state reset, flat timing, IR with the
 tiles at their landings). On the same build, `signoff run --release` gave SIGNOFF PASS on both
 configurations (tile 27 checks passed, lane 29, each with its figures within the record), and
-`make handoff` built every view of both levels. The hand-off's read-back of the lane's timing
+`make handoff` built every view of both levels (again in `handoff-04`, with the lane's SPEF from
+sign-off's extraction, commit `141b16e`). The hand-off's read-back of the lane's timing
 models misses the whole netlist on two port groups, so that goal ends with a failure: that is the
 one open item of the release (below, and `runs/release-1.0.rst`). The RTL is frozen
 (`runs/rtl-freeze.rst`).
@@ -95,10 +96,10 @@ the tools named in `tools/README.rst`.
 ## Open items and limitations
 
 - The lane's timing models miss the whole netlist with SPEF on two port groups, so `make handoff`
-  ends with a failure: at SS the model's `frm_out` clock-to-output is 35.6 ps later than the
-  netlist's on the late edge and 24.4 ps later on the early one (optimistic for a next lane's
-  hold: 11.7 ps at FF), and its `apb_pwdata` hold 18.2 ps higher, on the safe side (run
-  `handoff-03`, `runs/release-1.0.rst`). The `frm_out` difference comes
+  ends with a failure: at SS the model's `frm_out` clock-to-output is 35.5 ps later than the
+  netlist's on the late edge and 25.0 ps later on the early one (optimistic for a next lane's
+  hold: 12.0 ps at FF), and its `apb_pwdata` hold 18.2 ps higher, on the safe side (runs
+  `handoff-03` and `handoff-04`, `runs/release-1.0.rst`). The `frm_out` difference comes
   from the tile's models under the lane's load, the `apb_pwdata` one from the layout tool that
   writes the lane's models. Models written by OpenSTA from the whole netlist instead matched the
   late clock-to-output within 2.7 ps but missed every check by up to 50 ps, so they were not kept.
