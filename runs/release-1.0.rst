@@ -181,7 +181,10 @@ A trial wrote the lane's models in OpenSTA from the whole netlist, each tile's n
 under its instance, on the views of ``handoff-02``. Its late clock-to-output matched the netlist
 within 2.7 ps on every group (``frm_out`` 2.45 ps), but its early clock-to-output came 13 to 46 ps
 late and its setup and hold checks 7 to 51 ps pessimistic on every input group; the model was the
-same file with the derates set to 1, so that writer leaves them out. It was not kept.
+same file with the derates set to 1, so that writer leaves them out. A second trial, OpenSTA
+with the tile's models as the layout tool's session has them, on the views of ``handoff-03``,
+missed the checks by 8 to 55 ps the same way and ``frm_out``'s late edge by 34.3 ps as before.
+Neither was kept.
 
 Run handoff-04: the lane's SPEF from sign-off's extraction
 ---------------------------------------------------------

@@ -102,7 +102,7 @@ the tools named in `tools/README.rst`.
   `handoff-03` and `handoff-04`, `runs/release-1.0.rst`). The `frm_out` difference comes
   from the tile's models under the lane's load, the `apb_pwdata` one from the layout tool that
   writes the lane's models. Models written by OpenSTA from the whole netlist instead matched the
-  late clock-to-output within 2.7 ps but missed every check by up to 50 ps, so they were not kept.
+  late clock-to-output within 2.7 ps but missed every check by up to 51 ps, so they were not kept.
 - The lane's VDD drop passes with 0.12% to spare (1.88% against 2.0%), at the middle of
   `u_tile2`, where sign-off draws each tile's current at 12 nodes. The 13th VDD strap over each
   tile (`runs/lane-46_middle_strap.rst`) was added for that node; with the tiles drawing at their
