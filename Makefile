@@ -28,6 +28,7 @@ endif
 
 include flow/checks.mk
 include flow/handoff.mk
+include flow/scan_view.mk
 
 # GOALS OVER ALL LEVELS
 ci:

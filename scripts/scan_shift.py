@@ -12,6 +12,7 @@ SCAN_OUT_GATE = re.compile(r"^AND2x")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 MARGIN = 16
+SUMMARY = ("chain", "length", "inverted", "clock", "first", "last")
 
 
 class NetlistError(Exception):
@@ -195,56 +196,44 @@ class Graph:
                         pending.append((output, inverted))
         return found
 
-    # Whether a net is driven from the port through buffers alone.
+    # Whether a net is driven from the port without inversion.
     def driven_from(self, net, port):
-        for _ in range(64):
-            if self.port_of.get(net) == port:
-                return True
-            driver = self.drivers.get(net)
-            if driver is None:
-                return False
-            number, pin = driver
-            if not BUFFER.match(self.module.instances[number][0]):
-                return False
-            net = self.pin_net(number, "A")
-            if net is None:
-                return False
-        return False
+        return self.port_behind(net) == (port, 0)
 
-    # The clock port behind a clock pin, through buffers, inverters and clock gates.
-    def clock_root(self, net, cache):
-        path = []
-        while net not in cache:
-            path.append(net)
+    # The port behind a net through buffers and inverters, and through clock gates where gates is
+    # set, with the inversions on the way. Anything else, or a loop, gives no port.
+    def port_behind(self, net, gates=False):
+        inverted = 0
+        seen = set()
+        while net is not None and net not in seen:
             if net in self.port_of:
-                root = self.port_of[net]
-                break
+                return self.port_of[net], inverted
+            seen.add(net)
             driver = self.drivers.get(net)
             if driver is None:
-                root = None
                 break
-            number, pin = driver
+            number = driver[0]
             cell = self.module.instances[number][0]
-            if CLOCK_GATE.match(cell):
+            if gates and CLOCK_GATE.match(cell):
                 net = self.pin_net(number, "CLK")
             elif BUFFER.match(cell) or INVERTER.match(cell):
+                inverted ^= bool(INVERTER.match(cell))
                 net = self.pin_net(number, "A")
             else:
-                root = None
                 break
-            if net is None:
-                root = None
-                break
-        else:
-            root = cache[net]
-        for visited in path:
-            cache[visited] = root
-        return root
+        return None, inverted
+
+    # The cells that a net feeds, for messages.
+    def described_loads(self, net):
+        loads = [f"{self.module.instances[number][0]} {self.module.instances[number][1]}.{pin}"
+                 for number, pin, _ in self.loads.get(net, [])[:4]]
+        return ", ".join(loads) or "no cell"
 
 
-def trace(module, macros, macro_chains):
-    graph = Graph(module, macros)
-    clock_cache = {}
+# Every chain from its scan_in bit to its scan_out bit. Each cell is listed with the inversion
+# between scan_in and its SI pin, so with the value that it holds relative to scan_in.
+def trace(graph, macro_chains):
+    module = graph.module
     flops = {number for number, (cell, _, _) in enumerate(module.instances) if SCAN_FLOP.match(cell)}
     chained = set()
     chains = []
@@ -256,10 +245,13 @@ def trace(module, macros, macro_chains):
         inverted = 0
         clocks = set()
         elements = []
+        cells = []
         while True:
             found = graph.successors(net)
             if len(found) != 1:
-                described = ", ".join(f"{kind} {target}" for kind, target, _ in found) or "nothing"
+                described = ", ".join(f"{kind} {target}" for kind, target, _ in found)
+                if not found:
+                    described = f"nothing (it feeds {graph.described_loads(net)})"
                 raise NetlistError(f"chain {index}: after {length} flops, net {net} reaches {described}")
             kind, target, through = found[0]
             inverted ^= through
@@ -272,29 +264,40 @@ def trace(module, macros, macro_chains):
                     raise NetlistError(f"chain {index}: flop {module.instances[target][1]} is in two chains or a loop")
                 chained.add(target)
                 length += 1
+                cells.append((module.instances[target][1], inverted))
                 inverted ^= 1
-                clocks.add(graph.clock_root(graph.pin_net(target, "CLK"), clock_cache))
+                clocks.add(graph.port_behind(graph.pin_net(target, "CLK"), gates=True)[0])
                 elements.append(module.instances[target][1])
                 net = graph.pin_net(target, "QN")
             else:
                 number, bit = target
                 cell, name, _ = module.instances[number]
+                if target in chained:
+                    raise NetlistError(f"chain {index}: {name} chain {bit} is in two chains or a loop")
+                chained.add(target)
                 inner = macro_chains[cell][bit]
                 length += inner["length"]
+                cells.extend((f"{name}/{inner_cell}", inner_inverted ^ inverted) for inner_cell, inner_inverted in inner["cells"])
                 inverted ^= inner["inverted"]
-                clocks.add(graph.clock_root(graph.pin_net(number, "clk"), clock_cache))
+                clocks.add(graph.port_behind(graph.pin_net(number, "clk"), gates=True)[0])
                 elements.append(f"{name} chain {bit}")
                 net = graph.pin_net(number, "scan_out", bit)
             if net is None:
                 raise NetlistError(f"chain {index}: {elements[-1]} drives no net")
+        if not elements:
+            raise NetlistError(f"chain {index} holds no flop")
         if len(clocks) != 1 or None in clocks:
             raise NetlistError(f"chain {index}: flops on clocks {sorted(str(clock) for clock in clocks)}")
         chains.append({"chain": index, "length": length, "inverted": inverted, "clock": clocks.pop(),
-                       "first": elements[0], "last": elements[-1]})
+                       "first": elements[0], "last": elements[-1], "cells": cells})
     left = flops - chained
     if left:
         names = ", ".join(module.instances[number][1] for number in sorted(left)[:5])
         raise NetlistError(f"{len(left)} scan flops are in no chain, for example {names}")
+    for number, (cell, name, _) in enumerate(module.instances):
+        unused = [bit for bit in range(len(macro_chains.get(cell, []))) if (number, bit) not in chained]
+        if unused:
+            raise NetlistError(f"{name}: its chains {unused} are in no chain")
     return chains
 
 
@@ -369,7 +372,7 @@ def prepare(args):
         tile_modules = read_netlist(args.tile_netlist)
         tile = tile_modules[args.tile]
         macros[args.tile] = tile
-        macro_chains[args.tile] = trace(tile, {}, {})
+        macro_chains[args.tile] = trace(Graph(tile, {}), {})
         tile_lengths = tile_report(args.tile_report)
         compare(macro_chains[args.tile], tile_lengths, args.tile_report)
 
@@ -377,13 +380,14 @@ def prepare(args):
     if args.top not in modules:
         raise NetlistError(f"{args.netlist} has no module {args.top}")
     top = modules[args.top]
-    chains = trace(top, macros, macro_chains)
+    chains = trace(Graph(top, macros), macro_chains)
     expected = lane_report(args.report, tile_lengths) if tile_lengths else tile_report(args.report)
     compare(chains, expected, args.report)
 
     write_bench(out, top, chains)
+    summaries = [{key: chain[key] for key in SUMMARY} for chain in chains]
     (out / "chains.json").write_text(json.dumps({"netlist": args.netlist, "tile_netlist": args.tile_netlist,
-                                                 "chains": chains}, indent=1) + "\n")
+                                                 "chains": summaries}, indent=1) + "\n")
     print(f"{args.top}: {len(chains)} chains traced in {args.netlist}")
     for chain in chains:
         print(f"  chain {chain['chain']}: {chain['length']} flops on {chain['clock']}, "

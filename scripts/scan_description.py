@@ -1,0 +1,378 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+from scan_shift import CLOCK_GATE, SCAN_FLOP, Graph, NetlistError, read_netlist, trace
+
+KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+ENABLE = "scan_en"
+SCRIPT = "scripts/scan_description.py"
+
+
+# NETLISTS
+def read_module(path, name):
+    if not Path(path).is_file():
+        raise NetlistError(f"no file {path}")
+    modules = read_netlist(path)
+    if name not in modules:
+        raise NetlistError(f"{path} has no module {name}")
+    return modules[name]
+
+
+def check_cells(module, blocks):
+    unknown = Counter(cell for cell, _, _ in module.instances if not KIT_CELL.search(cell) and cell not in blocks)
+    if unknown:
+        cells = ", ".join(f"{cell} ({count})" for cell, count in sorted(unknown.items()))
+        raise NetlistError(f"{module.name}: unknown cells {cells}")
+
+
+# The inversion from the scan_en port to every scan flop's SE pin and every clock gate's test
+# enable, which must be one and the same. A block counts with its own inversion behind its pin.
+def enable_inversion(graph, block_inversions):
+    found = Counter()
+    example = {}
+    for number, (cell, name, _) in enumerate(graph.module.instances):
+        if SCAN_FLOP.match(cell) or CLOCK_GATE.match(cell):
+            source = graph.port_behind(graph.pin_net(number, "SE"))
+        elif cell in block_inversions:
+            port, inverted = graph.port_behind(graph.pin_net(number, ENABLE))
+            source = (port, inverted ^ block_inversions[cell])
+        else:
+            continue
+        found[source] += 1
+        example.setdefault(source, name)
+    if not found:
+        raise NetlistError(f"{graph.module.name}: no scan flop")
+    if len(found) != 1 or next(iter(found))[0] != ENABLE:
+        sources = "; ".join(f"{count} from {port or 'no port'}{' inverted' if inverted else ''} (for example {example[port, inverted]})"
+                            for (port, inverted), count in found.most_common())
+        raise NetlistError(f"{graph.module.name}: scan enables not all from {ENABLE} at one level: {sources}")
+    return next(iter(found))[1]
+
+
+def describe(args):
+    blocks = {}
+    block_chains = {}
+    block_inversions = {}
+    if args.tile_netlist:
+        tile = read_module(args.tile_netlist, args.tile)
+        check_cells(tile, {})
+        tile_graph = Graph(tile, {})
+        blocks[args.tile] = tile
+        block_chains[args.tile] = trace(tile_graph, {})
+        block_inversions[args.tile] = enable_inversion(tile_graph, {})
+
+    top = read_module(args.netlist, args.top)
+    check_cells(top, blocks)
+    graph = Graph(top, blocks)
+    chains = trace(graph, block_chains)
+    inversion = enable_inversion(graph, block_inversions)
+    return top, chains, 1 - inversion
+
+
+# SHIFT CLOCKS
+# Periods in the kit's time unit (ps) from create_clock, with the default waveform alone.
+def shift_periods(path):
+    if not Path(path).is_file():
+        raise NetlistError(f"no file {path}")
+    values = {}
+    periods = {}
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        setting = re.match(r"^set\s+(\w+)\s+([\d.]+)$", line)
+        if setting:
+            values[setting.group(1)] = float(setting.group(2))
+        if not line.startswith("create_clock"):
+            continue
+        clock = re.match(r"^create_clock\s+-name\s+(\w+)\s+-period\s+(\$\w+|[\d.]+)\s+\[get_ports\s+(\w+)\]$", line)
+        if not clock:
+            raise NetlistError(f"{path}: unread clock: {line}")
+        period = clock.group(2)
+        if period.startswith("$"):
+            if period[1:] not in values:
+                raise NetlistError(f"{path}: {period} is not set before {line}")
+            period = values[period[1:]]
+        periods[clock.group(3)] = float(period)
+    return periods
+
+
+# STIL
+def quoted(name):
+    if '"' in name:
+        raise NetlistError(f"name {name} holds a quote")
+    return f'"{name}"'
+
+
+def group(names):
+    return "'" + " + ".join(quoted(name) for name in names) + "'"
+
+
+def nanoseconds(picoseconds):
+    return f"'{picoseconds / 1000:g}ns'"
+
+
+def write_stil(path, top, chains, level, period, sources, sdc):
+    ports = [(port, direction, list(reversed(top.bits(port)))) for port, (direction, _, _) in top.ports.items()]
+    scan_in = [f"scan_in[{chain['chain']}]" for chain in chains]
+    scan_out = [f"scan_out[{chain['chain']}]" for chain in chains]
+    clocks = sorted({chain["clock"] for chain in chains})
+    inputs = [bit for _, direction, bits in ports if direction == "input" for bit in bits]
+    outputs = [bit for _, direction, bits in ports if direction == "output" for bit in bits]
+    kinds = {"input": "In", "output": "Out", "inout": "InOut"}
+    attributes = {**{bit: " { ScanIn; }" for bit in scan_in}, **{bit: " { ScanOut; }" for bit in scan_out}}
+    enable = quoted(ENABLE) if level else f"'!{quoted(ENABLE)}'"
+
+    lines = [
+        f"// Generated by {SCRIPT} from {', '.join(sources)}; do not edit.",
+        "STIL 1.0 { Design 2005; }",
+        "",
+        "Header {",
+        f"    Title {quoted(top.name + ' scan chains')};",
+        "    Ann {* Cells are instance paths, with / between a block's instance and its own cell. *}",
+        "    Ann {* A cell marked ! holds the complement of the bit at its chain's scan-in. *}",
+        f"    Ann {{* The shift period is the shift mode's clock period in {sdc}. The cycle starts at the falling edge,",
+        "       where the scan shift testbench drives scan_in and compares scan_out. *}",
+        "}",
+        "",
+        "Signals {",
+    ]
+    lines += [f"    {quoted(bit)} {kinds[direction]}{attributes.get(bit, ';')}" for _, direction, bits in ports for bit in bits]
+    lines += [
+        "}",
+        "",
+        "SignalGroups {",
+        f"    \"_pi\" = {group(inputs)};",
+        f"    \"_po\" = {group(outputs)};",
+        f"    \"_si\" = {group(scan_in)} {{ ScanIn; }}",
+        f"    \"_so\" = {group(scan_out)} {{ ScanOut; }}",
+        "}",
+        "",
+        "ScanStructures {",
+    ]
+    for chain, port_in, port_out in zip(chains, scan_in, scan_out):
+        lines += [
+            f"    ScanChain \"chain{chain['chain']}\" {{",
+            f"        ScanLength {chain['length']};",
+            f"        ScanIn {quoted(port_in)};",
+            f"        ScanOut {quoted(port_out)};",
+        ]
+        if chain["inverted"]:
+            lines.append("        ScanInversion 1;")
+        lines += [
+            f"        ScanEnable {enable};",
+            f"        ScanMasterClock {quoted(chain['clock'])};",
+            "        ScanCells",
+        ]
+        lines += [f"            {'! ' if inverted else ''}{quoted(cell)}" for cell, inverted in chain["cells"]]
+        lines += ["        ;", "    }"]
+    lines += [
+        "}",
+        "",
+        "Timing {",
+        "    WaveformTable \"shift\" {",
+        f"        Period {nanoseconds(period)};",
+        "        Waveforms {",
+        "            \"_pi\" { 01 { '0ns' D/U; } }",
+        "            \"_po\" { LHX { '0ns' L/H/X; } }",
+    ]
+    lines += [f"            {quoted(clock)} {{ P {{ '0ns' D; {nanoseconds(period / 2)} U; }} }}" for clock in clocks]
+    lines += [
+        "        }",
+        "    }",
+        "}",
+        "",
+        "Procedures {",
+        "    \"load_unload\" {",
+        "        W \"shift\";",
+        "        V { " + " ".join(f"{quoted(name)} = {value};" for name, value in [(ENABLE, level)] + [(clock, 0) for clock in clocks]) + " }",
+        "        Shift { V { \"_si\" = " + "#" * len(chains) + "; \"_so\" = " + "#" * len(chains) + "; "
+        + " ".join(f"{quoted(clock)} = P;" for clock in clocks) + " } }",
+        "    }",
+        "}",
+    ]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write(args):
+    top, chains, level = describe(args)
+    periods = shift_periods(args.sdc)
+    clocks = sorted({chain["clock"] for chain in chains})
+    missing = [clock for clock in clocks if clock not in periods]
+    if missing:
+        raise NetlistError(f"{args.sdc} has no clock on {', '.join(missing)}")
+    if len({periods[clock] for clock in clocks}) != 1:
+        raise NetlistError(f"{args.sdc}: the shift clocks {clocks} have different periods")
+    sources = [args.netlist] + ([args.tile_netlist] if args.tile_netlist else [])
+    write_stil(args.out, top, chains, level, periods[clocks[0]], sources, args.sdc)
+
+    print(f"{args.top}: {len(chains)} chains in {args.out}, {ENABLE} active {'high' if level else 'low'}")
+    for chain in chains:
+        marked = sum(inverted for _, inverted in chain["cells"])
+        print(f"  chain {chain['chain']}: {chain['length']} cells on {chain['clock']}, {marked} marked !, "
+              f"{'inverting' if chain['inverted'] else 'not inverting'}")
+    return 0
+
+
+# READ-BACK
+TOKEN = re.compile(r'"[^"]*"|\'[^\']*\'|\{\*.*?\*\}|//[^\n]*|[{};=!]|[^\s{};=!"\']+', re.S)
+
+
+def read_stil(path):
+    if not Path(path).is_file():
+        raise NetlistError(f"no file {path}")
+    tokens = [token for token in TOKEN.findall(Path(path).read_text()) if not token.startswith(("//", "{*"))]
+    if "ScanStructures" not in tokens:
+        raise NetlistError(f"{path}: no ScanStructures block")
+    position = tokens.index("ScanStructures") + 2
+    chains = []
+    while tokens[position] == "ScanChain":
+        chain = {"name": tokens[position + 1].strip('"'), "inverted": 0, "cells": []}
+        position += 3
+        while tokens[position] != "}":
+            end = tokens.index(";", position)
+            keyword, values = tokens[position], tokens[position + 1:end]
+            if keyword == "ScanCells":
+                marked = False
+                for value in values:
+                    if value != "!":
+                        chain["cells"].append((value.strip('"'), marked))
+                    marked = value == "!"
+                chain["marked"] = sum(marked for _, marked in chain["cells"])
+            elif keyword in ("ScanLength", "ScanInversion"):
+                chain[keyword] = int(values[0])
+            else:
+                chain[keyword] = " ".join(value.strip('"') for value in values)
+            position = end + 1
+        position += 1
+        missing = [keyword for keyword in ("ScanLength", "ScanIn", "ScanOut", "ScanMasterClock") if keyword not in chain]
+        if missing:
+            raise NetlistError(f"{path}: chain {chain['name']} has no {', '.join(missing)}")
+        index = re.match(r"^scan_in\[(\d+)\]$", chain["ScanIn"])
+        if not index:
+            raise NetlistError(f"{path}: chain {chain['name']} starts at {chain['ScanIn']}")
+        chain["chain"] = int(index.group(1))
+        chains.append(chain)
+    if tokens[position] != "}" or not chains:
+        raise NetlistError(f"{path}: unread ScanStructures at {' '.join(tokens[position:position + 4])}")
+    return chains
+
+
+ROW = re.compile(r"^\s*(\d+)\s+(\d+)\s+(-?\d+|-)\s+([01])\s+([01x-])\s+(\d+|-)\s+(ok|FAIL|no result)$")
+
+
+def read_simulation(folder):
+    report = Path(folder, "scan_shift.rpt")
+    summary = Path(folder, "chains.json")
+    for path in (report, summary):
+        if not path.is_file():
+            raise NetlistError(f"no file {path}")
+    lines = report.read_text().splitlines()
+    if not lines or lines[0].split() != ["chain", "length", "shifted", "inverts", "seen", "mismatches"]:
+        raise NetlistError(f"{report}: no table header")
+    shifted = {}
+    verdict = None
+    for line in lines[1:]:
+        row = ROW.match(line)
+        end = re.match(r"^scan shift (PASS|FAIL): (\d+) chains, bench said (\S+)$", line)
+        if row:
+            shifted[int(row.group(1))] = {"length": row.group(3), "inverted": row.group(5), "result": row.group(7)}
+        elif end:
+            verdict = end.group(1)
+        else:
+            raise NetlistError(f"{report}: unparsed line: {line}")
+    if verdict is None:
+        raise NetlistError(f"{report}: no verdict line")
+    described = json.loads(summary.read_text())
+    for chain in described["chains"]:
+        if chain["chain"] in shifted:
+            shifted[chain["chain"]]["clock"] = chain["clock"]
+    return shifted, verdict, described.get("netlist")
+
+
+def compare(level, stil, folder):
+    chains = read_stil(stil)
+    shifted, verdict, netlist = read_simulation(folder)
+    rows = []
+    problems = []
+    if verdict != "PASS":
+        problems.append(f"{level}: the simulation in {folder} says {verdict}")
+    listed = sorted(chain["chain"] for chain in chains)
+    if listed != sorted(shifted):
+        problems.append(f"{level}: chains {listed} in {stil}, {sorted(shifted)} simulated")
+    for chain in chains:
+        index = chain["chain"]
+        simulated = shifted.get(index, {})
+        figures = [simulated.get("clock", "-"), simulated.get("length", "-"), simulated.get("inverted", "-")]
+        wrong = []
+        if len(chain["cells"]) != chain["ScanLength"]:
+            wrong.append(f"{len(chain['cells'])} cells listed")
+        if chain["ScanOut"] != f"scan_out[{index}]":
+            wrong.append(f"ends at {chain['ScanOut']}")
+        for name, own, other in zip(("clock", "length", "inversion"),
+                                    [chain["ScanMasterClock"], str(chain["ScanLength"]), str(chain.get("ScanInversion", 0))],
+                                    figures):
+            if own != other:
+                wrong.append(f"{name} {own}, simulated {other}")
+        if simulated.get("result", "ok") != "ok":
+            wrong.append(f"simulation says {simulated['result']}")
+        problems += [f"{level} chain {index}: {text}" for text in wrong]
+        rows.append(f"{level:<6} {index:>5} {chain['ScanMasterClock']:>6} {chain['ScanLength']:>7} {chain.get('ScanInversion', 0):>8} "
+                    f"{chain.get('marked', 0):>7} {figures[0]:>12} {figures[1]:>8} {figures[2]:>5}  {'FAIL' if wrong else 'ok'}")
+    sources = [f"{level}: {stil} against {folder} (simulated on {netlist}), {len(chains)} chains"]
+    if netlist and Path(netlist).is_file() and Path(netlist).stat().st_mtime > Path(folder, "scan_shift.rpt").stat().st_mtime:
+        sources.append(f"{level}: note that {netlist} was written after the simulation")
+    return sources, rows, problems
+
+
+def check(args):
+    sources = []
+    rows = []
+    problems = []
+    for level, stil, folder in args.level:
+        try:
+            level_sources, level_rows, level_problems = compare(level, stil, folder)
+        except (NetlistError, OSError, ValueError, KeyError, IndexError) as error:
+            level_sources, level_rows, level_problems = [f"{level}: {stil} against {folder}"], [], [f"{level}: {error}"]
+        sources += level_sources
+        rows += level_rows
+        problems += level_problems
+    header = (f"{'level':<6} {'chain':>5} {'clock':>6} {'length':>7} {'inverts':>8} {'marked':>7} "
+              f"{'bench clock':>12} {'shifted':>8} {'seen':>5}  result")
+    verdict = f"scan description {'FAIL' if problems else 'PASS'}: {len(rows)} chains"
+    report = sources + ["", header] + rows + [""] + problems + [verdict]
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    steps = parser.add_subparsers(dest="step", required=True)
+    writer = steps.add_parser("write", help="write a level's STIL scan description")
+    writer.add_argument("--top", required=True)
+    writer.add_argument("--netlist", required=True)
+    writer.add_argument("--tile", default="kkr_tile")
+    writer.add_argument("--tile-netlist", help="the tile's netlist, for a level that holds tiles")
+    writer.add_argument("--sdc", required=True, help="the level's shift mode SDC")
+    writer.add_argument("--out", required=True)
+    writer.set_defaults(run=write)
+    checker = steps.add_parser("check", help="compare STIL chains with the scan shift simulation")
+    checker.add_argument("--level", nargs=3, action="append", required=True, metavar=("LEVEL", "STIL", "SIMULATION"))
+    checker.add_argument("--report", required=True)
+    checker.set_defaults(run=check)
+    args = parser.parse_args()
+    try:
+        return args.run(args)
+    except (NetlistError, OSError, KeyError, ValueError) as error:
+        print(f"scan description FAIL: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
