@@ -118,6 +118,11 @@ define estimate_wires
 	$(call run_timing,scripts/flat_timing_estimate.tcl,$(FLAT_BUILD)/logs/$(1)_estimate.log)
 endef
 
+# The timer drops the coupling capacitors at a block's port nodes when it reads the block's SPEF
+# under an instance, 3.4 fF on a tile's frm_out pin next to other pins, so both levels' SPEF are
+# read with their coupling grounded, as the timer grounds it in a session of one level.
+upper_level = $(subst tile,TILE,$(subst lane,LANE,$(1)))
+
 # flat_session(mode, corner, Liberty files)
 # The sessions run in OpenSTA, the timer that sign-off runs, side by side. The layout tool's timer
 # counts an output's budget from the early arrival at the reference pin with reconvergence
@@ -125,9 +130,9 @@ endef
 define flat_session
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_BUILD)/$(1)_$(2) FLAT_LIBS='$(3)' \
 	FLAT_SDC=constraints/$(LANE).$(1).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	FLAT_LANE=$(LANE) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(call FLAT_LANE_SPEF,$(2)) \
+	FLAT_LANE=$(LANE) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_BUILD)/lane_$(2).grounded.spef \
 	FLAT_LANE_SOURCE=$(FLAT_LANE_SOURCE) FLAT_TILE=$(TILE) FLAT_TILE_COUNT=8 \
-	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call FLAT_TILE_SPEF,$(2)) FLAT_TILE_SOURCE=$(FLAT_TILE_SOURCE) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_BUILD)/tile_$(2).grounded.spef FLAT_TILE_SOURCE=$(FLAT_TILE_SOURCE) \
 	sta -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_BUILD)/logs/$(1)_$(2).log 2>&1 \
 	|| { tail -40 $(FLAT_BUILD)/logs/$(1)_$(2).log; exit 1; }
 endef
@@ -141,6 +146,9 @@ flat-timing:
 		test -f $$file || { echo "flat timing FAIL: no netlist $$file" >&2; exit 1; }; done
 	$(if $(FLAT_TILE_ODB),$(call estimate_wires,tile,$(FLAT_TILE_ODB),$(TILE_LEFS),$(TILE_SS_LIBS),M2-M6))
 	$(if $(FLAT_LANE_ODB),$(call estimate_wires,lane,$(FLAT_LANE_ODB),$(LANE_LEFS),$(LANE_SS_LIBS),M2-M7))
+	$(foreach corner,$(FLAT_CORNERS),$(foreach level,tile lane,\
+		$(PYTHON) scripts/spef_ground.py $(call FLAT_$(call upper_level,$(level))_SPEF,$(corner)) \
+			$(FLAT_BUILD)/$(level)_$(corner).grounded.spef &&)) true
 	$(MAKE) --no-print-directory -j $(words $(FLAT_SESSIONS)) $(addprefix flat-session-,$(FLAT_SESSIONS))
 	$(PYTHON) scripts/flat_timing_summary.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 

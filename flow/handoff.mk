@@ -92,35 +92,47 @@ $(HANDOFF_LANE)/$(LANE)_%.spef: $(LANE_EXTRACTION_SPEF)
 	mkdir -p $(@D)
 	cp $(LANE_EXTRACTION)/parasitics/$(call handoff_upper,$*).spef $@
 
-# The model is written with the SDC that its read-back uses: no driving cell, clock uncertainty
-# or port exception, and every port delay 0 from the clock's edge. The resets then get hold arcs
-# as well, which their bound in the project's SDC leaves out.
-HANDOFF_LANE_VIEW_SDC := $(HANDOFF_WORK)/$(LANE).measure.sdc
+# The models are written with the SDC that their read-back uses: no driving cell, clock
+# uncertainty or port exception, and every port delay 0 from the clock's edge. The resets then get
+# hold arcs as well, which their bound in the project's SDC leaves out. The shift models have
+# scan_en free, so that they hold its arcs beside the chains'.
+HANDOFF_MODEL_DEPS := flow/handoff/views.tcl $(HANDOFF_TILE)/$(TILE).lef
+handoff_model_sdc = $(HANDOFF_WORK)/$(1).$(2).measure.sdc
+handoff_library = $(if $(filter func,$(1)),$(2)_$(3),$(2)_$(1)_$(3))
 
-HANDOFF_LANE_VIEW_DEPS := $(HANDOFF_WORK)/$(LANE).odb $(HANDOFF_LANE_VIEW_SDC) flow/handoff/lane_views.tcl \
-	$(HANDOFF_TILE)/$(TILE).lef
+# model(mode, corner, LEF files, Liberty files, database, SPEF, library)
+model = mkdir -p $(@D) $(HANDOFF_WORK)/logs; \
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEFS='$(3)' HANDOFF_LIBS='$(4)' HANDOFF_ODB=$(strip $(5)) \
+	HANDOFF_SPEF=$(strip $(6)) HANDOFF_LIBRARY=$(strip $(7)) HANDOFF_LIB=$(@D)/$(strip $(7)).lib
 
-# lane_model(corner)
-lane_model = mkdir -p $(HANDOFF_LANE) $(HANDOFF_WORK)/logs; \
-	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEFS='$(TILE_LEFS) $(HANDOFF_TILE)/$(TILE).lef' \
-	HANDOFF_LIBS='$(TILE_$(call handoff_upper,$(1))_LIBS) $(HANDOFF_TILE)/$(TILE)_$(1).lib' \
-	HANDOFF_ODB=$(HANDOFF_WORK)/$(LANE).odb HANDOFF_SPEF=$(HANDOFF_LANE)/$(LANE)_$(1).spef HANDOFF_SDC=$(HANDOFF_LANE_VIEW_SDC) \
-	HANDOFF_LIBRARY=$(LANE)_$(1) HANDOFF_LIB=$(HANDOFF_LANE)/$(LANE)_$(1).lib
+lane_model = $(call model,$(1),$(2),$(TILE_LEFS) $(HANDOFF_TILE)/$(TILE).lef,\
+	$(TILE_$(call handoff_upper,$(2))_LIBS) $(HANDOFF_TILE)/$(call handoff_library,$(1),$(TILE),$(2)).lib,\
+	$(HANDOFF_WORK)/$(LANE).odb,$(HANDOFF_LANE)/$(LANE)_$(2).spef,$(call handoff_library,$(1),$(LANE),$(2))) \
+	HANDOFF_SDC=$(call handoff_model_sdc,$(LANE),$(1))
 
-$(HANDOFF_LANE)/$(LANE)_ss.lib $(HANDOFF_LANE)/$(LANE).lef &: $(HANDOFF_LANE_VIEW_DEPS) $(HANDOFF_LANE)/$(LANE)_ss.spef \
-		$(HANDOFF_TILE)/$(TILE)_ss.lib
-	$(call lane_model,ss) HANDOFF_LEF=$(HANDOFF_LANE)/$(LANE).lef \
-	$(call run_timing,flow/handoff/lane_views.tcl,$(HANDOFF_WORK)/logs/lane_views_ss.log)
+$(HANDOFF_LANE)/$(LANE)_ss.lib $(HANDOFF_LANE)/$(LANE).lef &: $(HANDOFF_WORK)/$(LANE).odb $(call handoff_model_sdc,$(LANE),func) \
+		$(HANDOFF_MODEL_DEPS) $(HANDOFF_LANE)/$(LANE)_ss.spef $(HANDOFF_TILE)/$(TILE)_ss.lib
+	$(call lane_model,func,ss) HANDOFF_LEF=$(HANDOFF_LANE)/$(LANE).lef \
+	$(call run_timing,flow/handoff/views.tcl,$(HANDOFF_WORK)/logs/lane_views_func_ss.log)
 
-$(HANDOFF_LANE)/$(LANE)_tt.lib: $(HANDOFF_LANE_VIEW_DEPS) $(HANDOFF_LANE)/$(LANE)_tt.spef $(HANDOFF_TILE)/$(TILE)_tt.lib
-	$(call lane_model,tt) $(call run_timing,flow/handoff/lane_views.tcl,$(HANDOFF_WORK)/logs/lane_views_tt.log)
+$(HANDOFF_LANE)/$(LANE)_%.lib: $(HANDOFF_WORK)/$(LANE).odb $(call handoff_model_sdc,$(LANE),func) $(HANDOFF_MODEL_DEPS) \
+		$(HANDOFF_LANE)/$(LANE)_%.spef $(HANDOFF_TILE)/$(TILE)_%.lib
+	$(call lane_model,func,$*) $(call run_timing,flow/handoff/views.tcl,$(HANDOFF_WORK)/logs/lane_views_func_$*.log)
 
-$(HANDOFF_LANE)/$(LANE)_ff.lib: $(HANDOFF_LANE_VIEW_DEPS) $(HANDOFF_LANE)/$(LANE)_ff.spef $(HANDOFF_TILE)/$(TILE)_ff.lib
-	$(call lane_model,ff) $(call run_timing,flow/handoff/lane_views.tcl,$(HANDOFF_WORK)/logs/lane_views_ff.log)
+$(HANDOFF_LANE)/$(LANE)_shift_%.lib: $(HANDOFF_WORK)/$(LANE).odb $(call handoff_model_sdc,$(LANE),shift) $(HANDOFF_MODEL_DEPS) \
+		$(HANDOFF_LANE)/$(LANE)_%.spef $(HANDOFF_TILE)/$(TILE)_shift_%.lib
+	$(call lane_model,shift,$*) $(call run_timing,flow/handoff/views.tcl,$(HANDOFF_WORK)/logs/lane_views_shift_$*.log)
+
+# The tile's shift models, from its final database and sign-off's extraction as its own views.
+$(HANDOFF_TILE)/$(TILE)_shift_%.lib: $(TILE_FINAL).odb $(call handoff_model_sdc,$(TILE),shift) flow/handoff/views.tcl \
+		$(HANDOFF_TILE)/$(TILE)_%.spef
+	$(call model,shift,$*,$(TILE_LEFS),$(TILE_$(call handoff_upper,$*)_LIBS),$(TILE_FINAL).odb,$(HANDOFF_TILE)/$(TILE)_$*.spef,\
+		$(call handoff_library,shift,$(TILE),$*)) HANDOFF_SDC=$(call handoff_model_sdc,$(TILE),shift) \
+	$(call run_timing,flow/handoff/views.tcl,$(HANDOFF_WORK)/logs/tile_views_shift_$*.log)
 
 # TIMING SESSIONS
 # Each level with its own netlist, SPEF and blocks' Liberty, one mode and one corner a session.
-HANDOFF_TIMING_DEPS := flow/handoff/timing.tcl flow/handoff/sdc_writer.tcl
+HANDOFF_TIMING_DEPS := flow/handoff/timing.tcl flow/handoff/session.tcl flow/handoff/sdc_writer.tcl
 
 handoff_tile_design = HANDOFF_LIBS='$(TILE_$(call handoff_upper,$(1))_LIBS)' HANDOFF_NETLISTS=$(HANDOFF_TILE)/$(TILE).v \
 	HANDOFF_TOP=$(TILE) HANDOFF_SPEF=$(HANDOFF_TILE)/$(TILE)_$(1).spef
@@ -163,9 +175,18 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 # tile's netlist and SPEF under its instance), both with every port delay 0 and the SDC's
 # derates. The model's setup and hold tables hold the derated paths already, and the timer
 # derates only its clock-to-output arcs.
-$(HANDOFF_WORK)/%.measure.sdc: constraints/%.func.sdc constraints/%.common.sdc flow/handoff/write_sdc.tcl flow/handoff/sdc_writer.tcl
+$(HANDOFF_WORK)/%.func.measure.sdc: constraints/%.func.sdc constraints/%.common.sdc flow/handoff/write_sdc.tcl \
+		flow/handoff/sdc_writer.tcl
 	mkdir -p $(@D)
 	HANDOFF_VARIANT=measure HANDOFF_SDC=$< HANDOFF_DESIGN=$* HANDOFF_OUT=$@ tclsh flow/handoff/write_sdc.tcl
+
+# Both modes hold scan_en by case analysis. In the shift SDC it is lifted, and scan_en is timed
+# from every clock, so that its setup and hold times at the port can be read as well.
+$(HANDOFF_WORK)/%.shift.measure.sdc: constraints/%.shift.sdc constraints/%.common.sdc flow/handoff/write_sdc.tcl \
+		flow/handoff/sdc_writer.tcl
+	mkdir -p $(@D)
+	HANDOFF_FREE=scan_en HANDOFF_VARIANT=measure HANDOFF_SDC=$< HANDOFF_DESIGN=$* HANDOFF_OUT=$@ \
+	tclsh flow/handoff/write_sdc.tcl
 
 $(HANDOFF_WORK)/$(TILE)_model.v: $(HANDOFF_TILE)/$(TILE).v scripts/handoff_wrapper.py
 	mkdir -p $(@D)
@@ -175,41 +196,57 @@ $(HANDOFF_WORK)/$(LANE)_model.v: $(HANDOFF_WORK)/$(LANE).top.v scripts/handoff_w
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_wrapper.py --netlist $< --top $(LANE) --wrapper $(LANE)_model --out $@
 
-# readback_sessions(level, design, corner, libraries, netlists, SPEF, block SPEF)
+# The timer drops the coupling capacitors at a block's port nodes when it reads the block's SPEF
+# under an instance: 3.4 fF of the 5.0 fF on a tile's frm_out pin, whose neighbours are the next
+# pins. Each SPEF that the netlist sessions read is grounded first, as the timer grounds it alone.
+$(HANDOFF_WORK)/$(TILE)_%.grounded.spef: $(HANDOFF_TILE)/$(TILE)_%.spef scripts/spef_ground.py
+	$(PYTHON) scripts/spef_ground.py $< $@
+
+$(HANDOFF_WORK)/$(LANE)_%.grounded.spef: $(HANDOFF_LANE)/$(LANE)_%.spef scripts/spef_ground.py
+	$(PYTHON) scripts/spef_ground.py $< $@
+
+# readback_sessions(case, design, corner, model Liberty, SDC, cell Liberty, netlists, SPEF, block SPEF)
 define readback_sessions
-$(HANDOFF_WORK)/$(1).model.$(3).figures: $(HANDOFF_$(call handoff_level,$(1)))/$(2)_$(3).lib $(HANDOFF_WORK)/$(2)_model.v \
-		$(HANDOFF_WORK)/$(2).measure.sdc $(HANDOFF_TIMING_DEPS)
-	HANDOFF_LIBS=$(HANDOFF_$(call handoff_level,$(1)))/$(2)_$(3).lib \
-	HANDOFF_NETLISTS=$(HANDOFF_WORK)/$(2)_model.v HANDOFF_TOP=$(2)_model HANDOFF_SPEF= \
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(2).measure.sdc HANDOFF_FIGURES=$$@ \
+$(HANDOFF_WORK)/$(1).model.$(3).figures: $(strip $(4)) $(HANDOFF_WORK)/$(2)_model.v $(strip $(5)) $(HANDOFF_TIMING_DEPS)
+	HANDOFF_LIBS=$(strip $(4)) HANDOFF_NETLISTS=$(HANDOFF_WORK)/$(2)_model.v HANDOFF_TOP=$(2)_model HANDOFF_SPEF= \
+	HANDOFF_SDC=$(strip $(5)) HANDOFF_FIGURES=$$@ \
 	$$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/$(1).model.$(3).log)
 
-$(HANDOFF_WORK)/$(1).netlist.$(3).figures: $(4) $(5) $(6) $(word 2,$(7)) $(HANDOFF_WORK)/$(2).measure.sdc $(HANDOFF_TIMING_DEPS)
-	HANDOFF_LIBS='$(4)' HANDOFF_NETLISTS='$(5)' HANDOFF_TOP=$(2) HANDOFF_SPEF=$(6) HANDOFF_BLOCK_SPEF='$(7)' \
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(2).measure.sdc HANDOFF_FIGURES=$$@ \
+$(HANDOFF_WORK)/$(1).netlist.$(3).figures: $(strip $(6)) $(strip $(7)) $(strip $(8)) $(word 2,$(9)) $(strip $(5)) $(HANDOFF_TIMING_DEPS)
+	HANDOFF_LIBS='$(strip $(6))' HANDOFF_NETLISTS='$(strip $(7))' HANDOFF_TOP=$(2) HANDOFF_SPEF=$(strip $(8)) HANDOFF_BLOCK_SPEF='$(strip $(9))' \
+	HANDOFF_SDC=$(strip $(5)) HANDOFF_FIGURES=$$@ \
 	$$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/$(1).netlist.$(3).log)
 endef
 
-$(foreach corner,$(HANDOFF_COMPARED_CORNERS),\
-	$(eval $(call readback_sessions,tile,$(TILE),$(corner),$(TILE_$(call handoff_upper,$(corner))_LIBS),\
-		$(HANDOFF_TILE)/$(TILE).v,$(HANDOFF_TILE)/$(TILE)_$(corner).spef))\
-	$(eval $(call readback_sessions,lane,$(LANE),$(corner),$(TILE_$(call handoff_upper,$(corner))_LIBS),\
-		$(HANDOFF_LANE)/$(LANE).v,$(HANDOFF_LANE)/$(LANE)_$(corner).spef,$(TILE) $(HANDOFF_TILE)/$(TILE)_$(corner).spef)))
+handoff_cells = $(TILE_$(call handoff_upper,$(1))_LIBS)
+handoff_tile_readback = $(call readback_sessions,tile.$(1),$(TILE),$(2),$(HANDOFF_TILE)/$(call handoff_library,$(1),$(TILE),$(2)).lib,\
+	$(call handoff_model_sdc,$(TILE),$(1)),$(call handoff_cells,$(2)),$(HANDOFF_TILE)/$(TILE).v,$(HANDOFF_TILE)/$(TILE)_$(2).spef)
+handoff_lane_readback = $(call readback_sessions,lane.$(1),$(LANE),$(2),$(HANDOFF_LANE)/$(call handoff_library,$(1),$(LANE),$(2)).lib,\
+	$(call handoff_model_sdc,$(LANE),$(1)),$(call handoff_cells,$(2)),$(HANDOFF_LANE)/$(LANE).v,\
+	$(HANDOFF_WORK)/$(LANE)_$(2).grounded.spef,$(TILE) $(HANDOFF_WORK)/$(TILE)_$(2).grounded.spef)
 
-# SCAN ENABLE IN SHIFT MODE
-# Both modes hold scan_en by case analysis, so no view has an arc for it. Its setup and hold
-# times at the port, on the shift clocks, come from the whole netlist with the case lifted.
-$(HANDOFF_WORK)/$(LANE).scan_en.sdc: $(LANE_SDC_ALL) flow/handoff/write_sdc.tcl flow/handoff/sdc_writer.tcl
-	mkdir -p $(@D)
-	HANDOFF_FREE=scan_en HANDOFF_VARIANT=measure HANDOFF_SDC=$(LANE_SDC_SHIFT) HANDOFF_DESIGN=$(LANE) HANDOFF_OUT=$@ \
-	tclsh flow/handoff/write_sdc.tcl
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COMPARED_CORNERS),\
+	$(eval $(call handoff_tile_readback,$(mode),$(corner)))$(eval $(call handoff_lane_readback,$(mode),$(corner)))))
 
-$(HANDOFF_WORK)/lane.scan_en.%.figures: $(HANDOFF_LANE)/$(LANE).v $(HANDOFF_LANE)/$(LANE)_%.spef $(HANDOFF_TILE)/$(TILE)_%.spef \
-		$(HANDOFF_WORK)/$(LANE).scan_en.sdc $(HANDOFF_TIMING_DEPS)
-	HANDOFF_LIBS='$(TILE_$(call handoff_upper,$*)_LIBS)' HANDOFF_NETLISTS=$(HANDOFF_LANE)/$(LANE).v HANDOFF_TOP=$(LANE) \
-	HANDOFF_SPEF=$(HANDOFF_LANE)/$(LANE)_$*.spef HANDOFF_BLOCK_SPEF='$(TILE) $(HANDOFF_TILE)/$(TILE)_$*.spef' \
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(LANE).scan_en.sdc HANDOFF_FIGURES=$@ \
-	$(call run_sta,flow/handoff/timing.tcl,$(HANDOFF_WORK)/logs/lane.scan_en.$*.log)
+# THE TILE'S MODELS UNDER THE LANE'S LOADS
+# The tile's models against its netlist at the largest and at the smallest load and input slew
+# that each of its ports sees over the eight instances in the lane, at each corner.
+$(HANDOFF_WORK)/$(TILE).lane_max.%.sdc $(HANDOFF_WORK)/$(TILE).lane_min.%.sdc: $(HANDOFF_WORK)/$(LANE).top.v \
+		$(HANDOFF_LANE)/$(LANE)_%.spef $(HANDOFF_TILE)/$(TILE)_%.lib $(LANE_SDC_ALL) $(call handoff_model_sdc,$(TILE),func) \
+		flow/handoff/block_loads.tcl flow/handoff/session.tcl
+	HANDOFF_LIBS='$(call handoff_cells,$*) $(HANDOFF_TILE)/$(TILE)_$*.lib' HANDOFF_NETLISTS=$(HANDOFF_WORK)/$(LANE).top.v \
+	HANDOFF_TOP=$(LANE) HANDOFF_SPEF=$(HANDOFF_LANE)/$(LANE)_$*.spef HANDOFF_SDC=$(LANE_SDC_FUNC) HANDOFF_BLOCK=$(TILE) \
+	HANDOFF_LOADS_MAX=$(HANDOFF_WORK)/$(TILE).loads_max.$* HANDOFF_LOADS_MIN=$(HANDOFF_WORK)/$(TILE).loads_min.$* \
+	$(call run_sta,flow/handoff/block_loads.tcl,$(HANDOFF_WORK)/logs/tile.loads.$*.log)
+	cat $(call handoff_model_sdc,$(TILE),func) $(HANDOFF_WORK)/$(TILE).loads_max.$* > $(HANDOFF_WORK)/$(TILE).lane_max.$*.sdc
+	cat $(call handoff_model_sdc,$(TILE),func) $(HANDOFF_WORK)/$(TILE).loads_min.$* > $(HANDOFF_WORK)/$(TILE).lane_min.$*.sdc
+
+HANDOFF_LOADS := lane_max lane_min
+handoff_loads_readback = $(call readback_sessions,tile.$(1),$(TILE),$(2),$(HANDOFF_TILE)/$(TILE)_$(2).lib,\
+	$(HANDOFF_WORK)/$(TILE).$(1).$(2).sdc,$(call handoff_cells,$(2)),$(HANDOFF_TILE)/$(TILE).v,$(HANDOFF_TILE)/$(TILE)_$(2).spef)
+
+$(foreach loads,$(HANDOFF_LOADS),$(foreach corner,$(HANDOFF_COMPARED_CORNERS),\
+	$(eval $(call handoff_loads_readback,$(loads),$(corner)))))
 
 # VIEWS AND READ-BACK
 # The copies come first, so that they are taken from build/ together.
@@ -220,34 +257,47 @@ HANDOFF_INPUTS := $(HANDOFF_TILE)/$(TILE).gds $(HANDOFF_TILE)/$(TILE).lef $(HAND
 
 handoff_views = $(HANDOFF_$(1))/$($(1)).gds $(HANDOFF_$(1))/$($(1)).lef $(HANDOFF_$(1))/$($(1)).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1))/$($(1))_$(corner).lib $(HANDOFF_$(1))/$($(1))_$(corner).spef \
-		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$(1))/$($(1)).$(mode).$(corner).sdc))
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$(1))/$($(1)).$(mode).$(corner).sdc)) \
+	$(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF_$(1))/$($(1))_shift_$(corner).lib)
 HANDOFF_VIEWS := $(call handoff_views,TILE) $(call handoff_views,LANE)
 
-handoff_pairs = $(foreach corner,$(HANDOFF_COMPARED_CORNERS),\
-	--pair $(corner) $(HANDOFF_WORK)/$(1).netlist.$(corner).figures $(HANDOFF_WORK)/$(1).model.$(corner).figures)
+# readback_pairs(case, labels)
+readback_pairs = $(foreach corner,$(HANDOFF_COMPARED_CORNERS),--pair $(2)$(corner) \
+	$(HANDOFF_WORK)/$(1).netlist.$(corner).figures $(HANDOFF_WORK)/$(1).model.$(corner).figures)
+handoff_pairs = $(foreach mode,$(HANDOFF_MODES),$(call readback_pairs,$(1).$(mode),$(mode)_))
+handoff_loads_pairs = $(foreach loads,$(HANDOFF_LOADS),$(call readback_pairs,tile.$(loads),$(loads)_))
 handoff_sdc_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	--pair $(mode)_$(corner) $(HANDOFF_WORK)/$(1).$(mode).$(corner).project $(HANDOFF_WORK)/$(1).$(mode).$(corner).standalone))
-HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF_WORK)/lane.scan_en.$(corner).figures) \
-	$(foreach level,tile lane,\
-	$(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF_WORK)/$(level).netlist.$(corner).figures $(HANDOFF_WORK)/$(level).model.$(corner).figures) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+HANDOFF_READBACK_CASES := $(foreach level,tile lane,$(foreach mode,$(HANDOFF_MODES),$(level).$(mode))) \
+	$(foreach loads,$(HANDOFF_LOADS),tile.$(loads))
+HANDOFF_FIGURES := $(foreach case,$(HANDOFF_READBACK_CASES),$(foreach corner,$(HANDOFF_COMPARED_CORNERS),\
+		$(HANDOFF_WORK)/$(case).netlist.$(corner).figures $(HANDOFF_WORK)/$(case).model.$(corner).figures)) \
+	$(foreach level,tile lane,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(HANDOFF_WORK)/$(level).$(mode).$(corner).project $(HANDOFF_WORK)/$(level).$(mode).$(corner).standalone)))
 
+# Differences of the lane's read-back that are explained, each with its bound and its reason.
+HANDOFF_ALLOWANCES := flow/handoff/allowances.txt
+
 # Every comparison runs, and the goal fails if any of them does.
-handoff: $(HANDOFF_FLOWS) $(HANDOFF_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
+handoff: $(HANDOFF_FLOWS) $(HANDOFF_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_FIGURES) $(HANDOFF_ALLOWANCES)
 	failed=0; \
 	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/layout_tile.rpt layout --layer-map $(HANDOFF_LAYER_MAP) \
 		--lef $(HANDOFF_TILE)/$(TILE).lef --gds $(HANDOFF_TILE)/$(TILE).gds || failed=1; \
 	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/layout_lane.rpt layout --layer-map $(HANDOFF_LAYER_MAP) \
 		--lef $(HANDOFF_LANE)/$(LANE).lef --gds $(HANDOFF_LANE)/$(LANE).gds || failed=1; \
 	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/liberty_tile.rpt timing $(call handoff_pairs,tile) || failed=1; \
-	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/liberty_lane.rpt timing $(call handoff_pairs,lane) || failed=1; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/liberty_tile_lane_loads.rpt timing $(handoff_loads_pairs) \
+		|| failed=1; \
+	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/liberty_lane.rpt timing $(call handoff_pairs,lane) \
+		--allow $(HANDOFF_ALLOWANCES) || failed=1; \
 	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/sdc_tile.rpt sdc $(call handoff_sdc_pairs,tile) || failed=1; \
 	$(PYTHON) scripts/handoff_compare.py --report $(HANDOFF)/sdc_lane.rpt sdc $(call handoff_sdc_pairs,lane) || failed=1; \
-	for corner in $(HANDOFF_COMPARED_CORNERS); do \
-		awk -v corner=$$corner '$$1 == "port" && $$2 == "scan_en" {printf "scan_en in shift mode at %s: setup %.1f ps, hold %.1f ps\n", \
-			corner, $$5 - $$6, -$$7}' $(HANDOFF_WORK)/lane.scan_en.$$corner.figures; \
-	done; \
+	for level in tile lane; do for corner in $(HANDOFF_COMPARED_CORNERS); do \
+		awk -v level=$$level -v corner=$$corner '$$1 == "port" && $$2 == "scan_en" {printf \
+			"%s scan_en in shift mode at %s: setup %.1f ps, hold %.1f ps\n", level, corner, $$5 - $$6, -$$7}' \
+			$(HANDOFF_WORK)/$$level.shift.netlist.$$corner.figures; \
+	done; done; \
+	$(MAKE) --no-print-directory scan-description || failed=1; \
 	ls -l $(HANDOFF_TILE) $(HANDOFF_LANE); \
 	exit $$failed
 

@@ -333,7 +333,7 @@ def port_figures(direction, period, setup, hold):
 WORSE = {"setup": max, "hold": max, "clock to output, max": max, "clock to output, min": min}
 
 
-def compare_ports(label, reference, other, tolerance, figures_of, with_worst):
+def compare_ports(label, reference, other, tolerance, figures_of, with_worst, allowances=None):
     rows = []
     problems = []
     names = set(reference["ports"]) | set(other["ports"])
@@ -361,11 +361,37 @@ def compare_ports(label, reference, other, tolerance, figures_of, with_worst):
         worst_reference = worse(a for a, _, _ in values)
         worst_other = worse(b for _, b, _ in values)
         difference, a, b, name = max((abs(a - b), a, b, name) for a, b, name in values)
-        ok = difference <= tolerance
-        rows.append((label, group, figure, len(values), worst_reference, worst_other, difference, ok))
-        if not ok:
+        bound = (allowances or {}).get((label, group, figure))
+        if difference <= tolerance:
+            status = "ok"
+        elif bound is not None and all(-tolerance <= b - a <= bound for a, b, _ in values):
+            status = "allowed"
+        else:
+            status = "MISMATCH"
             problems.append(f"{label}: {name} {figure} {a:.2f} against {b:.2f} ps")
+        rows.append((label, group, figure, len(values), worst_reference, worst_other, difference, status))
     return rows, problems
+
+
+# ALLOWANCES
+# Lines "LABEL PORTS FIGURE BOUND_PS": the model's figure may exceed the netlist's by up to the
+# bound on every port of the group, and fall short of it by no more than the tolerance.
+def read_allowances(path):
+    allowances = {}
+    for number, raw in enumerate(read_text(path, "allowances").splitlines(), 1):
+        line = raw.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        figure = " ".join(words[2:-1])
+        try:
+            bound = float(words[-1])
+        except ValueError:
+            bound = None
+        if len(words) < 4 or bound is None or figure not in WORSE:
+            raise Mismatch(f"{path}:{number}: cannot read: {line}")
+        allowances[(words[0], words[1], figure)] = bound
+    return allowances
 
 
 def slacks(direction, clock, period, setup, hold):
@@ -384,6 +410,7 @@ def main():
     timing = commands.add_parser("timing", help="a Liberty model's port figures against its netlist's")
     timing.add_argument("--pair", nargs=3, action="append", required=True, metavar=("CORNER", "NETLIST", "MODEL"))
     timing.add_argument("--tolerance", type=float, default=TIMING_PS)
+    timing.add_argument("--allow", help="differences that are explained, each with its bound")
     sdc = commands.add_parser("sdc", help="port slacks of the stand-alone SDC against the project's SDC")
     sdc.add_argument("--pair", nargs=3, action="append", required=True, metavar=("LABEL", "PROJECT", "STANDALONE"))
     sdc.add_argument("--tolerance", type=float, default=SDC_PS)
@@ -410,16 +437,22 @@ def main():
                 figures_of = slacks
             lines.append(f"{header[0]:<10} {header[1]:<12} {header[2]:<22} {header[3]:>5} {header[4]:>11} "
                          f"{header[5]:>14} {header[6]:>11}  result")
+            allowances = read_allowances(args.allow) if getattr(args, "allow", None) else {}
+            used = set()
             for label, first, second in args.pair:
                 rows, found = compare_ports(label, read_figures(first), read_figures(second), tolerance, figures_of,
-                                            args.command == "sdc")
+                                            args.command == "sdc", allowances)
                 problems += found
-                for label_, group, figure, count, a, b, difference, ok in rows:
+                for label_, group, figure, count, a, b, difference, status in rows:
                     lines.append(f"{label_:<10} {group:<12} {figure:<22} {count:>5} {a:>11.2f} {b:>14.2f} "
-                                 f"{difference:>11.2f}  {'ok' if ok else 'MISMATCH'}")
+                                 f"{difference:>11.2f}  {status}")
+                    if status == "allowed":
+                        used.add((label_, group, figure))
                 if not rows:
                     problems.append(f"{label}: no port figure to compare")
             lines.append(f"tolerance {tolerance:g} ps")
+            for key in sorted(used):
+                lines.append(f"allowed: {' '.join(key)} up to {allowances[key]:g} ps, as {args.allow} explains")
     except Mismatch as error:
         problems.append(str(error))
 

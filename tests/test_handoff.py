@@ -125,6 +125,37 @@ def test_model_mismatch_fails(tmp_path, old, new, message):
     assert result.stdout.rstrip().endswith("handoff timing FAIL")
 
 
+# A hold time 6 ps higher in the model than in the netlist on a[0].
+def allowance_case(tmp_path, hold, bound):
+    text = (CASES / "model.figures").read_text()
+    old = "port a[0] input clk 1000.00 1039.60 -160.10"
+    assert old in text
+    (tmp_path / "model.figures").write_text(text.replace(old, f"port a[0] input clk 1000.00 1039.60 {-hold:.2f}"))
+    (tmp_path / "allowances.txt").write_text(f"# joint inputs\nss a hold {bound}\n")
+    return run(COMPARE, "--report", tmp_path / "timing.rpt", "timing", "--pair", "ss", CASES / "netlist.figures",
+               tmp_path / "model.figures", "--allow", tmp_path / "allowances.txt")
+
+
+def test_listed_pessimistic_difference_is_allowed(tmp_path):
+    result = allowance_case(tmp_path, 166.10, 8)
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"ss\s+a\s+hold\s+2 .* allowed", result.stdout)
+    assert "allowed: ss a hold up to 8 ps" in result.stdout
+
+
+@pytest.mark.parametrize("hold, bound", [(170.10, 8), (150.10, 8)])
+def test_difference_beyond_the_bound_or_optimistic_fails(tmp_path, hold, bound):
+    result = allowance_case(tmp_path, hold, bound)
+    assert result.returncode == 1
+    assert "a[0] hold" in result.stdout
+
+
+def test_allowance_line_that_cannot_be_read_fails(tmp_path):
+    result = allowance_case(tmp_path, 166.10, "eight")
+    assert result.returncode == 1
+    assert "cannot read: ss a hold eight" in result.stdout
+
+
 def test_missing_figures_fail(tmp_path):
     result = compare_figures(tmp_path, CASES / "netlist.figures", tmp_path / "model.figures")
     assert result.returncode == 1

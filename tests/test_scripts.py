@@ -217,3 +217,59 @@ def test_breakdown_judges_the_drop_with_tiles_at_their_landings():
     assert failed and lines[0].startswith("tiles at their landings FAIL: VDD")
     with pytest.raises(ir_breakdown.InputError, match="no drop at the landings for VSS"):
         ir_breakdown.landing_verdicts({"VDD": results["VDD"]}, 0.7, 2.0)
+
+
+SPEF_NETS = """*SPEF "IEEE 1481-1998"
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+
+*D_NET *1 0.004
+*CONN
+*P out O
+*I *10:Y O *D INVx1_ASAP7_75t_R
+*CAP
+1 out 0.0004
+2 *1:2 0.0006
+3 out *2:3 0.0016
+4 *3:4 *1:2 0.0014
+*RES
+1 *10:Y *1:2 17.2
+2 *1:2 out 179.7
+*END
+
+*D_NET *2 0.002
+*CONN
+*P next O
+*CAP
+1 *2:3 0.0004
+2 *2:3 out 0.0016
+*RES
+1 *2:3 next 20.0
+*END
+"""
+
+
+def test_spef_ground_moves_each_coupling_capacitor_to_its_own_net():
+    spef_ground = load("spef_ground")
+    counts = {}
+    lines = list(spef_ground.ground(SPEF_NETS.splitlines(keepends=True), counts))
+    text = "".join(lines)
+    assert "3 out 0.0016\n" in text
+    assert "4 *1:2 0.0014\n" in text
+    assert "2 *2:3 0.0016\n" in text
+    assert counts == {"nets": 2, "grounded": 3}
+    assert text.count("\n") == SPEF_NETS.count("\n")
+
+
+def test_spef_ground_fails_on_a_capacitor_of_two_other_nets():
+    spef_ground = load("spef_ground")
+    bad = SPEF_NETS.replace("3 out *2:3 0.0016", "3 *4:1 *2:3 0.0016")
+    with pytest.raises(spef_ground.SpefError, match="neither node"):
+        list(spef_ground.ground(bad.splitlines(keepends=True), {}))
+
+
+def test_spef_ground_fails_on_a_net_without_end():
+    spef_ground = load("spef_ground")
+    bad = SPEF_NETS.replace("*END\n\n*D_NET *2", "\n*D_NET *2", 1)
+    with pytest.raises(spef_ground.SpefError, match="has no \\*END"):
+        list(spef_ground.ground(bad.splitlines(keepends=True), {}))

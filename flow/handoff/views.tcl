@@ -1,6 +1,6 @@
-# One corner in the session, with that corner's cells and tile view, so that the model's arcs are
-# that corner's alone. The SDC has no driving cell, clock uncertainty or port exception, and every
-# port delay is 0 from the clock's edge at its port.
+# One corner and one mode in the session, with that corner's cells and blocks' views, so that the
+# model's arcs are that corner's alone. The SDC has no driving cell, clock uncertainty or port
+# exception.
 set_thread_count $::env(HANDOFF_THREADS)
 set ::clock_tree_built 1
 
@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(HANDOFF_LIBRARY) $::env(HANDOFF_LIB)
 
-# The LEF obstructs every layer that the lane draws on over its whole outline. Its supply pins
+# The lane's LEF obstructs every layer that it draws on over its whole outline. Its supply pins
 # are the M9 straps under the bumps, as the grid stage made them.
 if {[info exists ::env(HANDOFF_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
