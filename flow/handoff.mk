@@ -256,6 +256,7 @@ HANDOFF_INPUTS := $(HANDOFF_TILE)/$(TILE).gds $(HANDOFF_TILE)/$(TILE).lef $(HAND
 		$(HANDOFF_LANE)/$(LANE)_$(corner).spef)
 
 handoff_views = $(HANDOFF_$(1))/$($(1)).gds $(HANDOFF_$(1))/$($(1)).lef $(HANDOFF_$(1))/$($(1)).v \
+	$(HANDOFF_$(1))/$($(1)).scan.stil \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1))/$($(1))_$(corner).lib $(HANDOFF_$(1))/$($(1))_$(corner).spef \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$(1))/$($(1)).$(mode).$(corner).sdc)) \
 	$(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF_$(1))/$($(1))_shift_$(corner).lib)
@@ -297,7 +298,7 @@ handoff: $(HANDOFF_FLOWS) $(HANDOFF_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_FIGURES) 
 			"%s scan_en in shift mode at %s: setup %.1f ps, hold %.1f ps\n", level, corner, $$5 - $$6, -$$7}' \
 			$(HANDOFF_WORK)/$$level.shift.netlist.$$corner.figures; \
 	done; done; \
-	$(MAKE) --no-print-directory scan-description || failed=1; \
+	$(SCAN_VIEW_CHECK) || failed=1; \
 	ls -l $(HANDOFF_TILE) $(HANDOFF_LANE); \
 	exit $$failed
 

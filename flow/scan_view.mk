@@ -19,9 +19,12 @@ $(SCAN_VIEW_LANE): $(SCAN_VIEW_LANE_NETLIST) $(SCAN_VIEW_TILE_NETLIST) constrain
 	$(PYTHON) scripts/scan_description.py write --top $(LANE) --netlist $(SCAN_VIEW_LANE_NETLIST) \
 		--tile $(TILE) --tile-netlist $(SCAN_VIEW_TILE_NETLIST) --sdc constraints/$(LANE).shift.sdc --out $@
 
+# The hand-off runs the same check among its read-backs.
+SCAN_VIEW_CHECK = $(PYTHON) scripts/scan_description.py check --report $(SCAN_VIEW_REPORT) \
+	--level tile $(SCAN_VIEW_TILE) $(SCAN_VIEW_SIMULATION)/tile \
+	--level lane $(SCAN_VIEW_LANE) $(SCAN_VIEW_SIMULATION)/lane
+
 scan-description: $(SCAN_VIEW_TILE) $(SCAN_VIEW_LANE)
-	$(PYTHON) scripts/scan_description.py check --report $(SCAN_VIEW_REPORT) \
-		--level tile $(SCAN_VIEW_TILE) $(SCAN_VIEW_SIMULATION)/tile \
-		--level lane $(SCAN_VIEW_LANE) $(SCAN_VIEW_SIMULATION)/lane
+	$(SCAN_VIEW_CHECK)
 
 .PHONY: scan-description
