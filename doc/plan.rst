@@ -343,6 +343,50 @@ frozen, an alternating pattern on the pass-through bus, and every tile busy ever
 also the sustained workload that measures throughput (``FIGURE samples_in_per_cycle`` and
 ``FIGURE samples_out_per_cycle``) and gives the activity for power at both levels.
 
+Typical workload
+----------------
+
+The typical workload is the testbench run ``test=typical``, the lane in service. Its samples are
+the intensity of a self-coherent signal, a carrier tone with a band-limited data signal beside it,
+as the photodiode and ADC see them. ``tests/gen_bench_cases.py`` generates them, and the
+bit-exact model gives the expected outputs and accumulator. We measure its power with sign-off's
+power check on the released layouts, beside the virus power, which stays the signed-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+   * - data signal
+     - 16-QAM at 8.5 GBd (4 samples a symbol at 34 GS/s), raised-cosine pulses with a roll-off of
+       0.1, so 9.35 GHz wide and centred 5.0 GHz above the carrier
+   * - carrier-to-signal power ratio
+     - 10 dB
+   * - ADC word
+     - :math:`x = 8 + G\,|E|^2`, rounded, where G puts the mean of :math:`G\,|E|^2` at 44 counts.
+       The peaks reach about 130 counts, half of full scale.
+   * - ``NCO_FREQ``
+     - 0x25A5A6 (5.0 GHz)
+   * - ``TARGET``
+     - 0x2C0 (44 counts)
+   * - bias loop
+     - tracking from ``BIAS`` 0, ``FREEZE`` clear, ``LOOP_K`` 2 (k = 6)
+   * - vectors
+     - 2,040, one every cycle, then idle
+   * - ``frm_in``
+     - a new random word every cycle
+   * - power window
+     - from 500 cycles after the first vector, once the bias has settled near 0x080, for about
+       1,380 cycles
+
+We chose 10 dB because it keeps the field clear of zero in every sample (at least a fifth of
+the carrier's amplitude here), which the minimum-phase reconstruction needs, without spending more
+of the received power on the tone than that.
+
+The run passes when every field output equals the model's, each ``BIAS_LIVE`` read during the
+stream is a bias that the model's accumulator held in the 300 cycles before it, the read after
+the stream equals the model's last bias, and ``frm_out`` repeats ``frm_in``.
+
 Targets and how each is checked
 -------------------------------
 

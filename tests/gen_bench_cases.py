@@ -296,6 +296,66 @@ def run_virus():
     return script
 
 
+# TYPICAL WORKLOAD
+
+def raised_cosine(per_symbol, rolloff, span):
+    t = np.arange(-span * per_symbol, span * per_symbol + 1) / per_symbol
+    denominator = 1.0 - (2.0 * rolloff * t) ** 2
+    singular = np.abs(denominator) < 1e-9
+    pulse = np.sinc(t) * np.cos(np.pi * rolloff * t) / np.where(singular, 1.0, denominator)
+    return np.where(singular, np.pi / 4.0 * np.sinc(1.0 / (2.0 * rolloff)), pulse)
+
+
+# ADC words of a carrier at zero frequency with a 16-QAM signal centred freq above it, as the
+# photodiode sees them: x = offset + gain * |E|^2, where the gain puts the mean of the second term
+# at mean_counts.
+def self_coherent_samples(rng, lines, freq, cspr_db, mean_counts, offset_counts):
+    per_symbol = 4
+    total = lines * N
+    count = total // per_symbol + 64
+    levels = np.array([-3.0, -1.0, 1.0, 3.0])
+    impulses = np.zeros(count * per_symbol, dtype=complex)
+    impulses[::per_symbol] = rng.choice(levels, count) + 1j * rng.choice(levels, count)
+    data = np.convolve(impulses, raised_cosine(per_symbol, 0.1, 16), mode="same")
+    data = data[32 * per_symbol:32 * per_symbol + total]
+    data /= np.sqrt(np.mean(np.abs(data) ** 2))
+
+    # The sample index and the turns per sample are the NCO's own, so the lane removes the
+    # offset exactly.
+    carrier = 10.0 ** (cspr_db / 20.0)
+    turns = freq / float(1 << 24) * np.arange(total)
+    power = np.abs(carrier + data * np.exp(2j * np.pi * turns)) ** 2
+    words = np.rint(offset_counts + mean_counts * power / np.mean(power))
+    return np.clip(words, 0, 255).astype(np.int64).reshape(lines, N)
+
+
+def run_typical():
+    script = Script("typical")
+    freq = 0x25A5A6              # 5.0 GHz at 34 GS/s
+    target = 0x2C0               # 44 counts
+    rng = np.random.default_rng(131)
+    samples = self_coherent_samples(rng, 2040, freq, cspr_db=10.0, mean_counts=target / 16,
+                                    offset_counts=8)
+    samples, valid = with_tail(samples, np.ones(len(samples), dtype=bool))
+    stream = Stream("typical", lane_config(loop_k=2, target=target, freq=freq), samples, valid)
+
+    script.power_up(limit=20000)
+    script.configure(loop_k=2, target=target, freq=freq)
+    script.segment(stream)
+    script.op("WAIT_CLK", a=500)
+    script.op("WINDOW", a=0)
+    script.trace_reads(3, 400)
+    script.op("WAIT_CLK", a=100)
+    script.op("WINDOW", a=1)
+    script.op("DRAIN")
+
+    # The last loop update reaches BIAS_LIVE two handshake rounds later, so the read waits.
+    script.op("WAIT_PCLK", a=16)
+    script.read(BIAS_LIVE, stream.final_bias())
+    script.op("END")
+    return script
+
+
 # Model scenarios in turn, each after a core reset as gen_vectors.py assumes.
 def run_model_cases(name, cases, limit):
     script = Script(name)
@@ -858,6 +918,7 @@ def build():
         run_handshake_core(steps=112),
         run_handshake_apb(steps=12),
         run_bias_step(),
+        run_typical(),
     ]
 
 
