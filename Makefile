@@ -29,6 +29,7 @@ endif
 include flow/checks.mk
 include flow/handoff.mk
 include flow/scan_view.mk
+include flow/power.mk
 
 # GOALS OVER ALL LEVELS
 ci:

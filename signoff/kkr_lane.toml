@@ -1,9 +1,13 @@
-include = "signoff/kkr_lane.limits.toml"
+include = ["signoff/kkr_lane.limits.toml", "signoff/kkr_lane.$workload.toml"]
 design = "designs/kkr_lane.json"
+
+# The workload file names the bench run that gives power and the tile run whose power each tile
+# counts with. The virus is the signed-off one, and -D workload=typical measures the typical load.
+[vars]
+workload = "virus"
 
 # FUNCTION
 [power]
-workload = "test=virus,seed=1"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
@@ -26,12 +30,6 @@ sdc = ["constraints/kkr_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kkr_lane.shift.sdc"]
-
-[[macro]]
-name = "kkr_tile"
-lef = "build/tile/views/kkr_tile.lef"
-lib = { slow = "build/tile/views/kkr_tile_ss.lib", typical = "build/tile/views/kkr_tile_tt.lib", fast = "build/tile/views/kkr_tile_ff.lib" }
-gds = "build/tile/kkr_tile.gds"
 
 
 # PORTS BEYOND THE SPECIFICATION'S

@@ -1,9 +1,13 @@
-include = "signoff/kkr_tile.limits.toml"
+include = ["signoff/kkr_tile.limits.toml", "signoff/kkr_tile.$workload.toml"]
 design = "designs/kkr_tile.json"
+
+# The workload file names the bench run that gives power. The virus is the signed-off one, and
+# -D workload=typical measures the typical load on the same layout.
+[vars]
+workload = "virus"
 
 # FUNCTION
 [power]
-workload = "test=virus,seed=1"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 

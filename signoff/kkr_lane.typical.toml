@@ -1,0 +1,12 @@
+name = "kkr_lane-typical"
+
+[power]
+workload = "+test=typical +seed=13"
+
+# Each tile counts with the power of the tile's own typical run, not the virus one.
+[[macro]]
+name = "kkr_tile"
+lef = "build/tile/views/kkr_tile.lef"
+lib = { slow = "build/tile/views/kkr_tile_ss.lib", typical = "build/tile/views/kkr_tile_tt.lib", fast = "build/tile/views/kkr_tile_ff.lib" }
+gds = "build/tile/kkr_tile.gds"
+report = "build/signoff/kkr_tile_typical/report.json"

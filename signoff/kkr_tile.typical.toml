@@ -1,0 +1,4 @@
+name = "kkr_tile-typical"
+
+[power]
+workload = "+test=typical +seed=13"
