@@ -6,10 +6,11 @@ field samples in every ``clk`` cycle of 941 ps at SS. The chip places it four ti
 each receive lane. Inside, eight ``kkr_tile`` macros of 127.44 x 63.72 um stand in one row
 between a south band and a north band (``floorplan_lane.rst``). The ports, registers and resets
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
-it. The hand-off views and their read-back are those of run ``handoff-04`` of release 1.0
-(``runs/release-1.0.rst``), made by ``make handoff`` of commit ``141b16e`` on the build of one
-``make signoff`` from a clean checkout of commit ``4431f25``: the routed lane of ``lane-46``, whose whole sign-off is ``lane-47``
-(SIGNOFF PASS), and the tile whose sign-off is ``tile-15`` (SIGNOFF PASS).
+it. The hand-off views and their read-back are those of run ``handoff-07`` of release 1.1
+(``runs/release-1.1.rst``), made by ``make handoff`` of commit ``0fd5a90`` on the build of one
+``make signoff`` from a clean checkout of commit ``4431f25``: the routed lane of ``lane-46``, whose
+whole sign-off is ``lane-47`` (SIGNOFF PASS), and the tile whose sign-off is ``tile-15`` (SIGNOFF
+PASS). Release 1.1 keeps the layouts of release 1.0.
 
 Views
 -----
@@ -30,9 +31,12 @@ each one back. ``make handoff-from-build`` does the same from the files that are
    * - abstract
      - ``kkr_lane.lef``
      - ``kkr_tile.lef``
-   * - timing model
+   * - timing model, ``func``
      - ``kkr_lane_ss.lib``, ``kkr_lane_tt.lib``, ``kkr_lane_ff.lib``
      - ``kkr_tile_ss.lib``, ``kkr_tile_tt.lib``, ``kkr_tile_ff.lib``
+   * - timing model, ``shift``
+     - ``kkr_lane_shift_ss.lib``, ``kkr_lane_shift_ff.lib``
+     - ``kkr_tile_shift_ss.lib``, ``kkr_tile_shift_ff.lib``
    * - netlist
      - ``kkr_lane.v``, with the module ``kkr_tile`` in the same file
      - ``kkr_tile.v``
@@ -42,13 +46,18 @@ each one back. ``make handoff-from-build`` does the same from the files that are
    * - constraints
      - ``kkr_lane.func.ss.sdc`` and so on, one for each mode and corner
      - ``kkr_tile.func.ss.sdc`` and so on
+   * - scan chains (IEEE 1450 STIL)
+     - ``kkr_lane.scan.stil``
+     - ``kkr_tile.scan.stil``
 
-Each timing model was written in a session with one corner loaded, from an SDC without a driving
-cell or clock uncertainty. The kit's extraction rules hold one RC model, so the three SPEF files
-of a level hold the same extraction. Both levels' come from sign-off's own extraction, on which
-the models are written too. For a flat view of the
-lane, the tile's SPEF is read under each of the eight tile instances
-(``read_spef -path u_tileN``).
+Each timing model was written in a session with one corner and one mode loaded, from an SDC
+without a driving cell or clock uncertainty. The kit's extraction rules hold one RC model, so the
+three SPEF files of a level hold the same extraction. Both levels' come from sign-off's own
+extraction, on which the models are written too. For a flat view of the lane, the tile's SPEF is
+read under each of the eight tile instances (``read_spef -path u_tileN``). OpenSTA then drops the
+coupling capacitors that touch the tile's port nodes, 3.4 of the 5.0 fF on a ``frm_out`` pin, so a
+flat session must read SPEF whose coupling is grounded first (``scripts/spef_ground.py``), as the
+project's own flat sessions do (``runs/handoff-05_models.rst``).
 
 Outline and placement
 ---------------------
@@ -157,8 +166,8 @@ clocks enter on the south edge at the centre.
 The chip's tree should reach the lane's ``clk`` pin early by the lane's own insertion delay, so
 that the lane's registers see the chip's clock edge. The port budgets count from the mean arrival
 at the lane's own registers, the tiles' left out. The means below are those of the hand-off SDC
-(run ``handoff-04`` on ``lane-46``, on sign-off's extraction; sign-off's own ``clk`` latency at SS
-is 565.5 ps in ``lane-47``). The spread of the lane's registers about the mean comes from the
+(runs ``handoff-04`` and ``handoff-07`` on ``lane-46``, on sign-off's extraction; sign-off's own
+``clk`` latency at SS is 565.5 ps in ``lane-47``). The spread of the lane's registers about the mean comes from the
 flow's clock report of ``lane-46`` (``make clock-lane``), which reads the layout tool's extraction
 and 25 ps less insertion at SS.
 
@@ -237,7 +246,7 @@ The hand-off SDC writes these budgets as numbers from the clock's edge at the la
 file for each mode and corner, since the reference moves with the corner. A max delay counts from
 the late arrival at the register nearest the mean, and a min delay from its early arrival. At SS
 the ``clk`` reference is 524.6 ps early and 605.9 ps late, so the ADC inputs get a max delay of
-1,029.9 ps and a min delay of 524.6 ps (run ``handoff-04``). Each file names its reference and the
+1,029.9 ps and a min delay of 524.6 ps (runs ``handoff-04`` and ``handoff-07``). Each file names its reference and the
 mean at every corner in its header. It reads in a plain timing session with the lane's netlist,
 SPEF and Liberty views alone, and gives the same port slacks as the project's SDC within 0.01 ps.
 
@@ -271,17 +280,21 @@ Scan
 
 The chain lengths are those of the release build's final netlist (``make scan-lane`` in the clean
 ``make signoff`` of ``4431f25``, every chain shifted through). Every link is a scan flop with an
-inverted output, and the lane's stitch report (``reports/scan_chains.rpt`` of the lane's build)
-gives the order of each chain. Each ``scan_out`` is the AND of its chain's last flop and
-``scan_en``, so it stays low in functional mode.
+inverted output. ``kkr_lane.scan.stil`` describes every chain for test generation: its ports, shift
+clock, length and cells in shift order with the inversion of each against the chain's scan-in
+(chain 8 inverts at its output), and ``scan_en`` active high. It is written from the final
+netlists by ``scripts/scan_description.py``, and ``make handoff`` compares each chain's length
+and clock with the scan shift simulation (PASS, 17 chains of both levels, ``handoff-07``). Each
+``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it stays low in functional
+mode.
 
-``scan_en`` is held by case analysis in both modes, so neither the models nor the SDC time it. It
-must be stable around every shift edge. With the case lifted in shift mode and the whole netlist
-timed, ``scan_en`` must be at the port 1,787.3 ps before a clock edge at the port and stay until
-362.1 ps after it at SS, and 853.9 ps before and 229.3 ps after at FF (run ``handoff-04``). The
-longest branch runs through the ``scan_en`` buffers of a tile. With 1.8 ns of setup, ``scan_en``
-cannot change within one cycle of 941 ps, so it must change while the clocks run at the shift
-rate or are stopped.
+The ``func`` models and SDC hold ``scan_en`` at 0. The ``shift`` models have it free, with setup
+and hold arcs on both clocks beside the chains' ``scan_in`` and ``scan_out`` arcs. ``scan_en``
+must be at the port 1,787.3 ps before a clock edge at the port and stay until 362.1 ps after it at
+SS, and 853.9 ps before and 229.3 ps after at FF (the whole netlist, ``handoff-07``; the shift
+model at SS gives 1,786.1 and 362.4 ps). The longest branch runs through the ``scan_en`` buffers
+of a tile. With 1.8 ns of setup, ``scan_en`` cannot change within one cycle of 941 ps, so it must
+change while the clocks run at the shift rate or are stopped.
 
 Power and IR drop
 -----------------
@@ -297,10 +310,17 @@ Power and IR drop
      - 271.8 mW, of which eight tiles at 26.88 mW and the top's own cells at 56.8 mW
      - 1,087 mW
      - ``lane-47``
-   * - typical load
-     - not measured; sign-off runs the virus workload only
-     -
-     -
+   * - typical load (``test=typical``)
+     - 273.4 mW, of which eight tiles at 27.16 mW and the top's own cells at 56.1 mW
+     - 1,094 mW
+     - ``typical-02``
+
+The typical load is the one specified in ``plan.rst`` (a carrier with 16-QAM at 8.5 GBd, 10 dB
+carrier-to-signal ratio, ADC peaks at half of full scale, the bias loop tracking, random framer
+words), measured at TT by sign-off's own power check on the released layouts (``make
+power-typical``, ``runs/release-1.1.rst``). It draws 1.1% more than the virus in a tile and 0.6%
+more in the lane, so the virus is not an upper bound on the tile's power. The IR drop is judged at
+the virus power with the margin of 1.25 below, which covers it.
 
 The plan's target is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus power,
 split into 0.4% for the tile and 2.0% for the lane's top. The two drops add, because the tile is
@@ -342,66 +362,56 @@ chip's own drop from its bumps to the lane's M9 pins comes on top. The maps of b
 Reading the models
 ------------------
 
-The models are for ``func`` mode, with ``scan_en`` at 0. Their setup and hold tables hold the 5%
-on-chip variation of the paths inside. Their clock-to-output arcs do not, so a session that reads
-them must set the project's derates (5% late and 5% early on cells and nets), which act on those
-arcs alone. Read that way, the tile's models give the tile netlist's port figures within 2.3 ps at
-SS and FF, and the lane's give the whole netlist's within 5 ps on 62 of 68 rows, all but two
-groups (run ``handoff-04``, ``build/handoff/liberty_lane.rpt``; ``handoff-03`` on the layout
-tool's extraction missed on the same rows by the same amounts within 0.6 ps).
+The ``func`` models hold ``scan_en`` at 0, and the ``shift`` models leave it free. Their setup and
+hold tables hold the 5% on-chip variation of the paths inside. Their clock-to-output arcs do not,
+so a session that reads them must set the project's derates (5% late and 5% early on cells and
+nets), which act on those arcs alone. Read that way against the netlists with SPEF in OpenSTA,
+every port group of both modes at SS and FF agrees within 5 ps but one (run ``handoff-07``,
+``build/handoff/liberty_*.rpt``):
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - figure
-     - netlist at SS
-     - model at SS
-     - largest difference, SS and FF
-   * - ``frm_out``
-     - clock to output, max
-     - 895.9 ps
-     - 898.5 ps
-     - 35.5 ps, 14.6 ps
-   * - ``frm_out``
-     - clock to output, min
-     - 674.9 ps
-     - 688.5 ps
-     - 25.0 ps, 12.0 ps
-   * - ``apb_pwdata``
-     - hold
-     - 94.5 ps
-     - 95.0 ps
-     - 18.2 ps, 9.3 ps
+   * - comparison
+     - largest difference
+   * - tile, ``func`` and ``shift``, at the SDC's 4 fF load
+     - 2.25 ps (``bsum_valid``, earliest clock-to-output at SS)
+   * - tile, ``func``, at the largest and smallest load and input slew of each port in the lane
+     - 2.40 ps (``bsum_valid`` at SS, smallest loads)
+   * - lane, ``func`` and ``shift``, all groups but ``apb_pwdata`` hold
+     - 3.42 ps (``frm_out``, latest clock-to-output at SS)
+   * - lane, ``apb_pwdata`` hold, both modes
+     - 18.21 ps at SS and 9.28 ps at FF, the model higher (listed, below)
 
-The netlist and model columns are the worst of each group; the last column is the largest
-difference on any one port. On ``frm_out[45]`` at SS the model reads 848.5 ps for a late edge
-where the netlist reads 813.1 ps, and 718.1 ps for an early one against 693.1 ps. The
-``frm_out`` difference comes from the tile's models: under the lane's load the tile's model puts a
-slower edge on its ``frm_out`` pins than its netlist does (``runs/handoff-01_views.rst``). The
-model's earliest clock-to-output on ``frm_out`` is up to 12.0 ps late at FF, which is optimistic
-for hold at the next lane's ``frm_in``. The APB difference comes from the layout tool that writes
-the models, which takes a faster arc of the ``AO32`` cells in the APB register file on early
-paths than the timer that reads them back does, so the model's hold is on the safe side.
+The tile's port loads in the lane run from 0.73 to 22.0 fF and its input slews from 19.7 to
+222 ps at SS. ``frm_out`` leaves each tile from an ``INVx1``, and the next tile's ``frm_in`` sees
+an edge of up to 222 ps at SS, inside the pin's 320 ps limit. The model and netlist agree at those
+loads, so the lane's own sign-off, which times the tiles by their models, holds on the tile-to-tile
+``frm`` hops as well as the flat check does.
+
+On ``apb_pwdata`` the model asks for up to 18.2 ps more hold at SS than OpenSTA gives for the
+netlist. The path ends in an ``AO332x1`` of the APB register file whose ``A2`` and ``A3`` carry
+one signal. The layout tool, which writes the lane's models, times such inputs as switching
+together, and its early edge there is 22.5 ps against OpenSTA's 40.2 ps for one input alone.
+With joint inputs off it gives OpenSTA's figure (``runs/handoff-05_models.rst``). The two inputs
+always switch together, so the model's hold time is the physical one. A chip session in OpenSTA
+that reads the model sees the larger hold time at ``apb_pwdata``, which is on the safe side; one
+that times the lane's netlist flat sees the smaller. ``flow/handoff/allowances.txt`` lists the
+group with a bound of 20 ps at SS and 11 ps at FF, and the read-back fails above it or where the
+model reads less than the netlist.
 
 Open items and limitations
 --------------------------
 
 * The lane's VDD drop passes sign-off with 0.12% to spare (1.88% against 2.0%, ``lane-47``),
   at the middle of ``u_tile2``, where sign-off draws each tile's current.
-* The model's earliest ``frm_out`` is up to 12.0 ps late at FF and 25.0 ps at SS against the
-  netlist (``handoff-04``). Until the tile's models come closer, a chain of lanes in a row needs
-  that margin for hold on the ``frm_out`` to ``frm_in`` hops. The late edge is 35.5 ps
-  pessimistic at SS. ``make handoff`` fails on these rows and the next.
-* The models' hold on ``apb_pwdata`` is up to 18.2 ps higher than the netlist's at SS
-  (``handoff-04``), on the safe side.
-* The models cover ``func`` only. Shift mode has its SDC but no model, and ``scan_en`` has no arc
-  in either mode.
+* The models' hold on ``apb_pwdata`` is up to 18.2 ps higher than OpenSTA's for the netlist at
+  SS, from joint inputs that OpenSTA does not model (above). It is listed, not matched.
+* The typical load draws 1.1% more than the virus in a tile; the virus is not an upper bound.
+* The TT models are written but not read back. The STIL files have not been read by a test
+  generator, and they hold no test protocol beyond the shift clock's period.
 * The LEF obstructs M1 to M9 over the whole outline; M9 carries the lane's supply straps over
   the whole core.
 * The SPEF files of the three corners are one extraction (the kit's rules hold one RC model).
 * The stand-alone SDC holds for the layout that it was resolved on and must be made again with
   every layout.
-* The hand-off has no description of the scan chains for test generation beyond the stitch
-  report.
-* Typical-load power has not been measured.

@@ -1,5 +1,5 @@
-Typical power on the release 1.0 layouts
-========================================
+Typical power on the release 1.0 layouts (typical-01)
+=====================================================
 
 We measured the power of the typical workload (``doc/plan.rst``, "Typical workload") with
 sign-off's own power check, at TT, on the released layouts of both levels: the tile's

@@ -63,3 +63,5 @@ lane-45,lane,sign-off,18.3,0.0,9.0,0,0,6280.6,45596,0.0,whole sign-off of lane-4
 lane-46,lane,routed,17.7,0.0,11.5,0,0,6299.6,45129,0.0,lane-44 with a 13th VDD M7 strap over each tile beside its middle VSS strap; sign-off --only power ir: VDD 1.88% at u_tile2 (bands 1.44%); VSS 1.47%; 271.8 mW
 tile-15,tile,sign-off,37.4,0.0,5.5,0,0,4630.6,29497,0.0,clean make signoff SIGNOFF_FLAGS=--record of commit 4431f25 (release 1.0); same 13_final.def as tile-14; IR fed at 156 VDD landings; SIGNOFF PASS (26 passed; lock n/a outside the project tree); IR 0.288%/0.337%; 26.88 mW
 lane-47,lane,sign-off,18.7,0.0,10.7,0,0,6299.6,45129,0.0,clean make signoff SIGNOFF_FLAGS=--record of commit 4431f25 (release 1.0); same 12_final.def as lane-46; SIGNOFF PASS (28 passed); hold SS/TT/FF +31.4/+20.9/+10.7; IR VDD 1.88% VSS 1.47%; 271.8 mW; skew 45.6 ps; port skew 19.4 ps; own checks PASS
+tile-16,tile,sign-off,37.4,0.0,5.5,0,0,4630.6,29497,0.0,signoff run --release of commit 0fd5a90 (release 1.1) on the build of tile-15 from a clean clone beside the locked limits; SIGNOFF PASS (28 passed; lock included); same figures as tile-15
+lane-48,lane,sign-off,18.7,0.0,10.7,0,0,6299.6,45129,0.0,signoff run --release of commit 0fd5a90 (release 1.1) on the build of lane-47 from a clean clone beside the locked limits; SIGNOFF PASS (30 passed; lock included); same figures as lane-47; tiles counted with tile-15's 26.88 mW

@@ -10,24 +10,25 @@ at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a 
 
 ![The routed lane: eight tiles in one row between the south and north bands, signal wires on M2 to M7](doc/images/lane_routed.png)
 
-**Release 1.0 (commit `4431f25`): both levels signed off.** One `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of `4431f25` built both levels from RTL to GDS and gave SIGNOFF PASS for the
-tile (run `tile-15`, 26 checks passed) and for the lane (run `lane-47`, 28 checks passed, the
-tile merged in), and its own checks passed (scan shift, four-state reset, flat timing, IR with the
-tiles at their landings). On the same build, `signoff run --release` gave SIGNOFF PASS on both
-configurations (tile 27 checks passed, lane 29, each with its figures within the record), and
-`make handoff` built every view of both levels (again in `handoff-04`, with the lane's SPEF from
-sign-off's extraction, commit `141b16e`). The hand-off's read-back of the lane's timing
-models misses the whole netlist on two port groups, so that goal ends with a failure: that is the
-one open item of the release (below, and `runs/release-1.0.rst`). The RTL is frozen
-(`runs/rtl-freeze.rst`).
+**Release 1.1 (commit `0fd5a90`): both levels signed off, and the hand-off passes.** Release 1.1
+keeps the layouts of release 1.0, which one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of `4431f25` built from RTL to GDS and signed off (tile `tile-15`, lane `lane-47`, both
+SIGNOFF PASS). On that build, a clean checkout of `0fd5a90` gave SIGNOFF PASS with
+`signoff run --release` on both configurations (runs `tile-16` and `lane-48`), and `make handoff`
+passed every read-back (run `handoff-07`): the timing models of both levels in `func` and `shift`
+mode against their netlists with SPEF, the tile's models at the loads and slews of its ports in
+the lane, a STIL scan description against the scan shift simulation, LEF against GDS, and the
+stand-alone SDC. Typical-load power is measured beside the virus power. `runs/release-1.1.rst`
+says what changed since 1.0; one read-back difference is listed rather than matched (below). The
+RTL is frozen (`runs/rtl-freeze.rst`).
 
 ## Targets and measured results
 
 Each figure names the run that gave it (`runs/runs.csv` and the records beside it). `tile-15` and
-`lane-47` are the sign-off runs of the clean `make signoff` of commit `4431f25`; `lane-46` is the
-same layout (the same `12_final.def`) built in the working tree, on which the flow's own reports
-were read. The figures are sign-off's own unless a script is named.
+`lane-47` are the sign-off runs of the clean `make signoff` of commit `4431f25`, and `tile-16` and
+`lane-48` the release runs of commit `0fd5a90` on the same build, which gave the same figures;
+`lane-46` is the same layout (the same `12_final.def`) built in the working tree, on which the
+flow's own reports were read. The figures are sign-off's own unless a script is named.
 
 | target | required | tile | lane |
 |---|---|---|---|
@@ -38,6 +39,7 @@ were read. The figures are sign-off's own unless a script is named.
 | ports near the mean clock arrival | within 47 ps | 6.1 ps (tile-15) | 19.4 ps (lane-47) |
 | IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-15) | 1.88% VDD at the middle of `u_tile2`, 1.44% at the worst cell of the bands; 1.47% VSS (lane-47); with the tiles drawing at their landings 1.51% VDD, 1.41% VSS (`make ir-landings`, lane-47) |
 | virus power | | 26.9 mW a tile (tile-15) | 271.8 mW: 8 tiles at 26.9 mW and the top's own cells at 56.8 mW (lane-47) |
+| typical power at TT (`make power-typical`) | | 27.16 mW a tile (typical-02) | 273.4 mW: 8 tiles at 27.16 mW and the top's own cells at 56.1 mW (typical-02) |
 | routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-15) | 0 overflow before detailed routing, 0 router violations, DRC and LVS pass (lane-46, lane-47) |
 | signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-15) | M2-M7 (lane-47) |
 | throughput | 8*S in, 4*S out per cycle | | 32 in, 16 out per cycle (bench `test=virus`, lane-47) |
@@ -51,10 +53,12 @@ were read. The figures are sign-off's own unless a script is named.
 | bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | lines 100%, branches 100%, mutants 30/30 and 20/20 (tile-15) | lines 99.6%, branches 98.6%, mutants 30/30 and 20/20 (lane-47) |
 | scan chains (`make scan-tile scan-lane`) | shift through every chain | 8 chains of 641 to 642 | 9 chains, 5,944 to 5,954 on clk and 171 on pclk, on the final netlist |
 | no unknown control output after reset (`make four-state-tile four-state-lane`) | none | pass | pass, scan outputs included |
-| flat timing across the hierarchy (`make flat-timing`) | slack >= 0 | | func +18.7 ps setup at SS, +5.5 ps hold at FF; shift +748.0 / +12.7 ps (OpenSTA on sign-off's netlists and SPEF of lane-47 and tile-15) |
+| flat timing across the hierarchy (`make flat-timing`) | slack >= 0 | | func +18.7 ps setup at SS, +5.5 ps hold at FF; shift +748.0 / +12.7 ps (OpenSTA on sign-off's netlists and SPEF of lane-47 and tile-15, coupling grounded, commit `0fd5a90`) |
+| hand-off read-back (`make handoff`) | models within 5 ps of the netlist | func and shift models within 2.25 ps; within 2.40 ps at the lane's loads (handoff-07) | func and shift models within 3.42 ps, `apb_pwdata` hold 18.2 ps higher (listed); 17 chains of the STIL description match the scan shift simulation (handoff-07) |
 
-The own checks in the last three rows ran in the same clean `make signoff` (`make
-signoff-checks`). The IR maps in `doc/images` are drawn from lane-47 and tile-15 by
+The scan and four-state checks ran in the same clean `make signoff` (`make signoff-checks`); the
+flat timing check ran again in that build at commit `0fd5a90`, with each level's SPEF read with its
+coupling grounded, and gave the same figures. The IR maps in `doc/images` are drawn from lane-47 and tile-15 by
 `scripts/ir_maps.py` (`make ir-maps`).
 
 ![Lane VDD static drop on the virus run (lane-47): the bright squares are the tiles' terminals, where sign-off draws each tile's current](doc/images/ir_lane_VDD.png)
@@ -70,8 +74,8 @@ signoff-checks`). The IR maps in `doc/images` are drawn from lane-47 and tile-15
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/tile/`, `flow/lane/` | one Tcl script per layout stage, OpenROAD commands only; `flow/checks.mk` runs the own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | own checks: floorplan, SLVT share, IR estimate, breakdown and maps, clock reports, scan, four-state, flat timing, tile port arrivals, view comparison, hand-off comparisons and pin table, CI runner |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits; a `pending` file would list open items, and none is open |
+| `scripts/` | own checks: floorplan, SLVT share, IR estimate, breakdown and maps, clock reports, scan, four-state, flat timing, tile port arrivals, view comparison, hand-off comparisons, pin table and scan description, SPEF grounding, CI runner |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits; `*.virus.toml` (the default) and `*.typical.toml` give the power workload; a `pending` file would list open items, and none is open |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | plan (specification), interface, arithmetic, floorplans, design review, integration notes, IR maps |
 | `runs/` | run table and records; `signoff.csv` holds the figures of `tile-15` and `lane-47`, recorded by the clean `make signoff` of release 1.0 |
@@ -88,6 +92,7 @@ the tools named in `tools/README.rst`.
 | `make place-lane`, `make grt-lane` | lane from RTL to placement and global route |
 | `make signoff` | both levels to GDS, the sign-off command on each (tile, then lane), and the own checks (`make signoff-checks`: scan shift, four-state reset, flat timing in OpenSTA, IR maps, IR with the tiles at their landings); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, each read back and compared (`doc/integration.rst`) |
+| `make power-typical` | sign-off's power check with the typical workload on the built layouts, tile then lane |
 | `make final-lane gds-lane clock-lane` | the lane's stages up to `12_final`, its GDS and its own clock report; each stage saves its database under `build/lane` |
 | `make lane-pictures` | the routed lane's pictures in `doc/images` |
 
@@ -95,14 +100,22 @@ the tools named in `tools/README.rst`.
 
 ## Open items and limitations
 
-- The lane's timing models miss the whole netlist with SPEF on two port groups, so `make handoff`
-  ends with a failure: at SS the model's `frm_out` clock-to-output is 35.5 ps later than the
-  netlist's on the late edge and 25.0 ps later on the early one (optimistic for a next lane's
-  hold: 12.0 ps at FF), and its `apb_pwdata` hold 18.2 ps higher, on the safe side (runs
-  `handoff-03` and `handoff-04`, `runs/release-1.0.rst`). The `frm_out` difference comes
-  from the tile's models under the lane's load, the `apb_pwdata` one from the layout tool that
-  writes the lane's models. Models written by OpenSTA from the whole netlist instead matched the
-  late clock-to-output within 2.7 ps but missed every check by up to 51 ps, so they were not kept.
+- The lane's models ask for up to 18.2 ps more hold on `apb_pwdata` at SS (9.3 ps at FF) than
+  OpenSTA gives for the netlist. An `AO332` of the APB register file has two inputs on one net,
+  which the layout tool that writes the models times as switching together and OpenSTA times
+  one at a time; with joint inputs off the layout tool gives OpenSTA's figure
+  (`runs/handoff-05_models.rst`). The model's figure is the physical one and on the safe side.
+  `flow/handoff/allowances.txt` lists it with a bound, and the read-back fails beyond it. A timer
+  without joint inputs is optimistic for hold through such gates: 1,301 cells of each tile and
+  528 of the top have two inputs on one net. With joint inputs on and off the layout tool gives
+  the same worst hold at FF on the release layouts (tile +5.55 ps, lane +10.74 ps, as sign-off's),
+  so they do not move the signed-off figures (`runs/release-1.1.rst`).
+- The typical load draws 1.1% more than the virus in a tile (27.16 against 26.88 mW) and 0.6%
+  more in the lane, so the virus workload is not an upper bound on power; the IR targets at
+  1.25 times the virus power cover it (`runs/power-typical.rst`). IR drop at the typical load
+  was not run.
+- The STIL scan description has not been read by a test generator, and the TT models are not
+  read back.
 - The lane's VDD drop passes with 0.12% to spare (1.88% against 2.0%), at the middle of
   `u_tile2`, where sign-off draws each tile's current at 12 nodes. The 13th VDD strap over each
   tile (`runs/lane-46_middle_strap.rst`) was added for that node; with the tiles drawing at their
@@ -122,6 +135,5 @@ the tools named in `tools/README.rst`.
   -47 ps on the global routes, lane-44 and lane-46 routed after repair rounds and annealing.
 - The floorplan's IR estimate (`scripts/ir_estimate.py`) models the twelve M7 strap pairs over a
   tile and not the 13th VDD strap.
-- Power at a typical load has not been measured; sign-off runs the virus workload only.
 - In CI the lane's early sign-off reads a netlist synthesized with the tile as a black box, so
   the tile's paths are not judged there.
