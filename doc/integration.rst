@@ -320,7 +320,7 @@ carrier-to-signal ratio, ADC peaks at half of full scale, the bias loop tracking
 words), measured at TT by sign-off's own power check on the released layouts (``make
 power-typical``, ``runs/release-1.1.rst``). It draws 1.1% more than the virus in a tile and 0.6%
 more in the lane, so the virus is not an upper bound on the tile's power. The IR drop is judged at
-the virus power with the margin of 1.25 below, which covers it.
+the virus power times 1.25 (below), a margin that covers it.
 
 The plan's target is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus power,
 split into 0.4% for the tile and 2.0% for the lane's top. The two drops add, because the tile is
