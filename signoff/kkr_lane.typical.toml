@@ -3,7 +3,7 @@ name = "kkr_lane-typical"
 [power]
 workload = "+test=typical +seed=13"
 
-# Each tile counts with the power of the tile's own typical run, not the virus one.
+# Each tile counts with the power of the tile's own run of the same workload.
 [[macro]]
 name = "kkr_tile"
 lef = "build/tile/views/kkr_tile.lef"

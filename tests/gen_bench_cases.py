@@ -50,6 +50,7 @@ LEAD_IN = 48                 # identical vectors before the first accepted one c
 TAIL = 40                    # idle lines after the last valid vector
 LAND = 8                     # a change written at a mark is in force this many lines later
 IDLE = 520                   # idle lines after a mark, room for a few accesses
+WINDOW_LEAD = 40             # cycles from a stream's start to its power window
 
 
 def samples_per_tile():
@@ -271,26 +272,43 @@ def case_lines(name):
 
 # RUNS
 
+# Each sample is the complement of the one before it in the same position with one bit in 32
+# flipped at random, so every sample is uniform over the full scale and each bit changes on 31
+# cycles in 32. Without the flips the datapath would repeat every two cycles. The bias leaves 0101
+# in the intensity's fraction bits, which the normalizer shifts across the mantissa, and the NCO
+# word adds 0xAAAAA0 to the phase each cycle.
+VIRUS_BIAS = 0x00B
+VIRUS_FREQ = 0x055555
+VIRUS_FLIP = 1 / 32
+VIRUS_LINES = 2400
+
+
+def virus_samples(rng, lines):
+    samples = np.zeros((lines, N), dtype=np.int64)
+    samples[0] = rng.integers(0, 256, size=N)
+    weights = 1 << np.arange(8)
+    for line in range(1, lines):
+        flips = (rng.random((N, 8)) < VIRUS_FLIP) @ weights
+        samples[line] = (255 - samples[line - 1]) ^ flips
+    return samples
+
+
 def run_virus():
     script = Script("virus")
-    period = 128
-    freq = 0x29B000              # 32 * f * 128 is a whole number of turns
-    config = lane_config(freeze=True, bias=0x300, freq=freq)
+    config = lane_config(freeze=True, bias=VIRUS_BIAS, freq=VIRUS_FREQ)
     rng = np.random.default_rng(11)
-    base = rng.integers(0, 256, size=(period, N))
-    samples = np.concatenate([base, base])
-    stream = Stream("virus", config, samples, np.ones(2 * period, dtype=bool), period=period)
+    samples = virus_samples(rng, VIRUS_LINES)
+    stream = Stream("virus", config, samples, np.ones(VIRUS_LINES, dtype=bool))
 
     script.power_up(limit=40000)
-    script.configure(freeze=True, bias=0x300, freq=freq)
+    script.configure(freeze=True, bias=VIRUS_BIAS, freq=VIRUS_FREQ)
     script.segment(stream)
-    script.op("WAIT_CLK", a=400)
+    script.op("WAIT_CLK", a=300)
     script.op("WINDOW", a=0)
     script.trace_reads(4, 400)
-    script.op("WAIT_CLK", a=400)
+    script.op("WAIT_CLK", a=200)
     script.op("WINDOW", a=1)
-    script.read(BIAS_LIVE, 0x300)
-    script.op("STOP")
+    script.read(BIAS_LIVE, VIRUS_BIAS)
     script.op("DRAIN")
     script.op("END")
     return script
@@ -357,7 +375,9 @@ def run_typical():
 
 
 # Model scenarios in turn, each after a core reset as gen_vectors.py assumes.
-def run_model_cases(name, cases, limit):
+# The power window, where a run has one, lies inside the named case's stream, whose vectors come
+# every cycle, between its first two trace reads.
+def run_model_cases(name, cases, limit, window=None):
     script = Script(name)
     script.power_up(limit=limit)
     for index, case in enumerate(cases):
@@ -368,14 +388,21 @@ def run_model_cases(name, cases, limit):
         script.configure(freeze=bool(words[1]), loop_k=words[2], target=words[3], bias=words[4],
                          freq=words[5], written=written)
         script.model_case(case)
-        script.trace_reads(3, case_lines(case) // 4)
+        if case == window:
+            script.op("WAIT_CLK", a=WINDOW_LEAD)
+            script.op("WINDOW", a=0)
+            script.trace_reads(2, case_lines(case) // 4)
+            script.op("WINDOW", a=1)
+            script.trace_reads(1, case_lines(case) // 4)
+        else:
+            script.trace_reads(3, case_lines(case) // 4)
         script.op("DRAIN")
         script.read(BIAS_LIVE, flags=F_TRACE)
     return script
 
 
-def run_loop(name, cases):
-    script = run_model_cases(name, cases, limit=30000)
+def run_loop(name, cases, window=None):
+    script = run_model_cases(name, cases, limit=30000, window=window)
     script.op("END")
     return script
 
@@ -406,7 +433,8 @@ def run_gaps():
 
 
 def run_extremes():
-    script = run_model_cases("extremes", ["extremes", "impulse", "power_virus"], limit=30000)
+    script = run_model_cases("extremes", ["extremes", "impulse", "power_virus"], limit=30000,
+                             window="power_virus")
     # Bias just above and below the samples, so clamped and unclamped lanes sit side by side.
     rng = np.random.default_rng(31)
     config = lane_config(freeze=True, bias=0x7F8, freq=0x000800)
@@ -907,8 +935,8 @@ def run_bias_step():
 def build():
     return [
         run_virus(),
-        run_loop("loop_k0", ["loop_k4", "target_min"]),
-        run_loop("loop_k7", ["loop_k11", "target_max"]),
+        run_loop("loop_k0", ["loop_k4", "target_min"], window="loop_k4"),
+        run_loop("loop_k7", ["loop_k11", "target_max"], window="target_max"),
         run_gaps(),
         run_extremes(),
         run_apb(),

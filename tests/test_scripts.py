@@ -273,3 +273,87 @@ def test_spef_ground_fails_on_a_net_without_end():
     bad = SPEF_NETS.replace("*END\n\n*D_NET *2", "\n*D_NET *2", 1)
     with pytest.raises(spef_ground.SpefError, match="has no \\*END"):
         list(spef_ground.ground(bad.splitlines(keepends=True), {}))
+
+
+# POWER BREAKDOWN
+def instance_table(path, rows):
+    lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+    for instance, cell, internal, switching, leakage in rows:
+        lines.append(f"{instance}\t{cell}\t{internal}\t{switching}\t{leakage}\t{internal + switching + leakage}")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_power_breakdown_groups_cells_and_counts_blocks(tmp_path):
+    breakdown = load("power_breakdown")
+    tile = instance_table(tmp_path / "tile.tsv", [
+        ("clkbuf_leaf_3_clk", "BUFx4_ASAP7_75t_R", 1e-4, 2e-4, 0.0),
+        ("u_window.u_icg", "ICGx1_ASAP7_75t_R", 1e-4, 0.0, 0.0),
+        ("hold12", "HB1xp67_ASAP7_75t_R", 1e-5, 1e-5, 0.0),
+        ("rebuffer7", "BUFx2_ASAP7_75t_R", 2e-5, 2e-5, 0.0),
+        ("u_pass_through.frm_stage_west[3]$_DFF_P_", "DFFHQNx1_ASAP7_75t_R", 3e-5, 1e-5, 0.0),
+        ("g_fir[1].u_hilbert.t0_q[2]$_DFF_P_", "SDFHx1_ASAP7_75t_R", 4e-5, 1e-5, 1e-6),
+        ("g_fir[1].u_hilbert._123_", "XOR2x2_ASAP7_75t_L", 0.0, 5e-5, 0.0),
+        ("FILLER_0_1", "FILLER_ASAP7_75t_R", 0.0, 0.0, 0.0),
+    ])
+    lane = instance_table(tmp_path / "lane.tsv", [
+        ("u_tile0", "kkr_tile", 0.0, 0.0, 0.0),
+        ("u_tile1", "kkr_tile", 0.0, 0.0, 0.0),
+        ("u_decimator._5_", "NAND2xp5_ASAP7_75t_R", 1e-4, 0.0, 0.0),
+    ])
+    result = breakdown.summarize(lane, {"kkr_tile": tile})
+    tile_groups = result["blocks"]["kkr_tile"]["groups_mw"]
+    assert tile_groups["clock network"] == pytest.approx(0.4)
+    assert tile_groups["hold cells"] == pytest.approx(0.02)
+    assert tile_groups["repeaters and buffers"] == pytest.approx(0.04)
+    assert tile_groups["pass-through"] == pytest.approx(0.04)
+    assert tile_groups["flop internal"] == pytest.approx(0.04)
+    assert tile_groups["datapath logic"] == pytest.approx(0.061)
+    assert result["own_mw"] == pytest.approx(0.1)
+    assert result["total_mw"] == pytest.approx(0.1 + 2 * 0.601)
+    assert result["blocks"]["kkr_tile"]["instances"] == 2
+    assert breakdown.summarize(tile, {})["units_mw"]["g_fir"] == pytest.approx(0.101)
+
+
+def test_power_breakdown_fails_on_a_block_without_power(tmp_path):
+    breakdown = load("power_breakdown")
+    lane = instance_table(tmp_path / "lane.tsv", [("u_tile0", "kkr_tile", 0.0, 0.0, 0.0)])
+    with pytest.raises(SystemExit, match="no power here"):
+        breakdown.summarize(lane, {})
+
+
+def test_power_breakdown_fails_on_a_line_it_cannot_read(tmp_path):
+    breakdown = load("power_breakdown")
+    path = instance_table(tmp_path / "tile.tsv", [("hold1", "HB1xp67_ASAP7_75t_R", 1e-5, 0.0, 0.0)])
+    path.write_text(path.read_text() + "broken line\n")
+    with pytest.raises(SystemExit, match="cannot read"):
+        breakdown.summarize(path, {})
+
+
+# POWER BOUND
+def power_run(path, power_mw):
+    path.mkdir()
+    (path / "report.json").write_text(f'{{"figures": {{"power_mw": {power_mw}}}}}')
+    return str(path)
+
+
+def test_power_bound_passes_when_the_virus_is_highest(tmp_path, capsys):
+    bound = load("power_bound")
+    virus = power_run(tmp_path / "virus", 28.0)
+    assert bound.main(["--virus", virus, power_run(tmp_path / "typical", 27.2)]) == 0
+    assert "power bound PASS" in capsys.readouterr().out
+
+
+def test_power_bound_fails_when_a_workload_draws_more(tmp_path, capsys):
+    bound = load("power_bound")
+    virus = power_run(tmp_path / "virus", 26.9)
+    assert bound.main(["--virus", virus, power_run(tmp_path / "typical", 27.2)]) == 1
+    assert "typical above the virus" in capsys.readouterr().out
+
+
+def test_power_bound_fails_on_a_run_without_power(tmp_path):
+    bound = load("power_bound")
+    virus = power_run(tmp_path / "virus", 26.9)
+    (tmp_path / "empty").mkdir()
+    with pytest.raises(SystemExit, match="no report.json"):
+        bound.main(["--virus", virus, str(tmp_path / "empty")])

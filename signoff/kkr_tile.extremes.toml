@@ -1,0 +1,4 @@
+name = "kkr_tile-extremes"
+
+[power]
+workload = "+test=extremes +seed=5"
