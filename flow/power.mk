@@ -30,7 +30,7 @@ POWER_TILE_COUNTED = import json, sys; \
 
 define power_workload
 power-$(1):
-	$$(call power_run,signoff/$(TILE).toml,$(1),$(POWER_TILE_CHECKS),build/signoff/$(TILE)_$(1))
+	$$(call power_run,signoff/$(TILE).toml,$(1),$$(POWER_TILE_CHECKS),build/signoff/$(TILE)_$(1))
 	$$(call power_run,signoff/$(LANE).toml,$(1),power,build/signoff/$(LANE)_$(1))
 	$$(PYTHON) -c '$$(POWER_TILE_COUNTED)' build/signoff/$(TILE)_$(1)/report.json build/signoff/$(LANE)_$(1).out
 
