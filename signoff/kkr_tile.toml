@@ -124,6 +124,18 @@ VDD = [
     ["M6", 58.158, 50.577],
     ["M6", 58.158, 55.977],
     ["M6", 58.158, 61.377],
+    ["M6", 62.676, 1.977],
+    ["M6", 62.676, 7.377],
+    ["M6", 62.676, 12.777],
+    ["M6", 62.676, 18.177],
+    ["M6", 62.676, 23.577],
+    ["M6", 62.676, 28.977],
+    ["M6", 62.676, 34.377],
+    ["M6", 62.676, 39.777],
+    ["M6", 62.676, 45.177],
+    ["M6", 62.676, 50.577],
+    ["M6", 62.676, 55.977],
+    ["M6", 62.676, 61.377],
     ["M6", 64.764, 1.977],
     ["M6", 64.764, 7.377],
     ["M6", 64.764, 12.777],

@@ -78,13 +78,13 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
 
-# THE TILES' MIDDLE VDD STRAP
-# The extra VDD strap of m7_landings.tcl runs over each tile alone, so that the bands' rows under
+# THE TILES' MIDDLE VDD STRAPS
+# The extra VDD straps of m7_landings.tcl run over each tile alone, so that the bands' rows under
 # the tiles' pin fields keep their tracks (a strap over the whole core height left a track of
 # overflow in the south band under u_tile2's pins). A macro grid with a strap of its own no longer
-# joins the tile's pins to the core's M7, so the strap is drawn here: an M7 box over the tile and,
-# at every via of the paired VDD strap west of it inside the tile (to the tile's M6 pins and to
-# the M8 straps), the same via moved east.
+# joins the tile's pins to the core's M7, so each strap is drawn here: an M7 box over the tile and,
+# at every via of the nearest regular VDD strap west of it inside the tile (to the tile's M6 pins
+# and to the M8 straps), the same via moved east.
 proc via_layers {box} {
     set via [$box getBlockVia]
     if {$via eq "NULL"} {
@@ -94,47 +94,50 @@ proc via_layers {box} {
 }
 set vdd_wire [lindex [[[block] findNet VDD] getSWires] 0]
 set m7_layer [[ord::get_db_tech] findLayer M7]
-set reference_vdd [lindex $m7_vdd [expr {[lsearch -exact $m7_vdd $m7_centre_vdd] - 1}]]
-set shift [expr {[microns $m7_centre_vdd] - [microns $reference_vdd]}]
 set half_width [expr {[microns $m7_width] / 2}]
-foreach entry $row {
-    lassign $entry index inst
-    set outline [$inst getBBox]
-    set reference_x [expr {[$outline xMin] + [microns $reference_vdd]}]
-    set copies {}
-    foreach swire [[[block] findNet VDD] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} continue
-            if {([$box xMin] + [$box xMax]) / 2 != $reference_x} continue
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$y < [$outline yMin] || $y > [$outline yMax]} continue
-            lassign [via_layers $box] via layers
-            lassign [$box getViaXY] vx vy
-            lappend copies [list $via $layers [expr {$vx + $shift}] $vy [$box yMin] [$box yMax]]
+set regular_vdd [lmap value $m7_vdd {expr {$value in $m7_middle_vdd ? [continue] : $value}}]
+foreach middle_vdd $m7_middle_vdd {
+    set reference_vdd [lindex [lmap value $regular_vdd {expr {$value < $middle_vdd ? $value : [continue]}}] end]
+    set shift [expr {[microns $middle_vdd] - [microns $reference_vdd]}]
+    foreach entry $row {
+        lassign $entry index inst
+        set outline [$inst getBBox]
+        set reference_x [expr {[$outline xMin] + [microns $reference_vdd]}]
+        set copies {}
+        foreach swire [[[block] findNet VDD] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                if {([$box xMin] + [$box xMax]) / 2 != $reference_x} continue
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$y < [$outline yMin] || $y > [$outline yMax]} continue
+                lassign [via_layers $box] via layers
+                lassign [$box getViaXY] vx vy
+                lappend copies [list $via $layers [expr {$vx + $shift}] $vy [$box yMin] [$box yMax]]
+            }
         }
-    }
-    set counts [dict create M6-M7 0 M7-M8 0]
-    set low [$outline yMin]
-    set high [$outline yMax]
-    foreach copy $copies {
-        lassign $copy via layers x y bottom top
-        if {![dict exists $counts $layers]} {
-            error "tile $index: a $layers via on the VDD strap at $reference_vdd um"
+        set counts [dict create M6-M7 0 M7-M8 0]
+        set low [$outline yMin]
+        set high [$outline yMax]
+        foreach copy $copies {
+            lassign $copy via layers x y bottom top
+            if {![dict exists $counts $layers]} {
+                error "tile $index: a $layers via on the VDD strap at $reference_vdd um"
+            }
+            dict incr counts $layers
+            set low [expr {min($low, $bottom)}]
+            set high [expr {max($high, $top)}]
         }
-        dict incr counts $layers
-        set low [expr {min($low, $bottom)}]
-        set high [expr {max($high, $top)}]
+        if {[dict get $counts M6-M7] != 12 || [dict get $counts M7-M8] == 0} {
+            error "tile $index: the VDD strap at $reference_vdd um has vias $counts, not 12 to M6 and some to M8"
+        }
+        set x [expr {$reference_x + $shift}]
+        odb::dbSBox_create $vdd_wire $m7_layer [expr {$x - $half_width}] $low [expr {$x + $half_width}] $high STRIPE
+        foreach copy $copies {
+            lassign $copy via layers x y
+            odb::dbSBox_create $vdd_wire $via $x $y STRIPE
+        }
+        puts "tile $index: middle VDD strap at $middle_vdd um with vias $counts"
     }
-    if {[dict get $counts M6-M7] != 12 || [dict get $counts M7-M8] == 0} {
-        error "tile $index: the VDD strap at $reference_vdd um has vias $counts, not 12 to M6 and some to M8"
-    }
-    set x [expr {$reference_x + $shift}]
-    odb::dbSBox_create $vdd_wire $m7_layer [expr {$x - $half_width}] $low [expr {$x + $half_width}] $high STRIPE
-    foreach copy $copies {
-        lassign $copy via layers x y
-        odb::dbSBox_create $vdd_wire $via $x $y STRIPE
-    }
-    puts "tile $index: middle VDD strap at $m7_centre_vdd um with vias $counts"
 }
 
 # LANDINGS AS BUILT
