@@ -341,7 +341,58 @@ Power virus
 The power virus is the testbench run ``test=virus``: full-scale random samples with the bias
 frozen, an alternating pattern on the pass-through bus, and every tile busy every cycle. It is
 also the sustained workload that measures throughput (``FIGURE samples_in_per_cycle`` and
-``FIGURE samples_out_per_cycle``) and gives the activity for power at both levels.
+``FIGURE samples_out_per_cycle``) and gives the activity for power and IR drop at both levels. It
+must draw at least as much as every other workload that keeps the tiles busy, so what the
+definition leaves open is chosen for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+   * - samples
+     - each sample the complement of the one before it in the same position, with each bit
+       flipped at random with probability 1/32, so every sample is uniform over 0 to 255 and each
+       input bit changes on 31 cycles in 32
+   * - vectors
+     - 2,400, one every cycle, none repeated
+   * - ``BIAS``
+     - 0x00B (0.6875 counts), ``FREEZE`` set
+   * - ``NCO_FREQ``
+     - 0x055555, a phase step of 0xAAAAA0 a cycle
+   * - ``TARGET``, ``LOOP_K``
+     - reset values
+   * - ``frm_in``
+     - alternating pattern
+   * - power window
+     - 1,899 cycles, from 300 cycles after the first vector
+
+We chose these values as follows.
+
+* Samples drive every later stage, so their bits should change as often as the definition lets
+  them. With independent samples each bit changes on half the cycles. Complementing each sample
+  changes every bit every cycle, but the datapath then repeats with a period of two cycles, and a
+  node that holds the same value in both never toggles. A few random flips keep the stream
+  random. At TT the tile drew 27.71 mW with independent samples, 28.08 mW with plain complements
+  and 28.78 mW with a flip probability of 1/32, the most of the five probabilities measured.
+* A frozen bias of 0x300 put every sample below 48 counts at the intensity floor, a fifth of
+  them, where the logarithm and square root stand still. At 0x00B only the values 0 and 1 are
+  clamped. The bias's fraction bits also stay in the intensity (0101 after 16x - 0x00B), and the
+  normalizer shifts them into the mantissa by the leading-one position, so the segment offsets
+  into the quadratic evaluators change with every sample. A bias of 0 leaves zeros there. The
+  tile's logarithm and square root drew 3.21 mW with a bias of 0 and 3.81 mW with 0x00B.
+* The NCO adds 32 times ``NCO_FREQ`` to the base phase each cycle, and each lane phase bit changes
+  at a rate set by the bits of that step below it. The old word 0x29B000 left the low 12 bits of
+  every phase still. A step of alternating ones and zeros changes each bit from bit 5 up on two
+  cycles in three: 10.6 of the 16 phase bits that theta reads change per lane and cycle, against
+  4.5 for 0x29B000 and 8.1 for an odd word such as 0x9E3779. It added 0.22 mW to a tile.
+* The FIR, sine and cosine, field multiply, exchange and decimator work on the log-amplitude and
+  phase that the stages above produce, so their activity follows from the samples. The bias loop
+  forms its error every cycle even when frozen, so ``TARGET`` only offsets that sum. Nothing in
+  the registers gates the datapath, so the remaining APB settings stay at reset.
+
+``runs/power-virus.rst`` lists the candidates measured, and ``make power-workloads`` checks the
+virus against every other workload (below).
 
 Typical workload
 ----------------
@@ -386,6 +437,35 @@ of the received power on the tone than that.
 The run passes when every field output equals the model's, each ``BIAS_LIVE`` read during the
 stream is a bias that the model's accumulator held in the 300 cycles before it, the read after
 the stream equals the model's last bias, and ``frm_out`` repeats ``frm_in``.
+
+Workloads against the virus
+---------------------------
+
+``make power-workloads`` runs sign-off's power check at TT at both levels with each bench run that
+keeps every tile busy through a power window, and fails if one of them draws more than the virus
+run of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+   * - ``typical``
+     - the typical workload above
+   * - ``extremes``
+     - its ``power_virus`` scenario: 300 vectors of independent full-scale samples, bias 0x300
+       frozen, ``NCO_FREQ`` 0x0A3D71. The run's other stretches hold constant or clamped samples.
+   * - ``loop_k0``
+     - its ``loop_k4`` scenario: samples stepping from 80 to 140 counts with a spread of 20, the
+       loop tracking
+   * - ``loop_k7``
+     - its ``target_max`` scenario: independent full-scale samples, the loop tracking from 0xC00
+
+The other runs are not measured. ``gaps`` has idle lines by design, ``apb``, ``handshake_core`` and
+``handshake_apb`` stream at most 80 vectors between register accesses, and ``reset_core``,
+``reset_mixed`` and ``freeze_resume`` break their streams with core resets, freezes and
+configuration writes. ``bias_step`` keeps the tiles busy with one vector repeated every cycle, so
+only the bias steps switch the datapath, and we judged it far below the others without a run.
 
 Targets and how each is checked
 -------------------------------
