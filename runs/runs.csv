@@ -65,3 +65,5 @@ tile-15,tile,sign-off,37.4,0.0,5.5,0,0,4630.6,29497,0.0,clean make signoff SIGNO
 lane-47,lane,sign-off,18.7,0.0,10.7,0,0,6299.6,45129,0.0,clean make signoff SIGNOFF_FLAGS=--record of commit 4431f25 (release 1.0); same 12_final.def as lane-46; SIGNOFF PASS (28 passed); hold SS/TT/FF +31.4/+20.9/+10.7; IR VDD 1.88% VSS 1.47%; 271.8 mW; skew 45.6 ps; port skew 19.4 ps; own checks PASS
 tile-16,tile,sign-off,37.4,0.0,5.5,0,0,4630.6,29497,0.0,signoff run --release of commit 0fd5a90 (release 1.1) on the build of tile-15 from a clean clone beside the locked limits; SIGNOFF PASS (28 passed; lock included); same figures as tile-15
 lane-48,lane,sign-off,18.7,0.0,10.7,0,0,6299.6,45129,0.0,signoff run --release of commit 0fd5a90 (release 1.1) on the build of lane-47 from a clean clone beside the locked limits; SIGNOFF PASS (30 passed; lock included); same figures as lane-47; tiles counted with tile-15's 26.88 mW
+tile-17,tile,sign-off,n/a,n/a,n/a,0,0,4630.6,29497,0.0,"signoff run --only power,lvs,ir of the tile-15 layout at commit 681ecb6 on the new virus; IR fed at 168 VDD landings; all three pass; VDD 0.289% VSS 0.342%; 28.78 mW"
+lane-49,lane,routed,20.0,0.0,11.4,0,0,6358.2,46217,0.0,"release 1.1 lane (lane-46 flow) with a second middle VDD strap over each tile (commit 69e15cd); route stage annealed one track; sign-off --only power,ir: VDD 1.755% VSS 1.571% at 290.02 mW; --only slack,clocks pass (hold SS/TT/FF +32.5/+20.5/+11.4; skew 54.8 ps); ir-landings 1.61%/1.42%"

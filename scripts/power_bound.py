@@ -28,7 +28,7 @@ def main(argv=None):
     for run in args.runs:
         value = power_mw(run)
         margin = 100.0 * (virus - value) / virus
-        print(f"{Path(run).name}: {value:.3f} mW, virus {margin:+.1f}% above")
+        print(f"{Path(run).name}: {value:.3f} mW, {margin:.1f}% below the virus")
         if value > virus:
             over.append(Path(run).name)
     if over:

@@ -128,11 +128,11 @@ lane-pictures: $(LANE_BUILD)/reports/routed.png $(LANE_BUILD)/reports/routed_mid
 
 # IR ESTIMATE
 # Before placement, from the grid's settings and the tile's supply pins, at the virus power that
-# sign-off measured (tile-14, lane-44). The tiles draw at their landings as in silicon; sign-off
+# sign-off measured on the release 1.1 layouts (power-02). The tiles draw at their landings as in silicon; sign-off
 # draws them in the middle of their M6 pins (--tile-current centre). Without a sign-off run's
 # placed power (--top-power) the bands read low.
-LANE_TILE_MW ?= 26.88
-LANE_TOP_MW ?= 55.7
+LANE_TILE_MW ?= 28.78
+LANE_TOP_MW ?= 60.7
 
 $(LANE_BUILD)/reports/ir_estimate.json: scripts/ir_estimate.py $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/m7_landings.tcl $(LANE_TILE_LEF)
 	mkdir -p $(LANE_BUILD)/reports

@@ -22,6 +22,15 @@ stand-alone SDC. Typical-load power is measured beside the virus power. `runs/re
 says what changed since 1.0; one read-back difference is listed rather than matched (below). The
 RTL is frozen (`runs/rtl-freeze.rst`).
 
+**Since release 1.1:** the power virus was redefined to bound every workload (`doc/plan.rst`,
+"Power virus"; `runs/power-virus.rst`). On the release 1.1 layouts it draws 28.78 mW a tile and
+290.9 mW in the lane at TT, 5.6% and 6.0% above the typical load, and `make power-workloads` checks
+it against every bench run that keeps the tiles busy. At that power the lane's VDD drop read 2.013%,
+so each tile now has a second VDD strap at its middle (lane-49, the release 1.1 lane with that
+grid change), where sign-off's IR check passes at 1.755%. Power and area recovery towards
+release 1.2 is under way; the figures below are those of release 1.1 except where a row names a
+later run.
+
 ## Targets and measured results
 
 Each figure names the run that gave it (`runs/runs.csv` and the records beside it). `tile-15` and
@@ -37,13 +46,13 @@ flow's own reports were read. The figures are sign-off's own unless a script is 
 | shift mode, 10 ns | slack >= 0 | setup +3,224 ps, hold +5.5 ps (tile-15) | setup +347.8 ps, hold +10.7 ps (lane-47) |
 | clock skew, insertion at SS | bounded | 14.3 ps, 225 ps (tile-15) | sign-off 45.6 ps, 565.5 ps (lane-47); own clock report 37.7 ps, 540.2 ps mean on the top's registers, the tiles' registers 1.4 ps before to 20.5 ps after that mean (lane-46) |
 | ports near the mean clock arrival | within 47 ps | 6.1 ps (tile-15) | 19.4 ps (lane-47) |
-| IR drop at virus power | tile 0.4%, top 2.0% | 0.288% VDD, 0.337% VSS (tile-15) | 1.88% VDD at the middle of `u_tile2`, 1.44% at the worst cell of the bands; 1.47% VSS (lane-47); with the tiles drawing at their landings 1.51% VDD, 1.41% VSS (`make ir-landings`, lane-47) |
-| virus power | | 26.9 mW a tile (tile-15) | 271.8 mW: 8 tiles at 26.9 mW and the top's own cells at 56.8 mW (lane-47) |
-| typical power at TT (`make power-typical`) | | 27.16 mW a tile (typical-02) | 273.4 mW: 8 tiles at 27.16 mW and the top's own cells at 56.1 mW (typical-02) |
+| IR drop at virus power | tile 0.4%, top 2.0% | 0.289% VDD, 0.342% VSS at 28.78 mW, fed at 168 VDD landings (tile-17, the tile-15 layout) | 1.755% VDD at the middle of `u_tile2`, 1.571% VSS at 290.0 mW (lane-49); with the tiles drawing at their landings 1.61% VDD, 1.42% VSS (`make ir-landings`, lane-49) |
+| virus power at TT | | 28.78 mW a tile (power-02, tile-17) | 290.0 mW: 8 tiles at 28.78 mW and the top's own cells at 59.8 mW (lane-49); 290.9 mW on the lane-47 layout (power-02) |
+| other workloads at TT (`make power-workloads`) | at most the virus | typical 27.16, extremes 26.86, loop_k0 26.37, loop_k7 26.63 mW (power-02) | typical 273.4, extremes 272.6, loop_k0 262.1, loop_k7 266.8 mW, each at least 6.0% below the virus (power-02) |
 | routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-15) | 0 overflow before detailed routing, 0 router violations, DRC and LVS pass (lane-46, lane-47) |
 | signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-15) | M2-M7 (lane-47) |
 | throughput | 8*S in, 4*S out per cycle | | 32 in, 16 out per cycle (bench `test=virus`, lane-47) |
-| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 29,497 final | 23,656 synthesized, 45,129 final with repeaters and 4,901 hold cells (lane-47); 231,254 over both levels |
+| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 29,497 final | 23,656 synthesized, 45,129 final with repeaters and 4,901 hold cells (lane-47). Over both levels, sign-off's `all_levels_cells` of 231,254 counts the logic cells of the synthesized netlists (8 x 25,951 + 23,646); the final netlists place 8 x 29,497 + 45,129 = 281,105 cells with fill and taps left out, 25% over the planned 224,000 (tile-15, lane-47) |
 | SLVT share (`scripts/slvt_share.py`) | at most 25% | 0% | 0% |
 | utilization | tile 50% of its core | 60% of the tile's core by cell area (tile-15) | 44.1% of the core with the tiles; the bands' cells 6,300 um2 beside 64,964 um2 of tiles in 162,137 um2 (lane-47) |
 | tile outline, aspect | 2:1 at 50% | 127.44 x 63.72 um (2.0:1) | die 1100 x 150 um (7.3:1) |
@@ -75,7 +84,7 @@ coupling grounded, and gave the same figures. The IR maps in `doc/images` are dr
 | `flow/tile/`, `flow/lane/` | one Tcl script per layout stage, OpenROAD commands only; `flow/checks.mk` runs the own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | own checks: floorplan, SLVT share, IR estimate, breakdown and maps, clock reports, scan, four-state, flat timing, tile port arrivals, view comparison, hand-off comparisons, pin table and scan description, SPEF grounding, CI runner |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits; `*.virus.toml` (the default) and `*.typical.toml` give the power workload; a `pending` file would list open items, and none is open |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits; `*.virus.toml` (the default) and the other `*.WORKLOAD.toml` give the power workload; a `pending` file would list open items, and none is open |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | plan (specification), interface, arithmetic, floorplans, design review, integration notes, IR maps |
 | `runs/` | run table and records; `signoff.csv` holds the figures of `tile-15` and `lane-47`, recorded by the clean `make signoff` of release 1.0 |
@@ -92,7 +101,7 @@ the tools named in `tools/README.rst`.
 | `make place-lane`, `make grt-lane` | lane from RTL to placement and global route |
 | `make signoff` | both levels to GDS, the sign-off command on each (tile, then lane), and the own checks (`make signoff-checks`: scan shift, four-state reset, flat timing in OpenSTA, IR maps, IR with the tiles at their landings); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, each read back and compared (`doc/integration.rst`) |
-| `make power-typical` | sign-off's power check with the typical workload on the built layouts, tile then lane |
+| `make power-workloads` | sign-off's power check with each workload that keeps the tiles busy (`make power-typical` and the like for one), tile then lane, and `scripts/power_bound.py` against the sign-off runs' virus power |
 | `make final-lane gds-lane clock-lane` | the lane's stages up to `12_final`, its GDS and its own clock report; each stage saves its database under `build/lane` |
 | `make lane-pictures` | the routed lane's pictures in `doc/images` |
 
@@ -110,16 +119,14 @@ the tools named in `tools/README.rst`.
   528 of the top have two inputs on one net. With joint inputs on and off the layout tool gives
   the same worst hold at FF on the release layouts (tile +5.55 ps, lane +10.74 ps, as sign-off's),
   so they do not move the signed-off figures (`runs/release-1.1.rst`).
-- The typical load draws 1.1% more than the virus in a tile (27.16 against 26.88 mW) and 0.6%
-  more in the lane, so the virus workload is not an upper bound on power; the IR targets at
-  1.25 times the virus power cover it (`runs/power-typical.rst`). IR drop at the typical load
-  was not run.
+- IR drop at the typical load was not run; the virus now bounds its power by 5.6% in a tile.
 - The STIL scan description has not been read by a test generator, and the TT models are not
   read back.
-- The lane's VDD drop passes with 0.12% to spare (1.88% against 2.0%), at the middle of
-  `u_tile2`, where sign-off draws each tile's current at 12 nodes. The 13th VDD strap over each
-  tile (`runs/lane-46_middle_strap.rst`) was added for that node; with the tiles drawing at their
-  landings the top reads 1.51%.
+- The lane's VDD drop passes with 0.25% to spare (1.755% against 2.0% on lane-49), at the middle
+  of `u_tile2`, where sign-off draws each tile's current at 12 nodes. Two VDD straps over each
+  tile, 0.5 um to either side of its middle VSS strap, feed that point
+  (`runs/lane-46_middle_strap.rst`, `runs/power-virus.rst`); with the tiles drawing at their
+  landings the top reads 1.61%.
 - Hold cells: the top holds 4,901 (lane-47) and each tile 1,727. Hold at SS binds, with 5% OCV on
   clock paths of 540 ps in the top and 228 ps in the tile. A hold budget of 15 ps at the tile's
   inputs, taken from their real drivers, saved 17% of the tile's but broke the specification's
