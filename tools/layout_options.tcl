@@ -20,3 +20,20 @@ proc repair_on_routes {setup_margin hold_margin extraction_rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $extraction_rules]
 }
+
+# Estimates that foretell the extraction with these rules. A later set_wire_rc or set_layer_rc
+# ends them, and a new call brings them back.
+proc estimates_by_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+# Routing layers of single nets, a range such as M4-M7, which estimates, repairs and the routers
+# keep to as far as they can, and which the nets behind new buffers take over. An empty range
+# gives the nets every signal layer again.
+proc net_layers {nets layers} {
+    if {$layers eq ""} {
+        set_net_routing -reset $nets
+    } else {
+        set_net_routing -layers $layers $nets
+    }
+}
