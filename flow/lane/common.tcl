@@ -1,7 +1,6 @@
 source flow/lane/settings.tcl
 source flow/lane/m7_landings.tcl
 source tools/layout_options.tcl
-set_thread_count $threads
 
 # SESSION
 proc read_cells {} {
@@ -22,6 +21,7 @@ proc open_stage {} {
 
 # Setup at SS and hold at SS and FF, each corner with its own cells and tile view.
 proc open_corners {corners} {
+    set ::timing_corners $corners
     define_corners {*}$corners
     read_lef $::tech_lef
     foreach lef $::env(LANE_LEFS) {
@@ -36,17 +36,111 @@ proc open_corners {corners} {
     read_constraints
 }
 
-proc wire_models {} {
+proc wire_models {{long_nets up}} {
     set_dont_use $::env(LANE_DONT_USE)
-    # The platform's average wire. Global routing leaves about 40% of the length of the bands'
-    # long nets on M1 to M3, so an estimate on the upper layers alone is far too fast.
+    # Estimates follow the extraction rules, on the layers that each net is given.
+    # On the platform's average wire alone, placement read wire capacitance 15% under the final
+    # extraction and global routes 15% over it, so repair buffered on placement for a wire that
+    # was too fast and again on the routes for one that was too slow. With the rules both come
+    # within 5% of it (lane-46 nets over 50 um).
     source $::rc_script
+    estimates_by_rules $::extraction_rules
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     no_noise_cures
     # A free site on each side of every cell, which each session must set again: without it the
     # tree's and repair's legalization packed 3,000 hold buffers, and global routing overflowed on
     # a gcell edge whose capacity their pins had cut to a third (lane-33).
     set_placement_padding -global -left $::cell_padding -right $::cell_padding
+    if {$long_nets eq "up"} {
+        long_nets_up
+    } else {
+        long_nets_free
+    }
+}
+
+# LONG NETS
+# Through placement and the tree, a net whose pins span more than long_net_span is given M4 and
+# above, where the wire has a third to a half of the resistance of M2 and M3, so that the
+# estimates price it there and repair buffers it for that wire. The router, which chooses
+# layers by their resistance, puts most such wire there by itself. Held to these layers on the
+# routes too, the long nets crowded M4 and M6 over the band's top rows, at the tiles' pin
+# fields, and detailed routing ended with 102,033 violations, so every stage from the global
+# route on frees them (wire_models free). A net that has become short again goes back to every
+# signal layer. Nets of the clock trees keep their own layers. Nothing is changed while most
+# cells are still unplaced.
+proc clock_nets {} {
+    set found {}
+    set queue {}
+    foreach port {clk pclk} {
+        set bterm [[block] findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc long_nets_free {} {
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
+        }
+    }
+    net_layers [get_nets $nets] {}
+}
+
+proc long_nets_up {} {
+    set cells 0
+    set placed 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        incr cells
+        if {[$inst isPlaced]} {
+            incr placed
+        }
+    }
+    if {2 * $placed < $cells} {
+        return 0
+    }
+    set clocks [clock_nets]
+    set reach [microns $::long_net_span]
+    set long {}
+    set short {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $clocks $net]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] > $reach} {
+            lappend long [$net getName]
+        } else {
+            lappend short [$net getName]
+        }
+    }
+    if {[llength $short]} {
+        net_layers [get_nets $short] {}
+    }
+    if {[llength $long]} {
+        net_layers [get_nets $long] $::long_net_layers
+    }
+    puts "nets over $::long_net_span um on $::long_net_layers: [llength $long]"
+    return [llength $long]
 }
 
 proc block {} {
@@ -100,13 +194,86 @@ proc read_constraints {} {
             return $found
         }]
     }
+    set ::sign_off_edges {}
+    rename set_output_delay sdc_set_output_delay
+    proc set_output_delay {args} {
+        output_delay_at_sign_off_edge {*}$args
+    }
     set failed [catch {read_sdc $::env(LANE_SDC)} message]
+    rename set_output_delay {}
+    rename sdc_set_output_delay set_output_delay
     foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         rename $query {}
         rename strict_$query $query
     }
     if {$failed} {
         error "reading $::env(LANE_SDC): $message"
+    }
+}
+
+# OUTPUT BUDGETS AT SIGN-OFF'S EDGE
+# Behind the tree an output's budget counts from the reference pin that the SDC picks near the
+# mean arrival. Sign-off takes that pin's late arrival for setup and its early arrival for hold,
+# in one session for each corner. The layout tool takes the early arrival for setup and the late
+# one for hold, and adds reconvergence credit, which read the lane's outputs 36 to 71 ps tighter
+# than sign-off on the released layout (lane-46), so the repairs padded and buffered outputs
+# that sign-off passes. Here such a delay is set against the clock's own edge instead, moved by
+# sign-off's edge at the corner where the check binds: the late arrival at the slow corner for
+# setup and the early arrival at the fast corner for hold, each at the register nearest that
+# corner's mean. The corners are given slow first. The other corners then read setup up to the
+# difference of the corners' edges looser, and hold likewise; on the lane their output checks
+# hold 100 ps and more beyond the binding ones. Inputs count from the same edges in both tools
+# and are left as the SDC sets them.
+proc clock_edges {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin] in $corner"
+    }
+    return [list $early $late]
+}
+
+proc sign_off_edge {clock side} {
+    if {![dict exists $::sign_off_edges $clock]} {
+        set corners [expr {[info exists ::timing_corners] ? $::timing_corners : [list [[lindex [sta::scenes] 0] name]]}]
+        set pins [register_clock_pins $clock]
+        if {![llength $pins]} {
+            error "no register on $clock to take the output budgets from"
+        }
+        set edges {}
+        foreach corner [list [lindex $corners 0] [lindex $corners end]] role {max min} {
+            set arrivals {}
+            foreach pin $pins {
+                lassign [clock_edges $pin $clock $corner] early late
+                lappend arrivals [list $pin $early $late [expr {($early + $late) / 2}]]
+            }
+            set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 3}]] / [llength $arrivals]}]
+            set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 3] - $mean)}] {*}$entry}]] 0]
+            lassign $nearest offset pin early late
+            dict set edges $role [expr {$role eq "max" ? $late : $early}]
+            puts [format "%s output budgets, %s: %s at %s, early %.1f late %.1f ps" $clock $role \
+                [get_full_name $pin] $corner $early $late]
+        }
+        dict set ::sign_off_edges $clock $edges
+    }
+    return [dict get $::sign_off_edges $clock $side]
+}
+
+proc output_delay_at_sign_off_edge {args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+        return [sdc_set_output_delay {*}$args]
+    }
+    set clock [get_name [get_clocks [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]]]
+    set rest [lreplace $args $at [expr {$at + 1}]]
+    set delay [lindex $rest end-1]
+    set sides [lsearch -all -inline -regexp $rest {^-(max|min)$}]
+    if {![llength $sides]} {
+        set sides {-max -min}
+    }
+    set rest [lsearch -all -inline -not -regexp [lrange $rest 0 end-2] {^-(max|min)$}]
+    foreach side $sides {
+        set edge [sign_off_edge $clock [string range $side 1 end]]
+        sdc_set_output_delay {*}$rest $side [expr {$delay - $edge}] [lindex $args end]
     }
 }
 
@@ -166,6 +333,9 @@ proc align_pin_repeaters {} {
 # along their wider spread until each group has at most scan_en_fanout pins, a buffer stands at
 # each group's centre, and the buffers are grouped the same way up to the port's net. Repair
 # with the case analysis lifted, or held (-case_ports), left nets of 66 to 69 pins (lane-31).
+# The tree's buffers are kept from the repairs, which may still buffer its nets: setup repair
+# after the tree takes a buffer on a constant net for one that does nothing, and removing one
+# left a group of 53 pins.
 proc scan_enable_sinks {net depth} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -214,6 +384,7 @@ proc build_scan_enable_tree {root fanout master} {
     set entries [lmap iterm $sinks {concat [iterm_location $iterm] [list $iterm]}]
     set level 0
     set count 0
+    set buffers {}
     while {[llength $entries] > $fanout} {
         set next {}
         set index 0
@@ -235,6 +406,7 @@ proc build_scan_enable_tree {root fanout master} {
             set y [expr {$sy / [llength $group]}]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
+            lappend buffers $buffer
             lappend next [list $x $y [$buffer findITerm A]]
             incr index
             incr count
@@ -248,6 +420,9 @@ proc build_scan_enable_tree {root fanout master} {
             $iterm disconnect
             $iterm connect $root
         }
+    }
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 1
     }
     puts "scan_en tree: [llength $sinks] pins, $count buffers in $level levels, [llength $::scan_enable_old_buffers] earlier buffers removed"
     return $count
@@ -289,8 +464,13 @@ proc limit_violations {name} {
 # parasitics are then estimated or read again, since a load that the SDC sets after them is
 # timed wrongly until then. lane-29, without this, ended with six hold buffers (340 ps at SS)
 # on each ADC input, 81 ps more than hold at FF needed, and missed setup there at SS.
+#
+# A set_wire_rc after wire_models turns the estimates from the extraction rules back to the
+# layer values, which read placement's wire 15% light. The rules are brought back here, before
+# the estimate that the stage's repairs judge.
 proc refresh_port_budgets {parasitics} {
     read_constraints
+    estimates_by_rules $::extraction_rules
     {*}$parasitics
 }
 

@@ -9,11 +9,23 @@ source flow/lane/common.tcl
 set ::clock_tree_built 1
 open_corners {ss ff}
 set_propagated_clock [all_clocks]
-wire_models
+wire_models free
 set_layer_rc -layer M8 -resistance $m8_extraction_ohms_per_um
 set_layer_rc -layer M9 -resistance $m9_extraction_ohms_per_um
-extract_parasitics -ext_model_file $extraction_rules
-refresh_port_budgets [list extract_parasitics -ext_model_file $extraction_rules]
+
+# The timer reads the extraction from a SPEF file, as in the final stage. Extraction alone leaves
+# it on wires without parasitics, on which the figures before the repair and the port budgets
+# had been read.
+proc time_extraction {} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    set spef [file rootname $::env(STAGE_OUT)].spef
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+time_extraction
+refresh_port_budgets time_extraction
 set before_setup [worst_slack -max -corner ss]
 set before_hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 
@@ -28,7 +40,7 @@ if {[file exists $drc_report]} {
 }
 set wiring_faults [check_wiring]
 
-extract_parasitics -ext_model_file $extraction_rules
+time_extraction
 set setup [worst_slack -max -corner ss]
 set hold_ss [worst_slack -min -corner ss]
 set hold_ff [worst_slack -min -corner ff]

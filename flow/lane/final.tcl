@@ -3,7 +3,7 @@ source flow/lane/common.tcl
 set ::clock_tree_built 1
 open_corners {ss tt ff}
 set_propagated_clock [all_clocks]
-wire_models
+wire_models free
 
 # GUIDE REGIONS
 # The regions only held the guided registers through placement, and OpenROAD's check_placement

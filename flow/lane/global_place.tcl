@@ -50,8 +50,17 @@ set strip_east [expr {[ord::dbu_to_microns [lindex [$last_tile getOrigin] 0]] + 
 set pin_strip [create_blockage -region [list $strip_west [expr {$strip_top - $pin_strip_height}] $strip_east $strip_top] \
     -max_density $pin_strip_density]
 
+# LONG NETS
+# A first placement by wire length alone finds the nets that will be long, so that the timed
+# placement prices them on the upper layers (long_nets_up).
+global_placement -skip_nesterov_place -density $place_density
+long_nets_up
+
 # The scan flops' SI pins are still open, so the first placement follows the function alone.
-global_placement -timing_driven -density $place_density
+# The placer's own buffers and sizes are not kept. It buffered for the misses of its rough
+# middle rounds, 685 ps deep on half-spread cells, and left 10,088 repeaters (lane-46)
+# that no later step took out. Placement buffers on the spread cells instead.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # The blockage served the spreading alone; the taps under it would fail the placement checks.
 odb::dbBlockage_destroy $pin_strip

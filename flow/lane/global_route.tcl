@@ -1,7 +1,7 @@
 source flow/lane/common.tcl
 
 open_stage
-wire_models
+wire_models free
 tile_clock_arrival
 
 routing_capacity
@@ -27,7 +27,6 @@ report_guided guided_grt.rpt
 # LONG NETS BY LAYER
 # Guide length on each layer of the signal nets whose guides span more than long_net_span, to
 # compare with the wire model of placement.
-set long_net_span 50.0
 set guides [report_file grt.guide]
 write_guides $guides
 set lengths {}

@@ -1,9 +1,9 @@
 # PLACEMENT GUIDES
-# The decimator's first two outputs sit above tile 7 but read tile 0's current samples, and the
-# history registers hold tiles 5 to 7's previous samples for outputs 0 to 4, above both ends.
-# The bias loop adds tiles 0 to 3 and 4 to 7 in its quarter sums before the centre adds the
-# halves. The exchange's relays feed tiles up to four apart, and across the row for the next
-# and previous vectors. The NCO's tile registers drive one tile each. Timing-driven placement
+# The decimator's history registers hold tiles 5 to 7's previous samples for outputs 0 to 4,
+# which sit above tiles 0 and 1. The bias loop adds tiles 0 to 3 and 4 to 7 in its quarter sums
+# before the centre adds the halves. The exchange's relays feed tiles up to four apart, and
+# across the row for the next and previous vectors. The NCO's relays each feed the four tile
+# registers of one half, and each tile register drives one tile. Timing-driven placement
 # left many of these registers near one end of their paths, where one hop spanned most of the
 # distance, and global routing made such hops 150 to 300 ps slower than placement had estimated. Each group gets an exclusive region at its
 # point of the row, so that the hops on either side of it share the distance.

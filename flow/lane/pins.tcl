@@ -89,10 +89,13 @@ foreach entry $row {
 }
 
 # FIELD
-# Output m is centred on sample 2m - 4 of its vector (a negative index is the previous vector),
-# and sits above the tile and lane that produced that sample.
+# Output m is centred on sample 2m - 4 of its vector and sits above the tile and lane that
+# produced that sample. The first two outputs are centred in the previous vector, which the
+# decimator's history registers hold, and read samples 1 and 3 of the current one from tile 0.
+# They sit above those samples, their latest taps 2m + 1, beside outputs 2 and 3: above tile 7,
+# where the centre sample was produced, their current taps had crossed the row and back.
 for {set m 0} {$m < 4 * $samples_per_tile} {incr m} {
-    set centre [expr {(2 * $m - 4 + $samples) % $samples}]
+    set centre [expr {2 * $m - 4 >= 0 ? 2 * $m - 4 : 2 * $m + 1}]
     set t [expr {$centre / $samples_per_tile}]
     set i [expr {$centre % $samples_per_tile}]
     for {set bit 0} {$bit < 24} {incr bit} {

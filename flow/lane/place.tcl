@@ -11,6 +11,9 @@ estimate_parasitics -placement
 [scan_enable_root] setDoNotTouch 0
 buffer_ports
 [scan_enable_root] setDoNotTouch 1
+# The long nets are repaired with buffers and inverters of x4 and up. With the smallest ones the
+# repair chained one every 50 to 100 um, at slews far under the limit.
+set_dont_use $weak_repeaters
 repair_design
 
 # LEGALIZE
@@ -20,8 +23,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP
-# Hold waits for the clock tree.
-repair_timing -setup -setup_margin $setup_margin
+# Hold waits for the clock tree. Setup is repaired here by sizing and logic alone, and buffered
+# on the global routes, where each wire has its length and layers: buffering on placement put
+# inverter pairs into relay trees that met setup by 350 ps.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 
 detailed_placement
 improve_placement

@@ -3,8 +3,7 @@ source flow/lane/common.tcl
 set ::clock_tree_built 1
 open_corners {ss ff}
 set_propagated_clock [all_clocks]
-wire_models
-set_wire_rc -clock -layer $clock_wire_layer
+wire_models free
 
 # GLOBAL ROUTE
 routing_capacity

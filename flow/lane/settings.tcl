@@ -5,7 +5,6 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
-set threads 8
 
 # DIE
 set die_width 1100.0
@@ -77,6 +76,9 @@ set pin_strip_height 4.32               ;# um of rows under the tile row held to
 set pin_strip_density 30               ;# percent of cell area at most in those rows
 set cell_padding 1                      ;# sites kept free on each side of a cell
 set setup_margin 20
+set long_net_span 50.0                  ;# um of pin span above which placement prices a net on long_net_layers
+set long_net_layers M4-M7
+set weak_repeaters {BUFx2_* BUFx3_* INVx1_* INVx2_* INVx3_*}   ;# kept from placement's repair of slew and load
 set grt_setup_margin 10
 
 # CLOCK TREE
@@ -99,7 +101,7 @@ set m2_adjustment 0.15                  ;# share of M2 kept from global routing;
 set upper_adjustment 0.10               ;# share of M4 to the top signal layer kept from global routing
 set route_congestion_rounds 100        ;# rounds of the global router against overflow
 set route_overflow_allowance 0          ;# tracks of global-route overflow that detailed routing may start from
-set route_repair_rounds 2                ;# repairs on the second global route, at most
+set route_repair_rounds 4                ;# annealing rounds against overflow, and repairs on the second global route, at most
 set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_setup_margin 10                 ;# ps aimed for by the repair on the routes
 set eco_hold_margin 5
@@ -109,14 +111,16 @@ set m9_extraction_ohms_per_um 0.0089
 # PLACEMENT GUIDES
 # Registers of the paths that cross the row, as patterns on instance names, each with the
 # fraction of the tile row that it should stand at and its band. Bits 0 to 15 of the quarter
-# sums add tiles 0 to 3, bits 16 to 31 tiles 4 to 7. The exchange's relay groups are found by
+# sums add tiles 0 to 3, bits 16 to 31 tiles 4 to 7, and bits 0 to 23 of the NCO's relays serve
+# tiles 0 to 3, bits 24 to 47 tiles 4 to 7. The exchange's relay groups are found by
 # exchange_relay_pattern and placed by their loads (exchange_relay_groups in common.tcl).
 set guide_groups {
-    wrap_preadd     {^u_decimator\.g_output\[[01]\]\.u_halfband\.g_part\[\d\]\.(centre|pair)_q\[}  0.50 north
     wrap_history    {^u_decimator\.g_history\[\d\]\.g_tile\.g_lane\[\d\]\.g_kept\.value\[}        0.50 north
     bias_quarter_0  {^u_bias_loop\.quarter_(sum\[([0-9]|1[0-5])\]|valid\[0\])}                   0.25 south
     bias_quarter_1  {^u_bias_loop\.quarter_(sum\[(1[6-9]|2[0-9]|3[01])\]|valid\[1\])}            0.75 south
     bias_centre     {^u_bias_loop\.(error|accumulator)(\[|_valid)}                              0.50 south
+    nco_relay_0     {^u_nco\.relay_(phase|step|freq)\[([0-9]|1[0-9]|2[0-3])\]}                     0.25 south
+    nco_relay_1     {^u_nco\.relay_(phase|step|freq)\[(2[4-9]|3[0-9]|4[0-7])\]}                    0.75 south
 }
 set exchange_relay_pattern {^u_exchange\.g_copy\[(\d)\]\.g_source_tile\[(\d)\]\.g_direction\[(\d)\]\.g_group\.g_lane\[\d\]\.g_relay\.}
 set guide_density 0.35
