@@ -105,8 +105,8 @@ nearest free one. ``pins.tcl`` places every port and fails if one is left.
    * - ``fld_data``
      - north
      - M5
-     - output m above the tile and lane of its centre sample 2m - 4 (the previous vector's
-       sample 2m - 4 + 8S for m < 2), at the x of the tile pin
+     - output m above the tile and lane of its centre sample 2m - 4, at the x of the tile pin;
+       outputs 0 and 1, centred in the previous vector, above samples 1 and 3 of tile 0
    * - ``frm_in``
      - west
      - as the tile pin (M4, M6)
@@ -125,8 +125,11 @@ nearest free one. ``pins.tcl`` places every port and fails if one is left.
      - M5
      - centre
 
-With S = 4, outputs 0 and 1 are centred on samples 28 and 30 of the previous vector, so their
-48 bits leave above tile 7. Every other tile has two outputs above it.
+With S = 4, outputs 0 and 1 are centred on samples 28 and 30 of the previous vector, which the
+decimator's history registers hold, and their latest taps are samples 1 and 3 of the current one
+from tile 0. Above tile 7, where their centre samples are produced, those taps crossed the row
+and back, so they leave above tile 0 beside outputs 2 and 3. Tile 0 has four outputs above it,
+tile 7 none and every other tile two.
 
 Power grid
 ----------
@@ -361,18 +364,33 @@ since the taps under it would fail the placement checks. Before the first legali
 buffer or inverter that drives one south tile pin alone and stands more than 10 um to its side
 moves under its pin, in turns over eight rows below the keep-out (``align_pin_repeaters``): the
 exchange's repeater chains had ended up to 150 um to the side of their pins, so that their last
-hops ran along the rows just under the tiles. The last
-stage buffers the ports, repairs slew, capacitance and fanout (the ``scan_en`` tree among them),
-legalizes, and repairs setup with a margin of 20 ps. Hold waits for the clock tree. The tile's
+hops ran along the rows just under the tiles. The first global placement is by wire length
+alone; the timed one that follows keeps none of its own buffers, which it had put in on
+half-spread cells (10,088 of them on lane-46). The last stage buffers the ports, repairs slew,
+capacitance and fanout (the ``scan_en`` tree among them, whose buffers are then kept from
+repair) without the x1 to x3 buffers and inverters, legalizes, and repairs setup with a margin
+of 20 ps by sizing and logic alone. Buffering for timing waits for the global routes, and hold
+for the clock tree. The tile's
 views, slow, fast and typical, come from the tile's flow (``make tile-views``), and the lane
 only reads them.
 
-Wires are estimated with the platform's average RC. ``lane-03`` had estimated every signal wire
-on M4 to M7, on the grounds that the bands' buses run for hundreds of um on the upper layers.
-Global routing did not confirm it. The router put about 40% of the length of the nets over 50 um
-on M1 to M3, about 29 ohm/um in all against 32 for the average, and led the buses round the
-crowded strip under the tiles. With the same guides, a placement on the average read +12.4 ps at
-global route and one on the M4 to M7 estimate -195.6 ps (runs ``lane-10`` and ``lane-11``).
+Wires are estimated with the extraction rules in every stage. On the platform's average RC,
+placement read the nets over 50 um at 0.173 fF per um of pin span, the global routes 0.236 and
+the final extraction 0.205, so repair buffered on placement for a wire that was too fast and
+again on the routes for one that was too slow; with the rules the first two read 0.212 and
+0.222. Through placement and the tree, nets whose pins span more than 50 um are priced on M4 to
+M7, and from the global route on every net is free to take any signal layer: held to M4 to M7 on
+the routes too, the long nets crowded M4 and M6 at the tiles' pin fields and detailed routing
+ended with 102,033 violations. The router still puts about 39% of the long nets' wire on M1 to
+M3, as it did before (``lane-10`` and ``lane-11`` had compared the average and an M4 to M7
+estimate on the routes).
+
+The flow's sessions set each output delay that counts from the port budgets' reference pin
+against sign-off's edge: the late arrival at SS for setup and the early arrival at FF for hold.
+The layout tool takes that pin's early arrival for setup and its late one for hold, which made
+its output slacks 29 to 68 ps more pessimistic than sign-off's. The SDC is unchanged. One value
+cannot follow every corner, so the flow reads hold at SS and setup at FF at the outputs about
+220 to 250 ps looser than sign-off; sign-off gives at least 132 and 288 ps there.
 
 The frm nets from one tile to the next are marked not to be touched before global placement.
 They are straight wires across a channel without rows, and a buffer on one of them can only
