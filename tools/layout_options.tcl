@@ -6,6 +6,20 @@ proc clock_tree_limits {max_skew max_slew} {
     return [list -max_skew $max_skew -max_slew $max_slew]
 }
 
+# Clock tree builder: the latencies set on register clock pins are built as skew and then removed.
+proc clock_tree_latencies_as_skew {} {
+    return [list -latency_as_skew]
+}
+
+# A copy of the design in memory to go back to, with its wiring, parasitics and constraints.
+proc keep_design {name} {
+    save_snapshot -replace $name
+}
+
+proc return_to_design {name} {
+    restore_snapshot $name
+}
+
 # The layout tool buffers nets that switching neighbours could disturb, wires over hardened
 # blocks among them. No sign-off limit asks for that, and at the lane it put 20,378 buffers on
 # the global routes; it is turned off where this is called.
