@@ -7,15 +7,64 @@ open_stage
 # western half and comes down the eastern half, so both of its ends lie near the south edge.
 # A synchronizer's first stage is always followed by its own second stage, so no chain ends on
 # it and its output feeds nothing but that flop.
+#
+# Within each half the flops of one clock gate are stitched together, the gates taken in the
+# order of their mean height. A link between two gates has clock paths that part above both
+# gates, and the derates on those paths cost it a hold buffer at FF in one case out of four.
+# Links under one gate share all but the last stages and need almost none.
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# clock gate above each flop, empty for the free-running clock
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
 
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} continue
     lassign [$inst getLocation] x y
-    lappend flops [list [$inst getName] $x $y]
+    lappend flops [list [$inst getName] $x $y [clock_gate $inst]]
 }
+
+# flops of a half by gate, gates by mean height, each run upwards or downwards
+proc gate_order {flops direction} {
+    set heights {}
+    foreach flop $flops {
+        dict lappend heights [lindex $flop 3] [lindex $flop 2]
+    }
+    set gates {}
+    dict for {gate ys} $heights {
+        lappend gates [list $gate [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+    }
+    set order {}
+    foreach gate [lsort -real -$direction -index 1 $gates] {
+        set members [lsearch -all -inline -exact -index 3 $flops [lindex $gate 0]]
+        lappend order {*}[lsort -integer -$direction -index 2 $members]
+    }
+    return $order
+}
+
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 if {$count < $scan_chains} {
@@ -59,7 +108,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     set order {}
-    foreach flop [concat [lsort -integer -index 2 $up] [lsort -integer -decreasing -index 2 $down]] {
+    foreach flop [concat [gate_order $up increasing] [gate_order $down decreasing]] {
         set name [lindex $flop 0]
         lappend order $name
         if {[dict exists $second_of $name]} {

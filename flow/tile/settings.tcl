@@ -68,13 +68,24 @@ set neighbour_field_gap 2.0
 
 # CLOCK TREE
 # Times in ps. The slew aim is at SS, where the edges are slowest, and sign-off's limit of 60 ps
-# holds at TT. Port registers must stay within 30 ps of the mean arrival.
-set cts_root_buffer BUFx16f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set cts_max_skew 25
+# holds at TT. The tree is built of LVT buffers, whose stages are about a fifth faster than RVT
+# at SS, with leaves of at most the cluster size (left to itself the builder made leaves of
+# about 11 registers and one level more). Each cluster size is tried with each buffer list.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffer_lists {{BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
+set cts_cluster_sizes {28 32 36}
+set cts_max_skew 60
 set cts_max_slew 60
+
+# Input registers are asked to be this much ahead of the others, which the skew limit above
+# takes in. Registers on port paths must stay within 47 ps of the mean arrival, and a tree whose
+# earliest input register is further ahead than the limit below on estimated wires is refused.
+set input_register_lead 34
+set port_register_limit 44
+
 set hold_margin 10
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_cell_limit 700
+set hold_cells {HB4xp67_ASAP7_75t_R}
 set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_pattern {^(BUF|HB)}
 

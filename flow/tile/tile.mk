@@ -18,7 +18,7 @@ TILE_SDC_SHIFT := constraints/$(TILE).shift.sdc
 TILE_SDC_ALL := $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) constraints/$(TILE).common.sdc
 
 # LIBRARIES
-# The first flavour gives the flops and the clock buffers.
+# The first flavour gives the flops; the clock tree names its own cells (flow/tile/settings.tcl).
 TILE_VTS ?= R L
 tile_libs = $(foreach vt,$(TILE_VTS),\
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
