@@ -263,7 +263,9 @@ Scan
 After the floorplan every DFFHQN is replaced by the SDFH of the same drive and Vt flavour, with SE
 on ``scan_en``. After global placement the flops are split by x into 8 strips of equal count. Each
 chain climbs the western half of its strip and comes down the eastern half, so both ends lie near
-the south edge, and ends on ``scan_out`` through a buffer. The tile has only ``clk``, and it holds
+the south edge, and ends on ``scan_out`` through a buffer. Within each half-strip the flops of one
+clock gate are stitched together: a link between flops under different gates crosses the skew
+between their subtrees, and the 515 hold cells of tile-15's scan links all sat on such links. The tile has only ``clk``, and it holds
 no synchronizer. A synchronizer's first stage would always be followed by its own second stage.
 
 SDFH has only QN, so every link inverts: after n shift cycles ``scan_out`` shows the complement of
@@ -294,23 +296,32 @@ within 10 ps of each other.
 Clock tree
 ----------
 
-The tree is built on the placed tile from ``BUFx16f`` at the root and ``BUFx4``, ``BUFx8`` and
-``BUFx12f`` below it, all RVT like the flops. Clock wires are estimated on M5 (19.3 ohm/um), where
-the trunks run, and not at the platform's average of 51 ohm/um. The skew limit is 25 ps. The slew
-aim is 60 ps at SS, which holds the clock pins well under sign-off's 60 ps at TT.
+The tree is built on the placed tile from LVT buffers, ``BUFx16f`` at the root and ``BUFx4``,
+``BUFx8`` and ``BUFx12f`` below it, with leaves of at most 28 to 36 registers. An RVT stage took 37
+to 40 ps at SS, and the LVT ones about a fifth less. Clock wires are estimated on M5 (19.3
+ohm/um), where the trunks run, and not at the platform's average of 51 ohm/um. The skew limit is
+60 ps: at 25 ps the builder's own routing reserve of 49 ps used the whole limit, and it balanced
+with leaves of about 11 registers over 7 levels (tile-15: 475 clock buffers, 225 ps). The slew
+aim is 60 ps at SS, which holds the clock pins well under sign-off's 60 ps at TT. The builder's
+trees move by up to 26 ps of mean insertion between near-identical settings, so the stage builds
+six, from two buffer lists and three cluster sizes, and keeps the one with the lowest mean
+insertion that meets setup, routes globally without overflow, keeps every input register within
+44 ps of the mean (sign-off's port limit is 47 ps) and needs at most 700 hold cells.
 
 Once the tree stands, the SDC is read again with the tree marked as built, so the port delays
 count from the mean arrival at the registers and follow the tree. Setup and hold are then repaired
-in one session with the SS and FF cells loaded. Hold is repaired to 10 ps, because flat timing in
-the lane reads hold inside a block 4 to 6 ps worse than the block alone.
+in one session with the SS and FF cells loaded, setup a few cells at a time. Hold is repaired to
+10 ps, because flat timing in the lane reads hold inside a block 4 to 6 ps worse than the block
+alone.
 
-Every input port needs about 60 ps of hold delay at SS. Its hold check starts at the early arrival
-of the reference register (derated by 0.95) and ends at the late arrival of the capturing register
-(derated by 1.05), which is 25 to 30 ps on a 250 ps tree, and the hold time and the 8 ps of
-uncertainty come on top. The platform's hold buffers (``HB1xp67`` to ``HB4xp67``) are allowed for
-this repair alone. In run tile-09 it added 1,708 of them, most on ``xn_data`` and ``frm_in``.
-An input that meets hold unaided still gets a ``BUFx2`` in front of its logic, since sign-off
-wants a buffer at every switching port (``xn_valid`` and ``scan_en``, run tile-11).
+Each input's hold check starts at the mean arrival (its minimum input delay is 0) and ends at the
+capturing register, and FF binds: the hold buffers are about 2.1 times slower at SS than at FF
+while the need grows only 1.4 times. On tile-15 the inputs took 1,151 of the 1,727 hold cells
+(two on each ``xn_data`` input). The 744 registers that capture a tile input are therefore asked
+for a clock 34 ps ahead of the others, which the builder builds as skew, so the ``BUFx2`` that
+sign-off wants at every switching port covers most of their hold. Hold repair may use
+``HB4xp67`` alone, so an end that needs a hold cell gets one and not a chain, and where repair
+padded beside a port buffer the two cells are merged into one.
 
 .. list-table:: Register clock pins, routed and extracted (run tile-10)
    :header-rows: 1
