@@ -151,7 +151,7 @@ power), as a changed layout and virus must until the release records them again:
      - 3
      - 499
    * - placed cells, utilization of the core by cell area
-     - 29,497, 60.0%
+     - 29,497, 60.4%
      - 28,235, 58.7%
    * - power at TT on the new virus
      - 28.778 mW (tile-17)
