@@ -7,9 +7,9 @@ hand. Neither changed the design, and neither is in the flow.
 Power recovery on the routed tile
 ---------------------------------
 
-A scripted stage on tile-15's ``11_route.odb`` (``/var/cache/kkr/trial/rec/recover.tcl`` in the
-working build, not committed) extracted the routes with the platform's rules, then ran the layout
-tool's power recovery, ``repair_timing -recover_power 100 -setup_margin 15``, inside an
+A trial session on tile-15's ``11_route.odb`` (the tile's ``common.tcl``, both corners, not
+committed) extracted the routes with the platform's rules, then ran the layout tool's power
+recovery, ``repair_timing -recover_power 100 -setup_margin 15``, inside an
 incremental global route, routed the changed nets and repaired timing on the routes. It was run
 three ways: as it stands, with the platform's weak sizes (``*xp33``, ``*xp5``, ``*xp67`` and
 ``*x1p*``, which the flow bars) allowed for the recovery alone, and with a vectorless power test
