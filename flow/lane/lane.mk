@@ -116,15 +116,16 @@ $(LANE_BUILD)/reports/strip.png: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/picture.
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_BUILD)/7_place.def PICTURE=$@ PICTURE_VIEW=strip \
 	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/strip_picture.log 2>&1
 
-# The routed lane, whole and its centre, for the README and the integration notes.
-$(LANE_BUILD)/reports/routed.png $(LANE_BUILD)/reports/routed_middle.png: $(LANE_BUILD)/reports/%.png: $(LANE_FINAL).def $(LANE_FLOW)/picture.tcl
+# The routed lane, whole and its centre, and its clock nets, for the README and the integration notes.
+$(LANE_BUILD)/reports/routed.png $(LANE_BUILD)/reports/routed_middle.png $(LANE_BUILD)/reports/clock.png: $(LANE_BUILD)/reports/%.png: $(LANE_FINAL).def $(LANE_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_FINAL).def PICTURE=$@ PICTURE_VIEW=$* \
 	LANE_LEFS='$(LANE_LEFS)' openroad -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/$*_picture.log 2>&1
 
-lane-pictures: $(LANE_BUILD)/reports/routed.png $(LANE_BUILD)/reports/routed_middle.png
+lane-pictures: $(LANE_BUILD)/reports/routed.png $(LANE_BUILD)/reports/routed_middle.png $(LANE_BUILD)/reports/clock.png
 	mkdir -p doc/images
 	cp $(LANE_BUILD)/reports/routed.png doc/images/lane_routed.png
 	cp $(LANE_BUILD)/reports/routed_middle.png doc/images/lane_routed_middle.png
+	cp $(LANE_BUILD)/reports/clock.png doc/images/lane_clock.png
 
 # IR ESTIMATE
 # Before placement, from the grid's settings and the tile's supply pins, at the virus power that

@@ -8,8 +8,17 @@ read_def $::env(STAGE_DEF)
 
 # grid: tiles and the straps above M6; cells: placed cells and tiles, no wires; row: the whole
 # die with the guide regions; strip: the south band's top under tiles 3 and 4, with M4, M5 and
-# the cuts between them; routed and routed_middle: the final layout's signal wires
-if {$::env(PICTURE_VIEW) eq "grid"} {
+# the cuts between them; routed and routed_middle: the final layout's signal wires; clock: the
+# final layout's clock nets alone, with the cells and tiles
+if {$::env(PICTURE_VIEW) eq "clock"} {
+    save_image -width 2400 \
+        -display_option {Layers/* true} \
+        -display_option {Nets/* false} \
+        -display_option {Nets/Clock true} \
+        -display_option {Instances/* true} \
+        -display_option {Instances/Physical/* false} \
+        $::env(PICTURE)
+} elseif {$::env(PICTURE_VIEW) eq "grid"} {
     save_image -width 2400 \
         -display_option {Layers/* false} \
         -display_option {Layers/M7 true} \
