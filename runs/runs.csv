@@ -69,3 +69,5 @@ tile-17,tile,sign-off,n/a,n/a,n/a,0,0,4630.6,29497,0.0,"signoff run --only power
 lane-49,lane,routed,20.0,0.0,11.4,0,0,6358.2,46217,0.0,"release 1.1 lane (lane-46 flow) with a second middle VDD strap over each tile (commit 69e15cd); route stage annealed one track; sign-off --only power,ir: VDD 1.755% VSS 1.571% at 290.02 mW; --only slack,clocks pass (hold SS/TT/FF +32.5/+20.5/+11.4; skew 54.8 ps); ir-landings 1.61%/1.42%"
 lane-50,lane,routed,26.5,0.0,10.4,0,0,5720.7,40957,0.0,"lane-49 netlist and grid with the repeater changes of commit 581d990 at 4 threads; sign-off --only slack pass (hold SS/TT/FF +26.8/+17.7/+10.4) and --only power: 286.49 mW with the top at 56.26 mW; 11,967 flow repeaters and 3,690 hold cells"
 tile-18,tile,sign-off,32.3,0.0,1.1,0,0,4498.4,28235,0.0,"whole sign-off of the commit d9753e1 tile on the new virus; 27 checks pass and record fails on six figures that moved since release 1.0; insertion 163.1 ps SS; 464 hold cells; 27.568 mW; IR 0.334%/0.317%"
+lane-51,lane,sign-off,36.4,0.0,10.0,0,0,5576.0,39823,0.0,"whole sign-off of the commit 4c56021 lane on tile-18's views; 28 checks pass and levels and record fail (tile-18 fails record; figures moved since release 1.0); 274.98 mW with the top at 54.44 mW; IR 1.665%/1.497%; top registers 493.3 ps SS; 2,420 hold cells; flat timing PASS"
+lane-52,lane,sign-off,11.8,0.0,4.9,0,0,n/a,42202,0.0,"designed clock distribution on the lane-50 flow (trial, not kept); sign-off --only slack,clocks pass; top registers 530.8 ps SS; tiles' registers -4.4 to +11.0 ps; 4,412 HB cells"

@@ -8,7 +8,7 @@ complex samples per cycle to the equalizer after a 2:1 half-band decimator. It i
 at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a shared top
 (`kkr_lane`).
 
-![The routed lane: eight tiles in one row between the south and north bands, signal wires on M2 to M7](doc/images/lane_routed.png)
+![The routed lane (lane-51, the working layout): eight tiles in one row between the south and north bands, signal wires on M2 to M7](doc/images/lane_routed.png)
 
 **Release 1.1 (commit `0fd5a90`): both levels signed off, and the hand-off passes.** Release 1.1
 keeps the layouts of release 1.0, which one `make signoff SIGNOFF_FLAGS=--record` from a clean
@@ -27,9 +27,27 @@ RTL is frozen (`runs/rtl-freeze.rst`).
 290.9 mW in the lane at TT, 5.6% and 6.0% above the typical load, and `make power-workloads` checks
 it against every bench run that keeps the tiles busy. At that power the lane's VDD drop read 2.013%,
 so each tile now has a second VDD strap at its middle (lane-49, the release 1.1 lane with that
-grid change), where sign-off's IR check passes at 1.755%. Power and area recovery towards
-release 1.2 is under way; the figures below are those of release 1.1 except where a row names a
-later run.
+grid change), where sign-off's IR check passes at 1.755%.
+
+Power and area recovery towards release 1.2 is under way and not released. The working layouts,
+tile-18 and lane-51 of commit `4c56021` (the tile's shorter tree and hold repair, the top's
+repeater and output-budget changes), are below against the baseline of the new virus on the
+release 1.1 layouts (`runs/recovery-00_baseline.rst`). Both were built in the working tree and
+had a whole sign-off, in which every check passed but `record` (the figures have moved from those
+that `runs/signoff.csv` holds for release 1.0) and, in the lane, `levels` (which needs the tile's run
+to pass): the lane's setup +36.4 ps at SS, hold +31.3, +17.0 and +10.0 ps at SS, TT and FF, IR 1.665%
+VDD and 1.497% VSS (`runs/lane-51_recovery.rst`).
+
+| target | baseline (power-02) | now | met |
+|---|---|---|---|
+| lane power at TT on the virus, at least 10% lower | 290.90 mW | 274.98 mW, 5.5% lower: tiles 27.57 mW each, the top's own cells 54.44 mW (tile-18, lane-51) | no |
+| hold cells, at most half | tile 1,727; top 4,901 HB cells, 5,307 cells inserted by hold repair | tile 464 (tile-18); top 2,420 inserted by hold repair, 2,884 HB cells of which 463 are port buffers that hold repair resized (lane-51) | tile yes; top yes by inserted cells, no by HB cells |
+| top's registers at most 400 ps after the clock port at SS, tiles' registers within 25 ps of their mean | 540.2 ps (lane-46) | 493.3 ps; tiles' registers 0.2 ps before to 21.8 ps after (own clock report, lane-51), tree builder's clock | no (400 ps), yes (25 ps) |
+| designed top clock distribution | tree builder | tree builder; two designed distributions did not route (`runs/lane-37_clock_trunk.rst`, `runs/lane-52_designed_clock.rst`) | no |
+| tile clock insertion at most 170 ps at SS | 224.9 ps | 163.1 ps (tile-18) | yes |
+| placed cells over both levels at least 10% fewer | 281,105 | 8 x 28,235 + 39,823 = 265,703, 5.5% fewer (tile-18, lane-51) | no |
+
+![The top's clock nets on lane-51: the tree builder's tree from the clock port at the middle of the south edge along the bands to the tiles' pins and the top's registers](doc/images/lane_clock.png)
 
 ## Targets and measured results
 
@@ -119,6 +137,13 @@ the tools named in `tools/README.rst`.
   528 of the top have two inputs on one net. With joint inputs on and off the layout tool gives
   the same worst hold at FF on the release layouts (tile +5.55 ps, lane +10.74 ps, as sign-off's),
   so they do not move the signed-off figures (`runs/release-1.1.rst`).
+- Power and placed cells after the recovery so far are 5.5% under the baseline each (274.98 mW,
+  265,703 cells on tile-18 and lane-51), against targets of 10%. The levers that gained are the
+  tile's tree (its clock network from 5.23 to 4.03 mW) and the top's repeaters (from 27.36 to
+  21.84 mW). Power recovery by sizing on the routed tile gave nothing and power-driven placement
+  stopped at the tree (`runs/recovery-01_power_levers.rst`). Most of the rest is flop internal
+  power (81 mW over the lane), datapath logic (109 mW) and the top's long wires, whose reach the
+  exchange sets.
 - IR drop at the typical load was not run; the virus now bounds its power by 5.6% in a tile.
 - The STIL scan description has not been read by a test generator, and the TT models are not
   read back.
@@ -127,20 +152,28 @@ the tools named in `tools/README.rst`.
   tile, 0.5 um to either side of its middle VSS strap, feed that point
   (`runs/lane-46_middle_strap.rst`, `runs/power-virus.rst`); with the tiles drawing at their
   landings the top reads 1.61%.
-- Hold cells: the top holds 4,901 (lane-47) and each tile 1,727. Hold at SS binds, with 5% OCV on
-  clock paths of 540 ps in the top and 228 ps in the tile. A hold budget of 15 ps at the tile's
-  inputs, taken from their real drivers, saved 17% of the tile's but broke the specification's
-  port limit of 0 (`runs/tile-13_input_hold_budget.rst`).
-- The top's clock is the tree builder's: 540.2 ps of insertion and 37.7 ps of skew at SS on the
-  top's registers (lane-46). A designed trunk to the tiles' pins balanced the tiles within 4 ps
-  but put the registers 130 to 180 ps later (`runs/lane-37_clock_trunk.rst`); stronger clock
-  buffers shortened the tree and overflowed (`runs/lane-38_flow_trials.rst`).
-- The layout tool's timer judges the lane's outputs 42 to 58 ps more pessimistically than
-  sign-off, from the edge it takes at the port budgets' reference pin, so the flow pads and
-  repairs outputs that sign-off would pass (`runs/lane-38_flow_trials.rst`).
-- The route stage's results move by tens of ps with small changes upstream: lane-42 stopped at
-  -47 ps on the global routes, lane-44 and lane-46 routed after repair rounds and annealing.
+- Hold cells: release 1.1 held 1,727 in each tile and 4,901 HB cells in the top. On the working
+  layouts the tile holds 464 (tile-18) and the top 2,420 cells inserted by hold repair and 2,884 HB
+  cells, 463 of them port buffers that hold repair resized (lane-51). The tile's inputs now meet
+  hold by a thin margin: +1.1 ps at FF on `xn_data` in the tile's own sign-off, where routing takes
+  8 to 9 ps of the 10 ps repaired at the tree stage; in the lane their real drivers arrive 25 ps or
+  more later (`runs/tile-18_clock_hold.rst`). Repairing hold again on the global routes would cost
+  about 600 cells.
+- The top's clock is the tree builder's: 493.3 ps of insertion at SS on the top's registers on
+  lane-51 (540.2 ps on lane-46), against the aim of 400 ps. Two designed distributions, a trunk
+  (`runs/lane-37_clock_trunk.rst`) and a tree or spine with regions and copied clock gates
+  (`runs/lane-52_designed_clock.rst`), did not route: one repeater stage takes 45 to 80 ps over
+  90 to 133 um at SS, so the far tiles' pins are reached in 270 to 360 ps.
+- The flow's sessions set each output delay against sign-off's edge (late at SS for setup, early at
+  FF for hold), which makes the flow's output slacks agree with sign-off's within 0.5 ps where
+  they were 29 to 68 ps pessimistic (`runs/lane-50_repeaters.rst`). One value cannot follow every
+  corner, so the flow reads hold at SS and setup at FF at the outputs 220 to 250 ps looser than
+  sign-off; those checks do not bind.
+- The route stage's results move with small changes upstream: lane-42 stopped at -47 ps on the
+  global routes, lane-44, lane-46 and lane-49 routed after repair rounds and annealing, and the
+  same repeater flow gave 38,166 top cells on one grid and 40,957 on the next
+  (`runs/lane-50_repeaters.rst`).
 - The floorplan's IR estimate (`scripts/ir_estimate.py`) models the twelve M7 strap pairs over a
-  tile and not the 13th VDD strap.
+  tile and not the two middle VDD straps.
 - In CI the lane's early sign-off reads a netlist synthesized with the tile as a black box, so
   the tile's paths are not judged there.
