@@ -43,7 +43,7 @@ VDD and 1.497% VSS (`runs/lane-51_recovery.rst`).
 | lane power at TT on the virus, at least 10% lower | 290.90 mW | 274.98 mW, 5.5% lower: tiles 27.57 mW each, the top's own cells 54.44 mW (tile-18, lane-51) | no |
 | hold cells, at most half | tile 1,727; top 4,901 HB cells, 5,307 cells inserted by hold repair | tile 464 (tile-18); top 2,420 inserted by hold repair, 2,884 HB cells of which 463 are port buffers that hold repair resized (lane-51) | tile yes; top yes by inserted cells, no by HB cells |
 | top's registers at most 400 ps after the clock port at SS, tiles' registers within 25 ps of their mean | 540.2 ps (lane-46) | 493.3 ps; tiles' registers 0.2 ps before to 21.8 ps after (own clock report, lane-51), tree builder's clock | no (400 ps), yes (25 ps) |
-| designed top clock distribution | tree builder | tree builder; two designed distributions did not route (`runs/lane-37_clock_trunk.rst`, `runs/lane-52_designed_clock.rst`) | no |
+| designed top clock distribution | tree builder | tree builder; of three designed distributions the trunk of `runs/lane-37_clock_trunk.rst` and the first of `runs/lane-52_designed_clock.rst` did not route, and the second routed and passed slack and clocks with the top's registers at 530.8 ps and 4,412 HB cells, so it was not kept | no |
 | tile clock insertion at most 170 ps at SS | 224.9 ps | 163.1 ps (tile-18) | yes |
 | placed cells over both levels at least 10% fewer | 281,105 | 8 x 28,235 + 39,823 = 265,703, 5.5% fewer (tile-18, lane-51) | no |
 
@@ -72,7 +72,7 @@ flow's own reports were read. The figures are sign-off's own unless a script is 
 | throughput | 8*S in, 4*S out per cycle | | 32 in, 16 out per cycle (bench `test=virus`, lane-47) |
 | cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 29,497 final | 23,656 synthesized, 45,129 final with repeaters and 4,901 hold cells (lane-47). Over both levels, sign-off's `all_levels_cells` of 231,254 counts the logic cells of the synthesized netlists (8 x 25,951 + 23,646); the final netlists place 8 x 29,497 + 45,129 = 281,105 cells with fill and taps left out, 25% over the planned 224,000 (tile-15, lane-47) |
 | SLVT share (`scripts/slvt_share.py`) | at most 25% | 0% | 0% |
-| utilization | tile 50% of its core | 60% of the tile's core by cell area (tile-15) | 44.1% of the core with the tiles; the bands' cells 6,300 um2 beside 64,964 um2 of tiles in 162,137 um2 (lane-47) |
+| utilization | tile 50% of its core | sign-off's utilization of the 7,712 um2 core, placed cells and taps by area: 60.4% (tile-15); after the recovery so far 58.7%, of which the logic cells take 4,498 um2 or 58.3% (tile-18) | 44.1% of the core with the tiles; the bands' cells 6,300 um2 beside 64,964 um2 of tiles in 162,137 um2 (lane-47) |
 | tile outline, aspect | 2:1 at 50% | 127.44 x 63.72 um (2.0:1) | die 1100 x 150 um (7.3:1) |
 | channels between tiles | at most 10 um | | 6.05 um, one row |
 | bias loop | at most 9 cycles | | 8 cycles, every tile on the same edge (`tests/run_latency.sh`) |
@@ -160,10 +160,11 @@ the tools named in `tools/README.rst`.
   more later (`runs/tile-18_clock_hold.rst`). Repairing hold again on the global routes would cost
   about 600 cells.
 - The top's clock is the tree builder's: 493.3 ps of insertion at SS on the top's registers on
-  lane-51 (540.2 ps on lane-46), against the aim of 400 ps. Two designed distributions, a trunk
-  (`runs/lane-37_clock_trunk.rst`) and a tree or spine with regions and copied clock gates
-  (`runs/lane-52_designed_clock.rst`), did not route: one repeater stage takes 45 to 80 ps over
-  90 to 133 um at SS, so the far tiles' pins are reached in 270 to 360 ps.
+  lane-51 (540.2 ps on lane-46), against the aim of 400 ps. Three designed distributions were
+  tried (`runs/lane-37_clock_trunk.rst`, `runs/lane-52_designed_clock.rst`); the best routed with
+  the top's registers at 530.8 ps and more hold cells. Each repeater stage takes 35 to 80 ps at SS,
+  and the far tiles' pins, 467 um from the port, are reached in 288 to 360 ps, so with the tile's
+  own 180 ps the top's registers cannot come near 400 ps from this port.
 - The flow's sessions set each output delay against sign-off's edge (late at SS for setup, early at
   FF for hold), which makes the flow's output slacks agree with sign-off's within 0.5 ps where
   they were 29 to 68 ps pessimistic (`runs/lane-50_repeaters.rst`). One value cannot follow every
