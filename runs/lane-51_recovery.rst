@@ -94,6 +94,26 @@ grounded) passed::
     shift  ss     setup      740.4        0.0       9096.0  frm_in[279] to u_tile0/u_pass_through.frm_stage_west[279]$_DFF_P_/D
     shift  ff     hold         9.7        0.0         11.9  frm_in[259] to u_tile0/u_pass_through.frm_stage_west[259]$_DFF_P_/D
 
+``make ir-landings`` on the run's IR files, with each tile drawing at its landings::
+
+    tiles at their landings PASS: VDD 1.40 % (at most 2.0), tiles 5.54 mV, cells 9.77 mV
+    tiles at their landings PASS: VSS 1.35 % (at most 2.0), tiles 5.25 mV, cells 9.47 mV
+
+``make -j2 POWER_THREADS=3 power-workloads`` (26.9 minutes) against tile-18's and lane-51's virus
+power::
+
+    kkr_tile: 27.568 mW (virus)
+    kkr_tile_typical: 25.921 mW, 6.0% below the virus
+    kkr_tile_extremes: 25.626 mW, 7.0% below the virus
+    kkr_tile_loop_k0: 25.147 mW, 8.8% below the virus
+    kkr_tile_loop_k7: 25.404 mW, 7.8% below the virus
+    power bound PASS
+    kkr_lane: 274.984 mW (virus)
+    kkr_lane_typical: 257.863 mW, 6.2% below the virus
+    kkr_lane_extremes: 256.905 mW, 6.6% below the virus
+    kkr_lane_loop_k0: 247.217 mW, 10.1% below the virus
+    kkr_lane_loop_k7: 251.655 mW, 8.5% below the virus
+    power bound PASS
+
 Not run on these layouts: ``make handoff`` (the lane's ``fld_data[0:47]`` pins moved above tile 0,
-which changes the hand-off LEF and ``doc/integration_pins.rst``), ``make power-workloads`` and
-``make ir-landings``.
+which changes the hand-off LEF and ``doc/integration_pins.rst``).

@@ -36,7 +36,9 @@ release 1.1 layouts (`runs/recovery-00_baseline.rst`). Both were built in the wo
 had a whole sign-off, in which every check passed but `record` (the figures have moved from those
 that `runs/signoff.csv` holds for release 1.0) and, in the lane, `levels` (which needs the tile's run
 to pass): the lane's setup +36.4 ps at SS, hold +31.3, +17.0 and +10.0 ps at SS, TT and FF, IR 1.665%
-VDD and 1.497% VSS (`runs/lane-51_recovery.rst`).
+VDD and 1.497% VSS (1.40% and 1.35% with the tiles drawing at their landings), and `make
+power-workloads` passes on them with the virus 6.0% above the typical load in a tile and 6.2% in
+the lane (`runs/lane-51_recovery.rst`).
 
 | target | baseline (power-02) | now | met |
 |---|---|---|---|
