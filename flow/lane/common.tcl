@@ -1,6 +1,7 @@
 source flow/lane/settings.tcl
 source flow/lane/m7_landings.tcl
 source tools/layout_options.tcl
+set_thread_count $threads
 
 # SESSION
 proc read_cells {} {

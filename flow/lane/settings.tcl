@@ -5,6 +5,7 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
+set threads 4                           ;# every stage at this count, so that a run repeats exactly
 
 # DIE
 set die_width 1100.0
