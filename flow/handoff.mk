@@ -305,6 +305,19 @@ handoff: $(HANDOFF_FLOWS) $(HANDOFF_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_FIGURES) 
 handoff-from-build:
 	$(MAKE) --no-print-directory handoff HANDOFF_FLOWS= $(addprefix -o ,$(HANDOFF_FLOW_FILES))
 
+# JOINT INPUTS
+# The evidence behind the apb_pwdata allowance, at SS and FF: each APB write-data input's hold time
+# in the lane's model session with joint inputs on and off, beside OpenSTA's for the netlist.
+HANDOFF_JOINT_REPORTS := $(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF)/joint_inputs_$(corner).rpt)
+
+$(HANDOFF)/joint_inputs_%.rpt: $(HANDOFF_WORK)/$(LANE).odb $(call handoff_model_sdc,$(LANE),func) flow/handoff/joint_inputs.tcl \
+		$(HANDOFF_LANE)/$(LANE)_%.spef $(HANDOFF_TILE)/$(TILE)_%.lib $(HANDOFF_WORK)/lane.func.netlist.%.figures
+	$(call lane_model,func,$*) HANDOFF_REPORT=$@ HANDOFF_NETLIST_FIGURES=$(HANDOFF_WORK)/lane.func.netlist.$*.figures \
+	$(call run_timing,flow/handoff/joint_inputs.tcl,$(HANDOFF_WORK)/logs/joint_inputs_$*.log)
+	tail -1 $@
+
+handoff-joint-inputs: $(HANDOFF_JOINT_REPORTS)
+
 # PIN TABLE
 # The lane's pins by edge, layer and track, for the integration notes, from the hand-off LEF and
 # the tracks of the final DEF.
@@ -313,4 +326,4 @@ HANDOFF_PIN_TABLE := doc/integration_pins.rst
 handoff-pins: $(HANDOFF_LANE)/$(LANE).lef scripts/handoff_pin_table.py
 	$(PYTHON) scripts/handoff_pin_table.py --lef $< --def $(LANE_FINAL).def --out $(HANDOFF_PIN_TABLE)
 
-.PHONY: handoff handoff-from-build handoff-pins
+.PHONY: handoff handoff-from-build handoff-pins handoff-joint-inputs

@@ -1,0 +1,66 @@
+# The evidence behind the apb_pwdata allowance (flow/handoff/allowances.txt): the hold time of
+# each APB write-data input in the lane's model session, with the layout tool's joint inputs on
+# (as the models are written) and off, beside OpenSTA's figure for the netlist from the hand-off's
+# read-back. One corner a session, as the models.
+set_thread_count $::env(HANDOFF_THREADS)
+set ::clock_tree_built 1
+
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_ODB)
+read_sdc $::env(HANDOFF_SDC)
+read_spef $::env(HANDOFF_SPEF)
+set_propagated_clock [all_clocks]
+
+# OpenSTA's hold time of each port: the last column of the netlist figures, negated.
+set figures [open $::env(HANDOFF_NETLIST_FIGURES)]
+while {[gets $figures line] >= 0} {
+    if {[lindex $line 0] eq "port"} {
+        set opensta([lindex $line 1]) [expr {-[lindex $line end]}]
+    }
+}
+close $figures
+
+proc hold_time {port} {
+    set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    return [expr {-[get_property $path slack]}]
+}
+
+set report [open $::env(HANDOFF_REPORT) w]
+puts $report [format "%-16s %10s %10s %10s %10s %10s" port opensta_ps joint_on joint_off on-opensta off-opensta]
+set worst_on 0.0
+set worst_off 0.0
+set ports {}
+foreach object [get_ports apb_pwdata*] {
+    lappend ports [get_full_name $object]
+}
+foreach port [lsort -dictionary $ports] {
+    set_joint_inputs 1
+    set on [hold_time [get_ports $port]]
+    set_joint_inputs 0
+    set off [hold_time [get_ports $port]]
+    if {$on eq ""} {
+        puts $report [format "%-16s %s" $port "no hold path"]
+        continue
+    }
+    if {![info exists opensta($port)]} {
+        puts $report "joint inputs FAIL: $port is not in $::env(HANDOFF_NETLIST_FIGURES)"
+        close $report
+        exit 1
+    }
+    set d_on [expr {$on - $opensta($port)}]
+    set d_off [expr {$off - $opensta($port)}]
+    set worst_on [expr {max($worst_on, $d_on)}]
+    set worst_off [expr {max($worst_off, abs($d_off))}]
+    puts $report [format "%-16s %10.2f %10.2f %10.2f %10.2f %10.2f" $port $opensta($port) $on $off $d_on $d_off]
+}
+puts $report [format "largest difference with joint inputs on %.2f ps, off %.2f ps" $worst_on $worst_off]
+close $report
