@@ -96,7 +96,7 @@ $(HANDOFF_LANE)/$(LANE)_%.spef: $(LANE_EXTRACTION_SPEF)
 # uncertainty or port exception, and every port delay 0 from the clock's edge. The resets then get
 # hold arcs as well, which their bound in the project's SDC leaves out. The shift models have
 # scan_en free, so that they hold its arcs beside the chains'.
-HANDOFF_MODEL_DEPS := flow/handoff/views.tcl $(HANDOFF_TILE)/$(TILE).lef
+HANDOFF_MODEL_DEPS := flow/handoff/views.tcl flow/handoff/layout_session.tcl $(HANDOFF_TILE)/$(TILE).lef
 handoff_model_sdc = $(HANDOFF_WORK)/$(1).$(2).measure.sdc
 handoff_library = $(if $(filter func,$(1)),$(2)_$(3),$(2)_$(1)_$(3))
 
@@ -124,7 +124,7 @@ $(HANDOFF_LANE)/$(LANE)_shift_%.lib: $(HANDOFF_WORK)/$(LANE).odb $(call handoff_
 	$(call lane_model,shift,$*) $(call run_timing,flow/handoff/views.tcl,$(HANDOFF_WORK)/logs/lane_views_shift_$*.log)
 
 # The tile's shift models, from its final database and sign-off's extraction as its own views.
-$(HANDOFF_TILE)/$(TILE)_shift_%.lib: $(TILE_FINAL).odb $(call handoff_model_sdc,$(TILE),shift) flow/handoff/views.tcl \
+$(HANDOFF_TILE)/$(TILE)_shift_%.lib: $(TILE_FINAL).odb $(call handoff_model_sdc,$(TILE),shift) flow/handoff/views.tcl flow/handoff/layout_session.tcl \
 		$(HANDOFF_TILE)/$(TILE)_%.spef
 	$(call model,shift,$*,$(TILE_LEFS),$(TILE_$(call handoff_upper,$*)_LIBS),$(TILE_FINAL).odb,$(HANDOFF_TILE)/$(TILE)_$*.spef,\
 		$(call handoff_library,shift,$(TILE),$*)) HANDOFF_SDC=$(call handoff_model_sdc,$(TILE),shift) \
@@ -311,6 +311,7 @@ handoff-from-build:
 HANDOFF_JOINT_REPORTS := $(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF)/joint_inputs_$(corner).rpt)
 
 $(HANDOFF)/joint_inputs_%.rpt: $(HANDOFF_WORK)/$(LANE).odb $(call handoff_model_sdc,$(LANE),func) flow/handoff/joint_inputs.tcl \
+		flow/handoff/layout_session.tcl \
 		$(HANDOFF_LANE)/$(LANE)_%.spef $(HANDOFF_TILE)/$(TILE)_%.lib $(HANDOFF_WORK)/lane.func.netlist.%.figures
 	$(call lane_model,func,$*) HANDOFF_REPORT=$@ HANDOFF_NETLIST_FIGURES=$(HANDOFF_WORK)/lane.func.netlist.$*.figures \
 	$(call run_timing,flow/handoff/joint_inputs.tcl,$(HANDOFF_WORK)/logs/joint_inputs_$*.log)

@@ -2,20 +2,7 @@
 # each APB write-data input in the lane's model session, with the layout tool's joint inputs on
 # (as the models are written) and off, beside OpenSTA's figure for the netlist from the hand-off's
 # read-back. One corner a session, as the models.
-set_thread_count $::env(HANDOFF_THREADS)
-set ::clock_tree_built 1
-
-read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-foreach lef $::env(HANDOFF_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(HANDOFF_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(HANDOFF_ODB)
-read_sdc $::env(HANDOFF_SDC)
-read_spef $::env(HANDOFF_SPEF)
-set_propagated_clock [all_clocks]
+source flow/handoff/layout_session.tcl
 
 # OpenSTA's hold time of each port: the last column of the netlist figures, negated.
 set figures [open $::env(HANDOFF_NETLIST_FIGURES)]
