@@ -6,11 +6,12 @@ field samples in every ``clk`` cycle of 941 ps at SS. The chip places it four ti
 each receive lane. Inside, eight ``kkr_tile`` macros of 127.44 x 63.72 um stand in one row
 between a south band and a north band (``floorplan_lane.rst``). The ports, registers and resets
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
-it. The hand-off views and their read-back are those of run ``handoff-07`` of release 1.1
-(``runs/release-1.1.rst``), made by ``make handoff`` of commit ``0fd5a90`` on the build of one
-``make signoff`` from a clean checkout of commit ``4431f25``: the routed lane of ``lane-46``, whose
-whole sign-off is ``lane-47`` (SIGNOFF PASS), and the tile whose sign-off is ``tile-15`` (SIGNOFF
-PASS). Release 1.1 keeps the layouts of release 1.0.
+it. The hand-off views and their read-back are those of run ``handoff-09`` of release 1.2
+(``runs/release-1.2.rst``), made by ``make handoff`` of commit ``a6d2d4b`` on the build of one
+``make signoff`` from a clean checkout of commit ``73ee3cd``: the routed lane whose whole sign-off
+is ``lane-53`` (SIGNOFF PASS) and the tile whose sign-off is ``tile-19`` (SIGNOFF PASS), the same
+layouts as the working runs ``lane-51`` and ``tile-18``. The views of release 1.1 (``handoff-07``)
+do not fit release 1.2: the layouts, the ``fld_data[0:47]`` pins and the figures below changed.
 
 Views
 -----
@@ -112,7 +113,9 @@ the outline. Samples, APB, clocks, resets and scan enter on the south edge on M5
 leaves on the north edge on M5, and the framer bus crosses from west to east on M4 and M6.
 ``clk`` sits on the middle M5 track of the south edge at x = 549.996 um, and ``fld_valid`` at the
 same x on the north edge. The ``adc_data`` pins of each tile lane stand under that lane, and each
-``fld_data`` output above the tile and lane of its centre sample.
+``fld_data`` output above the tile and lane of its centre sample, but for outputs 0 and 1
+(``fld_data[0:47]``), whose centre samples lie in the previous vector: they stand above lanes 1
+and 3 of tile 0, whose current samples they read.
 
 The framer bus enters on the west edge and leaves on the east edge at the same heights, between
 y = 106.188 and 123.084 um, bit 0 at the top. The bits take every second track of M4 (177 bits)
@@ -166,10 +169,11 @@ clocks enter on the south edge at the centre.
 The chip's tree should reach the lane's ``clk`` pin early by the lane's own insertion delay, so
 that the lane's registers see the chip's clock edge. The port budgets count from the mean arrival
 at the lane's own registers, the tiles' left out. The means below are those of the hand-off SDC
-(runs ``handoff-04`` and ``handoff-07`` on ``lane-46``, on sign-off's extraction; sign-off's own
-``clk`` latency at SS is 565.5 ps in ``lane-47``). The spread of the lane's registers about the mean comes from the
-flow's clock report of ``lane-46`` (``make clock-lane``), which reads the layout tool's extraction
-and 25 ps less insertion at SS.
+(run ``handoff-09``, on sign-off's extraction; sign-off's own ``clk`` latency at SS is 513.6 ps in
+``lane-53``). The spread of the lane's registers about the mean comes from the flow's clock report
+of ``lane-51`` (``make clock-lane``), which reads the layout tool's extraction and 20 ps less
+insertion at SS. The ``clk`` tree is the tree builder's, from the port along the bands to the
+tiles' pins and the lane's registers (``images/lane_clock.png``).
 
 .. list-table::
    :header-rows: 1
@@ -180,31 +184,31 @@ and 25 ps less insertion at SS.
      - earliest and latest register from the mean (ps)
    * - ``clk``
      - SS
-     - 565.2
-     - -14.1, +23.5
+     - 513.4
+     - -26.9, +23.7
    * - ``clk``
      - TT
-     - 411.6
-     - -12.9, +17.8
+     - 372.9
+     - -20.0, +19.6
    * - ``clk``
      - FF
-     - 324.2
-     - -13.0, +18.2
+     - 292.9
+     - -16.8, +18.0
    * - ``pclk``
      - SS
-     - 164.6
+     - 148.9
      -
    * - ``pclk``
      - TT
-     - 115.3
+     - 104.0
      -
    * - ``pclk``
      - FF
-     - 87.5
+     - 78.8
      -
 
-The tiles' own registers reach the clock between 1.4 ps before and 20.5 ps after the lane's mean
-at SS (``lane-46``).
+The tiles' own registers reach the clock between 0.2 ps before and 21.8 ps after the lane's mean
+at SS (``lane-51``).
 
 The lane's SDC (``constraints/kkr_lane.common.sdc``) gives each port group a share of the period
 outside the lane. The delays count from the mean clock arrival at the lane's own registers, in
@@ -245,8 +249,8 @@ both modes.
 The hand-off SDC writes these budgets as numbers from the clock's edge at the lane's port, in one
 file for each mode and corner, since the reference moves with the corner. A max delay counts from
 the late arrival at the register nearest the mean, and a min delay from its early arrival. At SS
-the ``clk`` reference is 524.6 ps early and 605.9 ps late, so the ADC inputs get a max delay of
-1,029.9 ps and a min delay of 524.6 ps (runs ``handoff-04`` and ``handoff-07``). Each file names its reference and the
+the ``clk`` reference is 474.4 ps early and 552.4 ps late, so the ADC inputs get a max delay of
+976.4 ps and a min delay of 474.4 ps (run ``handoff-09``). Each file names its reference and the
 mean at every corner in its header. It reads in a plain timing session with the lane's netlist,
 SPEF and Liberty views alone, and gives the same port slacks as the project's SDC within 0.01 ps.
 
@@ -279,21 +283,21 @@ Scan
      - 100 MHz
 
 The chain lengths are those of the release build's final netlist (``make scan-lane`` in the clean
-``make signoff`` of ``4431f25``, every chain shifted through). Every link is a scan flop with an
+``make signoff`` of ``73ee3cd``, every chain shifted through). Every link is a scan flop with an
 inverted output. ``kkr_lane.scan.stil`` describes every chain for test generation: its ports, shift
 clock, length and cells in shift order with the inversion of each against the chain's scan-in
 (chain 8 inverts at its output), and ``scan_en`` active high. It is written from the final
 netlists by ``scripts/scan_description.py``, and ``make handoff`` compares each chain's length
-and clock with the scan shift simulation (PASS, 17 chains of both levels, ``handoff-07``). Each
+and clock with the scan shift simulation (PASS, 17 chains of both levels, ``handoff-09``). Each
 ``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it stays low in functional
 mode.
 
 The ``func`` models and SDC hold ``scan_en`` at 0. The ``shift`` models have it free, with setup
 and hold arcs on both clocks beside the chains' ``scan_in`` and ``scan_out`` arcs. ``scan_en``
-must be at the port 1,787.3 ps before a clock edge at the port and stay until 362.1 ps after it at
-SS, and 853.9 ps before and 229.3 ps after at FF (the whole netlist, ``handoff-07``; the shift
-model at SS gives 1,786.1 and 362.4 ps). The longest branch runs through the ``scan_en`` buffers
-of a tile. With 1.8 ns of setup, ``scan_en`` cannot change within one cycle of 941 ps, so it must
+must be at the port 1,584.0 ps before a clock edge at the port and stay until 367.6 ps after it at
+SS, and 765.6 ps before and 220.7 ps after at FF (the whole netlist, ``handoff-09``; the shift
+model at SS gives 1,583.4 and 367.8 ps). The longest branch runs through the ``scan_en`` buffers
+of a tile. With 1.6 ns of setup, ``scan_en`` cannot change within one cycle of 941 ps, so it must
 change while the clocks run at the shift rate or are stopped.
 
 Power and IR drop
@@ -307,20 +311,21 @@ Power and IR drop
      - four lanes
      - run
    * - power virus (``test=virus``)
-     - 271.8 mW, of which eight tiles at 26.88 mW and the top's own cells at 56.8 mW
-     - 1,087 mW
-     - ``lane-47``
+     - 275.0 mW, of which eight tiles at 27.57 mW and the top's own cells at 54.4 mW
+     - 1,100 mW
+     - ``lane-53``
    * - typical load (``test=typical``)
-     - 273.4 mW, of which eight tiles at 27.16 mW and the top's own cells at 56.1 mW
-     - 1,094 mW
-     - ``typical-02``
+     - 257.9 mW, of which eight tiles at 25.92 mW and the top's own cells at 50.5 mW
+     - 1,031 mW
+     - ``power-03``
 
 The typical load is the one specified in ``plan.rst`` (a carrier with 16-QAM at 8.5 GBd, 10 dB
 carrier-to-signal ratio, ADC peaks at half of full scale, the bias loop tracking, random framer
 words), measured at TT by sign-off's own power check on the released layouts (``make
-power-typical``, ``runs/release-1.1.rst``). It draws 1.1% more than the virus in a tile and 0.6%
-more in the lane, so the virus is not an upper bound on the tile's power. The IR drop is judged at
-the virus power times 1.25 (below), a margin that covers it.
+power-workloads``, ``runs/release-1.2.rst``). The typical load draws 6.0% less than the virus
+(``plan.rst``, "Power virus") in a tile and 6.2% less in the lane, and so does every other bench
+run that keeps the tiles busy (``extremes``, ``loop_k0``, ``loop_k7``); ``make power-workloads``
+fails if one draws more. The IR drop is judged at the virus power times 1.25 (below).
 
 The plan's target is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus power,
 split into 0.4% for the tile and 2.0% for the lane's top. The two drops add, because the tile is
@@ -330,34 +335,35 @@ fed only where the lane's M7 lands on its M6.
    :header-rows: 1
 
    * - rail
-     - tile at virus power (``tile-15``)
-     - top at virus power (``lane-47``)
+     - tile at virus power (``tile-19``)
+     - top at virus power (``lane-53``)
      - sum at virus power
      - sum at 1.25 times
      - target
    * - VDD
-     - 0.288%
-     - 1.88% by sign-off, 1.51% with the tiles at their landings
-     - 2.17%, 1.80%
-     - 2.71%, 2.25%
+     - 0.334%
+     - 1.665% by sign-off, 1.40% with the tiles at their landings
+     - 2.00%, 1.73%
+     - 2.50%, 2.17%
      - 3.0%
    * - VSS
-     - 0.337%
-     - 1.47% by sign-off, 1.41% with the tiles at their landings
-     - 1.81%, 1.75%
-     - 2.26%, 2.18%
+     - 0.317%
+     - 1.497% by sign-off, 1.35% with the tiles at their landings
+     - 1.81%, 1.67%
+     - 2.27%, 2.08%
      - 3.0%
 
 Sign-off draws each tile's current at 12 nodes in the middle of the tile's M6 supply pins, so
 its worst VDD point lies at a tile's terminal (the middle of ``u_tile2``), where in silicon the
 tile's cells draw along the whole of those straps; the worst cell of the lane's bands reads
-1.44%. Over each tile a 13th VDD strap stands beside the middle VSS strap, so that both rails
-land next to that point (``runs/lane-46_middle_strap.rst``). The figure with the tiles drawing at
+1.24%. Over each tile two VDD straps stand beside the middle VSS strap, one to either side, so
+that both rails land next to that point (``runs/lane-46_middle_strap.rst``,
+``runs/power-virus.rst``). The figure with the tiles drawing at
 their landings solves sign-off's own network again (``scripts/ir_breakdown.py``, ``make
 ir-landings``). Both sums meet the 3% target at 1.25 times the virus power on both rails. The
 chip's own drop from its bumps to the lane's M9 pins comes on top. The maps of both levels are in
 ``images/ir_lane_VDD.png``, ``images/ir_lane_VSS.png``, ``images/ir_tile_VDD.png`` and
-``images/ir_tile_VSS.png`` (``make ir-maps``, from ``lane-47`` and ``tile-15``).
+``images/ir_tile_VSS.png`` (``make ir-maps``, from ``lane-53`` and ``tile-19``).
 
 Reading the models
 ------------------
@@ -366,7 +372,7 @@ The ``func`` models hold ``scan_en`` at 0, and the ``shift`` models leave it fre
 hold tables hold the 5% on-chip variation of the paths inside. Their clock-to-output arcs do not,
 so a session that reads them must set the project's derates (5% late and 5% early on cells and
 nets), which act on those arcs alone. Read that way against the netlists with SPEF in OpenSTA,
-every port group of both modes at SS and FF agrees within 5 ps but one (run ``handoff-07``,
+every port group of both modes at SS and FF agrees within 5 ps but one (run ``handoff-09``,
 ``build/handoff/liberty_*.rpt``):
 
 .. list-table::
@@ -375,39 +381,42 @@ every port group of both modes at SS and FF agrees within 5 ps but one (run ``ha
    * - comparison
      - largest difference
    * - tile, ``func`` and ``shift``, at the SDC's 4 fF load
-     - 2.25 ps (``bsum_valid``, earliest clock-to-output at SS)
+     - 2.56 ps (``bsum_valid``, earliest clock-to-output at SS)
    * - tile, ``func``, at the largest and smallest load and input slew of each port in the lane
-     - 2.40 ps (``bsum_valid`` at SS, smallest loads)
+     - 2.58 ps (``bsum_valid`` at SS, smallest loads)
    * - lane, ``func`` and ``shift``, all groups but ``apb_pwdata`` hold
-     - 3.42 ps (``frm_out``, latest clock-to-output at SS)
+     - 4.39 ps (``apb_pwdata`` setup at SS)
    * - lane, ``apb_pwdata`` hold, both modes
-     - 18.21 ps at SS and 9.28 ps at FF, the model higher (listed, below)
+     - 28.89 ps at SS and 14.45 ps at FF, the model higher (listed, below)
 
-The tile's port loads in the lane run from 0.73 to 22.0 fF and its input slews from 19.7 to
-222 ps at SS. ``frm_out`` leaves each tile from an ``INVx1``, and the next tile's ``frm_in`` sees
-an edge of up to 222 ps at SS, inside the pin's 320 ps limit. The model and netlist agree at those
+The tile's port loads in the lane run from 0.73 to 30.6 fF (``scan_out[4]``) and its input slews
+from 15.2 to 268.5 ps at SS (``handoff-09``). ``frm_out`` leaves each tile from an ``INVx1``, and
+the next tile's ``frm_in`` sees an edge of up to 268.5 ps at SS, inside the pin's 320 ps limit. The model and netlist agree at those
 loads, so the lane's own sign-off, which times the tiles by their models, holds on the tile-to-tile
 ``frm`` hops as well as the flat check does.
 
-On ``apb_pwdata`` the model asks for up to 18.2 ps more hold at SS than OpenSTA gives for the
-netlist. The path ends in an ``AO332x1`` of the APB register file whose ``A2`` and ``A3`` carry
-one signal. The layout tool, which writes the lane's models, times such inputs as switching
-together, and its early edge there is 22.5 ps against OpenSTA's 40.2 ps for one input alone.
-With joint inputs off it gives OpenSTA's figure (``runs/handoff-05_models.rst``). The two inputs
-always switch together, so the model's hold time is the physical one. A chip session in OpenSTA
-that reads the model sees the larger hold time at ``apb_pwdata``, which is on the safe side; one
-that times the lane's netlist flat sees the smaller. ``flow/handoff/allowances.txt`` lists the
-group with a bound of 20 ps at SS and 11 ps at FF, and the read-back fails above it or where the
-model reads less than the netlist.
+On ``apb_pwdata`` the model asks for up to 28.9 ps more hold at SS (14.5 ps at FF) than OpenSTA
+gives for the netlist. The paths pass ``AO32x1`` gates of the APB register file whose ``A2`` and
+``A3`` carry one signal, two of them in series for ``apb_pwdata[13:15]``. The layout tool, which
+writes the lane's models, times such inputs as switching together, and OpenSTA times each input
+alone. With joint inputs off the layout tool gives OpenSTA's figure within 0.04 ps on every bit
+(``make handoff-joint-inputs``, ``runs/release-1.2.rst``). The two inputs always switch together,
+so the model's hold time is the physical one. A chip session in OpenSTA that reads the model sees
+the larger hold time at ``apb_pwdata``, which is on the safe side; one that times the lane's
+netlist flat sees the smaller. ``flow/handoff/allowances.txt`` lists the group with a bound of
+32 ps at SS and 16 ps at FF, and the read-back fails above it or where the model reads less than
+the netlist.
 
 Open items and limitations
 --------------------------
 
-* The lane's VDD drop passes sign-off with 0.12% to spare (1.88% against 2.0%, ``lane-47``),
+* The lane's VDD drop passes sign-off with 0.34% to spare (1.665% against 2.0%, ``lane-53``),
   at the middle of ``u_tile2``, where sign-off draws each tile's current.
-* The models' hold on ``apb_pwdata`` is up to 18.2 ps higher than OpenSTA's for the netlist at
+* The models' hold on ``apb_pwdata`` is up to 28.9 ps higher than OpenSTA's for the netlist at
   SS, from joint inputs that OpenSTA does not model (above). It is listed, not matched.
-* The typical load draws 1.1% more than the virus in a tile; the virus is not an upper bound.
+* The lane's registers reach ``clk`` 513.4 ps after the port at SS; the specification's aim of
+  400 ps is not met (``runs/release-1.2.rst``), and the chip's tree must allow for that insertion.
+* Sign-off's power leaves out glitches: its activity comes from a simulation without cell delays.
 * The TT models are written but not read back. The STIL files have not been read by a test
   generator, and they hold no test protocol beyond the shift clock's period.
 * The LEF obstructs M1 to M9 over the whole outline; M9 carries the lane's supply straps over

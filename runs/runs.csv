@@ -71,3 +71,7 @@ lane-50,lane,routed,26.5,0.0,10.4,0,0,5720.7,40957,0.0,"lane-49 netlist and grid
 tile-18,tile,sign-off,32.3,0.0,1.1,0,0,4498.4,28235,0.0,"whole sign-off of the commit d9753e1 tile on the new virus; 27 checks pass and record fails on six figures that moved since release 1.0; insertion 163.1 ps SS; 464 hold cells; 27.568 mW; IR 0.334%/0.317%"
 lane-51,lane,sign-off,36.4,0.0,10.0,0,0,5576.0,39823,0.0,"whole sign-off of the commit 4c56021 lane on tile-18's views; 28 checks pass and levels and record fail (tile-18 fails record; figures moved since release 1.0); 274.98 mW with the top at 54.44 mW; IR 1.665%/1.497%; top registers 493.3 ps SS; 2,420 hold cells; flat timing PASS"
 lane-52,lane,sign-off,11.8,0.0,4.9,0,0,n/a,42202,0.0,"designed clock distribution on the lane-50 flow (trial, not kept); sign-off --only slack,clocks pass; top registers 530.8 ps SS; tiles' registers -4.4 to +11.0 ps; 4,412 HB cells"
+tile-19,tile,sign-off,32.3,0.0,1.1,0,0,4498.4,28235,0.0,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 73ee3cd beside the locked limits (release 1.2 build); SIGNOFF PASS (27 passed; lock included); 13_final.def equal to tile-18's; 27.568 mW; insertion 163.1 ps; 464 hold cells; IR 0.334%/0.317%"
+lane-53,lane,sign-off,36.4,0.0,10.0,0,0,5576.0,39823,0.0,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 73ee3cd beside the locked limits (release 1.2 build), 98.9 minutes with the tile and the own checks; SIGNOFF PASS (29 passed; lock and levels included); 12_final.def equal to lane-51's; 274.98 mW; IR 1.665%/1.497%; latency 513.6 ps; flat timing, scan, four-state and ir-landings pass"
+tile-20,tile,sign-off,32.3,0.0,1.1,0,0,4498.4,28235,0.0,"signoff run --release of commit 8a4521d (release 1.2) on the build of tile-19 from a clean clone beside the locked limits; SIGNOFF PASS (28 passed; lock and record included), 11.2 minutes; same figures as tile-19"
+lane-54,lane,sign-off,36.4,0.0,10.0,0,0,5576.0,39823,0.0,"signoff run --release of commit 8a4521d (release 1.2) on the build of lane-53 from a clean clone beside the locked limits; SIGNOFF PASS (30 passed; lock, levels and record included), 72.5 minutes; same figures as lane-53; tiles counted with tile-19's 27.57 mW"
