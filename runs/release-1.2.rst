@@ -6,11 +6,14 @@ to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--record`` once (98.9 minut
 exit 0): the tile from RTL to GDS and its views on sign-off's own extraction, the tile's whole
 sign-off (run ``tile-19``), the lane to GDS with the tile merged in, the lane's whole sign-off (run
 ``lane-53``), then the own checks. ``runs/signoff.csv`` holds the figures that it recorded. The
-same clone, pulled to ``034415d`` and then ``8a4521d``, ran ``make handoff`` (``handoff-08``),
-``make power-workloads`` (``power-03``) and ``signoff run --release`` on both configurations
-(``tile-20``, ``lane-54``). Commits ``034415d`` and ``8a4521d`` change the hand-off's
-``apb_pwdata`` allowance and report (below) and the records, and ``a6d2d4b``, after the release
-runs had started, the hand-off's script structure; none changes RTL, a constraint or a flow stage.
+same clone then ran ``make power-workloads`` (``power-03``) and ``make handoff`` at ``73ee3cd``
+(the views written, two comparisons failed), ``make handoff`` again pulled to ``034415d``
+(``handoff-08``, exit 0), ``signoff run --release`` on both configurations pulled to ``8a4521d``
+(``tile-20``, ``lane-54``), and ``make handoff`` pulled to ``a6d2d4b`` (``handoff-09``, exit 0).
+Commit ``034415d`` changes the hand-off's ``apb_pwdata`` allowance and adds its report (below),
+``8a4521d`` records the build's figures, pin table and IR maps, and ``a6d2d4b``, after the
+release runs had started, the hand-off's script structure; none changes RTL, a constraint or a
+flow stage.
 
 The tile's ``13_final.def`` and the lane's ``12_final.def`` of this build equal those of the
 working runs ``tile-18`` and ``lane-51`` (md5), and every figure of ``tile-19`` and ``lane-53``
@@ -27,7 +30,8 @@ What changed since 1.1
   load in a tile on the release 1.1 layouts, and ``make power-workloads`` checks every workload
   that keeps the tiles busy against it (``scripts/power_bound.py``).
 * The lane's grid: a second VDD M7 strap over the middle of each tile (``69e15cd``), which took
-  the VDD drop at the new virus from 2.013% to 1.755% on the release 1.1 lane (``lane-49``).
+  the release 1.1 lane's VDD drop at the new virus from 2.013% (``power-02``) to 1.755%
+  (``lane-49``).
 * The tile's clock tree and hold repair (``runs/tile-18_clock_hold.rst``): an LVT tree chosen
   from six trial trees, input registers clocked 34 ps early, hold cells of one kind, scan links
   stitched within a clock gate where they can be.
