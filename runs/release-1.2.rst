@@ -147,10 +147,10 @@ The three missed targets, each after three attempts:
   the tile's 29,497 cells were already x1), and power-driven placement (the tree stage could not
   meet its limits). What limits it: with every data pin held still and only the clock running,
   sign-off's own power scripts on the activity files of ``lane-51`` and ``tile-18`` (the same
-  layouts and power as ``lane-53`` and ``tile-19``) give 94.6 mW of
-  the 274.98 mW (the clock network 38.0 mW, the flops' clock pins 51.1 mW, the pass-through
-  flops 5.4 mW), fixed by the 47,781 flops (8 x 5,134 + 6,709) and the clock rate. The other 180.4 mW follows the
-  virus's data, most of it the datapath (109.2 mW) and the flops' data (30.2 mW). The flops are
+  layouts and power as ``lane-53`` and ``tile-19``) give 94.6 mW of the 274.98 mW (the clock
+  network 38.0 mW, the flops' clock pins 51.1 mW, the pass-through flops 5.4 mW), fixed by the
+  47,781 flops (8 x 5,134 + 6,709) and the clock rate. The other 180.4 mW follows the virus's
+  data, most of it the datapath (109.2 mW) and the flops' data (30.2 mW). The flops are
   RVT ``SDFHx1`` already, and leakage is 0.01 mW at TT. Reaching 261.8 mW needs fewer flops or
   less logic per sample, which is an RTL change not made in this release. These sessions (the
   power scripts of sign-off's runs with the activity below the clock rate set to 0) were run
