@@ -346,6 +346,52 @@ placement to the clock tree, where its own tree is built (below): the repairs of
 placement had put inverters on it. The constraints are checked again once the scan ports are
 live.
 
+Spare cells
+-----------
+
+The top carries spare cells for a later metal-only change, in clusters of the same kinds as the
+tile's (``doc/floorplan_tile.rst``): two each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, one each of
+``BUFx2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO21x1``, ``OA21x2``, ``AO22x1``,
+``XOR2x1`` and ``XNOR2x1``, a ``TIEHIx1`` and a ``TIELOx1`` for constants, two ``SDFHx1`` on
+``clk``, and a ``TIELOx1`` that holds the spare inputs low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - clusters
+     - centres
+   * - south
+     - 13, ``s00`` to ``s12``
+     - y = 28.6 um, midway between the core's edge and the keep-out under the tile row, every
+       84.5 um in x
+   * - north
+     - 11, ``n00`` to ``n10``
+     - y = 138.7 um, every 99.8 um in x
+
+Every point of a band is then at most 52 um from a cluster's centre, and within 60 um of every kind.
+``spares.tcl`` adds them after global placement, and the scan stitch legalizes them.
+
+* The cluster nearest the mean place of the registers of ``u_apb_regs``, ``u_config_crossing`` and
+  ``u_bias_loop`` (``s06`` for all three) holds four spare flops of each clock, ``clk`` and
+  ``pclk``. Its neighbours ``s05`` and ``s07`` hold two of each.
+* A cluster with no register within 40 um of its centre holds no flops. That leaves out the north
+  band's ends (``n00``, ``n09`` and ``n10``), above tile 7 and west of tile 0's outputs, where no
+  register stands. Spare flops there took branches of their own, and the tree builder delayed
+  every register to match them. The spare flops are judged from the registers instead: every
+  register lies within 60 um of a cluster with flops.
+* The flops hang on their clock's root net and join the chains of their clock. None ends a
+  chain's western share, because their tied inputs make any two of them look alike to the tile's
+  model.
+* The builder's tree moves with the set of sinks: with the spare flops the default clustering
+  gave 555 ps of insertion at SS, and without any subset of them 500 to 513 ps. The tree stage
+  therefore builds the tree with leaf clusters of the builder's own size and of 30, 40 and 50
+  sinks, and keeps the one with the least insertion whose tiles' registers stay within 25 ps of
+  the top's mean (``reports/cts_trials.rpt``).
+
+``make spares-lane`` checks the final DEF with ``scripts/spare_reach.py``, as for the tile, and
+that three unused ``pclk`` spare flops lie within 40 um of each of the three units' registers.
+
 Placement
 ---------
 

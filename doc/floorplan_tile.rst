@@ -270,7 +270,47 @@ no synchronizer. A synchronizer's first stage would always be followed by its ow
 
 SDFH has only QN, so every link inverts: after n shift cycles ``scan_out`` shows the complement of
 what entered ``scan_in`` if the chain is of odd length. In run tile-01 the chains held 641 or 642
-flops. The order of each chain is written to ``reports/scan_chains.rpt`` of the build.
+flops, and with the spare flops 644 or 645. The order of each chain is written to
+``reports/scan_chains.rpt`` of the build.
+
+Spare cells
+-----------
+
+Spare cells let a small functional change go in later on the metal layers alone. Each cluster
+holds the kinds that such a change of this logic needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells in a cluster
+   * - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``BUFx2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO21x1``, ``OA21x2``,
+       ``AO22x1``, ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - ``TIEHIx1``, ``TIELOx1``, for constants in a change
+     - 1 each
+   * - ``SDFHx1`` on ``clk``
+     - 2
+   * - ``TIELOx1`` that holds every spare input of the cluster low
+     - 1
+
+That is 21 cells a cluster. Twelve clusters stand at the centres of a grid of 4 columns by 3
+rows over the core, 252 cells in all, or 0.9% of the tile's cells. A point of the core is then at
+most 18.7 um from a cluster's centre, and the cluster's own spread of a few um keeps every kind
+within 25 um.
+
+``spares.tcl`` puts the clusters in after global placement, at their centres, and the scan stitch
+legalizes them with the rest. The combinational spares, the ties and the tie nets are
+``dont_touch``, so the repairs keep them. The spare flops are left free, since the tree builder
+stops on a ``dont_touch`` sink. They hang on ``clk``'s root net, so the tree balances them with the
+other registers, and the stitch takes them into the chains like any other SDFH. Their D is tied
+low, and QN drives only the next scan input.
+
+``make spares-tile`` checks the final DEF with ``scripts/spare_reach.py``: every kind in every
+cluster, the inputs of every unused spare on its cluster's tie net and its outputs open, and the
+distance from every point of the core to the farthest kind of the nearest whole cluster.
 
 Timing at placement
 -------------------

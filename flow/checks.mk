@@ -182,11 +182,40 @@ ir-landings:
 		|| { tail -20 $(CHECKS_BUILD)/ir/breakdown.txt; exit 1; }
 	grep "tiles at their landings" $(CHECKS_BUILD)/ir/breakdown.txt
 
+# SPARE CELLS
+# Kinds, ties and reach of the spare clusters on each level's final DEF, and the spare list that
+# the functional ECO maps its patch onto. The lane's south clusters must also hold three pclk
+# flops within 40 um of each control unit's registers. The lane's spare flops are judged from its
+# registers, since the north band's ends hold none.
+SPARE_KINDS := INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 AO21x1 OA21x2 AO22x1 XOR2x1 XNOR2x1 TIEHIx1 TIELOx1
+space := $(subst ,, )
+comma := ,
+SPARE_KIND_LIST := $(subst $(space),$(comma),$(addsuffix _ASAP7_75t_R,$(SPARE_KINDS)))
+CHECK_TILE_DEF ?= $(TILE_FINAL).def
+CHECK_LANE_DEF ?= $(LANE_FINAL).def
+
+# spare_reach(level, def, regions, reach um, extra arguments)
+define spare_reach
+	mkdir -p $(CHECKS_BUILD)/spares
+	test -f $(2) || { echo "spare reach FAIL: no DEF $(2)" >&2; exit 1; }
+	$(PYTHON) scripts/spare_reach.py --def $(2) $(foreach lef,$(TILE_LEFS) $(if $(filter lane,$(1)),$(LANE_TILE_LEF)),--lef $(lef)) \
+		--regions $(3) --reach $(4) --kinds $(SPARE_KIND_LIST) $(5) \
+		--csv $(CHECKS_BUILD)/spares/$(1).csv --json $(CHECKS_BUILD)/spares/$(1).json > $(CHECKS_BUILD)/spares/$(1).txt \
+		|| { tail -25 $(CHECKS_BUILD)/spares/$(1).txt; exit 1; }
+	tail -1 $(CHECKS_BUILD)/spares/$(1).txt
+endef
+
+spares-tile:
+	$(call spare_reach,tile,$(CHECK_TILE_DEF),core,25)
+
+spares-lane:
+	$(call spare_reach,lane,$(CHECK_LANE_DEF),bands,60,--flops-at-registers --extra-clock pclk:u_apb_regs$(comma)u_config_crossing$(comma)u_bias_loop:40)
+
 # The inputs above are chosen when make reads this file, so after a clean build the checks run
 # in a make of their own, once the final netlists and sign-off's parasitics are there.
 signoff-checks:
-	$(MAKE) scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-landings
+	$(MAKE) scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-landings spares-tile spares-lane
 
 SIGNOFF_TARGETS += signoff-checks
 
-.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane ir-landings signoff-checks
+.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane ir-landings spares-tile spares-lane signoff-checks

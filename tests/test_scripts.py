@@ -357,3 +357,59 @@ def test_power_bound_fails_on_a_run_without_power(tmp_path):
     (tmp_path / "empty").mkdir()
     with pytest.raises(SystemExit, match="no report.json"):
         bound.main(["--virus", virus, str(tmp_path / "empty")])
+
+
+# SPARE REACH
+SPARE_CASE = ROOT / "tests" / "cases" / "spares" / "two_clusters.def"
+SPARE_KINDS = ",".join(f"{kind}_ASAP7_75t_R" for kind in
+                       "INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 AO21x1 OA21x2 AO22x1 "
+                       "XOR2x1 XNOR2x1 TIEHIx1 TIELOx1".split())
+
+
+def spare_reach(def_path, reach=25):
+    import os
+    import subprocess
+    platform = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    command = [sys.executable, str(ROOT / "scripts" / "spare_reach.py"), "--def", str(def_path),
+               "--lef", str(platform / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef"), "--regions", "core",
+               "--reach", str(reach), "--kinds", SPARE_KINDS]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_spare_reach_passes_two_whole_clusters():
+    result = spare_reach(SPARE_CASE)
+    assert result.returncode == 0, result.stderr
+    assert '"worst_um": 19.05' in result.stdout
+
+
+def test_spare_reach_fails_beyond_its_reach():
+    result = spare_reach(SPARE_CASE, reach=15)
+    assert result.returncode == 1
+    assert "from a whole cluster" in result.stderr
+
+
+def test_spare_reach_fails_on_a_missing_kind(tmp_path):
+    text = SPARE_CASE.read_text().replace("- spare_c01_XOR2x1_0 XOR2x1_ASAP7_75t_R", "- other_cell XOR2x1_ASAP7_75t_R")
+    path = tmp_path / "missing.def"
+    path.write_text(text)
+    result = spare_reach(path)
+    assert result.returncode == 1
+    assert "cluster c01 lacks XOR2x1_ASAP7_75t_R" in result.stderr
+
+
+def test_spare_reach_fails_on_a_used_spare(tmp_path):
+    text = SPARE_CASE.read_text().replace("( spare_c00_NOR2x1_1 B )", "( spare_c00_NOR2x1_1 B ) ( spare_c00_XOR2x1_0 Y )")
+    path = tmp_path / "used.def"
+    path.write_text(text)
+    result = spare_reach(path)
+    assert result.returncode == 1
+    assert "spare_c00_XOR2x1_0/Y drives spare_c00_tie_lo" in result.stderr
+
+
+def test_spare_reach_fails_on_an_unparsed_component(tmp_path):
+    text = SPARE_CASE.read_text().replace("- spare_c00_tie TIELOx1_ASAP7_75t_R + PLACED", "- spare_c00_tie TIELOx1_ASAP7_75t_R + UNPLACED")
+    path = tmp_path / "unparsed.def"
+    path.write_text(text)
+    result = spare_reach(path)
+    assert result.returncode == 1
+    assert "unparsed component" in result.stderr

@@ -8,12 +8,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ROWS UNDER THE TILES
 # These rows carry the wires of the tiles' pin fields, and a trunk placed there was led far
 # round them on the routes (lane-27). The tree's cells keep out of them.
-set first_tile [lindex [tile_row] 0 1]
-set last_tile [lindex [tile_row] end 1]
-set strip_top [expr {[lindex [$first_tile getOrigin] 1] - [microns $tile_halo]}]
-set strip [odb::dbBlockage_create [block] [expr {[lindex [$first_tile getOrigin] 0] - [microns $tile_halo]}] \
-    [expr {$strip_top - [microns $clock_strip_height]}] \
-    [expr {[lindex [$last_tile getOrigin] 0] + [[$last_tile getMaster] getWidth] + [microns $tile_halo]}] $strip_top]
+proc strip_under_tiles {} {
+    set first_tile [lindex [tile_row] 0 1]
+    set last_tile [lindex [tile_row] end 1]
+    set strip_top [expr {[lindex [$first_tile getOrigin] 1] - [microns $::tile_halo]}]
+    return [odb::dbBlockage_create [block] [expr {[lindex [$first_tile getOrigin] 0] - [microns $::tile_halo]}] \
+        [expr {$strip_top - [microns $::clock_strip_height]}] \
+        [expr {[lindex [$last_tile getOrigin] 0] + [[$last_tile getMaster] getWidth] + [microns $::tile_halo]}] $strip_top]
+}
 
 # CLOCK TREE
 # The tree builder takes the tiles' clock tree paths from their views as sink delays, so each
@@ -21,17 +23,62 @@ set strip [odb::dbBlockage_create [block] [expr {[lindex [$first_tile getOrigin]
 # in this stage: a pin with one would be timed as ideal. Double spacing stays on the upper half
 # of the tree. The tiles cover most of the core, which would put it on the leaves into their clk
 # pins too, and such a leaf found no room at the pin.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    {*}[clock_tree_limits $cts_max_skew $cts_max_slew] -apply_ndr half
-set_propagated_clock [all_clocks]
-odb::dbBlockage_destroy $strip
+proc build_tree {cluster} {
+    set sizing [expr {$cluster ? [list -sink_clustering_size $cluster] : {}}]
+    set strip [strip_under_tiles]
+    clock_tree_synthesis -root_buf $::cts_root_buffer -buf_list $::cts_buffers \
+        {*}[clock_tree_limits $::cts_max_skew $::cts_max_slew] -apply_ndr half {*}$sizing
+    odb::dbBlockage_destroy $strip
+    set_propagated_clock [all_clocks]
 
-# PORT BUDGETS
-# The SDC is read again now that the tree stands, so the port delays count from the mean
-# arrival at the registers.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-refresh_port_budgets {estimate_parasitics -placement}
+    # The SDC is read again now that the tree stands, so the port delays count from the mean
+    # arrival at the registers.
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    refresh_port_budgets {estimate_parasitics -placement}
+}
+
+# The tiles' registers, as each view's insertion places them, against the top's mean at SS.
+proc tile_register_offsets {} {
+    set offsets {}
+    set mean [lindex [dict get [report_clock_figures {ss} clock_cts_trial.rpt] ss] 0]
+    foreach entry [tile_row] {
+        set pin [get_pins [[lindex $entry 1] getName]/clk]
+        set insertion [tile_view_insertion [tile_lib ss] max [clock_slew $pin ss]]
+        lappend offsets [expr {[clock_arrival $pin ss] + $insertion - $mean}]
+    }
+    return [list $mean $offsets]
+}
+
+# TRIALS
+# The builder's tree moves with the set of sinks far more than with their places: with the spare
+# flops the default clustering gave 555 ps of insertion at SS, and without any subset of them
+# 500 to 513 ps. Each clustering size is built, and the tree with the least mean insertion whose
+# tiles' registers stay within the window is built again.
+keep_design placed
+set trials [open [report_file cts_trials.rpt] w]
+puts $trials [format "%-8s %8s %10s %10s" cluster mean_ps tiles_min tiles_max]
+set best ""
+set best_mean ""
+foreach cluster $cts_cluster_sizes {
+    return_to_design placed
+    build_tree $cluster
+    lassign [tile_register_offsets] mean offsets
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    puts $trials [format "%-8s %8.1f %10.1f %10.1f" [expr {$cluster ? $cluster : "default"}] $mean $low $high]
+    if {max(abs($low), abs($high)) <= $tile_register_window && ($best_mean eq "" || $mean < $best_mean)} {
+        set best $cluster
+        set best_mean $mean
+    }
+}
+close $trials
+puts [read_file [report_file cts_trials.rpt]]
+if {$best eq ""} {
+    error "no clock tree trial kept the tiles' registers within $tile_register_window ps"
+}
+return_to_design placed
+build_tree $best
 
 report_clock_figures {ss ff} clock_cts_before_repair.rpt
 report_worst_slack -max -digits 1 > [report_file cts_worst_slack_before_repair.rpt]

@@ -67,7 +67,8 @@ $(eval $(call lane_stage,2_pins,pins,$(LANE_BUILD)/1_floorplan.odb))
 $(eval $(call lane_stage,3_pdn,pdn,$(LANE_BUILD)/2_pins.odb))
 $(eval $(call lane_stage,4_scan_swap,scan_swap,$(LANE_BUILD)/3_pdn.odb))
 $(eval $(call lane_stage,5_global_place,global_place,$(LANE_BUILD)/4_scan_swap.odb))
-$(eval $(call lane_stage,6_scan_stitch,scan_stitch,$(LANE_BUILD)/5_global_place.odb))
+$(eval $(call lane_stage,5_spares,spares,$(LANE_BUILD)/5_global_place.odb))
+$(eval $(call lane_stage,6_scan_stitch,scan_stitch,$(LANE_BUILD)/5_spares.odb))
 $(eval $(call lane_stage,7_place,place,$(LANE_BUILD)/6_scan_stitch.odb))
 $(eval $(call lane_stage,8_global_route,global_route,$(LANE_BUILD)/7_place.odb))
 
@@ -92,6 +93,7 @@ $(LANE_BUILD)/reports/clock_final.rpt: $(LANE_FINAL).odb $(LANE_FLOW)/clock_repo
 
 # The guides are set up at the start of global placement.
 $(LANE_BUILD)/5_global_place.odb: $(LANE_FLOW)/guides.tcl
+$(LANE_BUILD)/5_spares.odb: flow/spares.tcl
 
 $(LANE_BUILD)/reports/timing.rpt: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/report.tcl $(LANE_STAGE_DEPS)
 	STAGE_IN=$< LANE_SDC=$(LANE_SDC_FUNC) LANE_LEFS='$(LANE_LEFS)' LANE_LIBS='$(LANE_SS_LIBS)' LANE_DONT_USE='$(LANE_DONT_USE)' \

@@ -190,10 +190,12 @@ proc feeds_tile {name} {
     return 0
 }
 
+# Spare flops hold their tie's constant, so the timer sees any two of them as one: none ends a
+# share.
 proc end_clear_of_tiles {names} {
     for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
         set name [lindex $names $index]
-        if {[dict exists $::second_of $name] || [feeds_tile $name]} continue
+        if {[dict exists $::second_of $name] || [string match spare_* $name] || [feeds_tile $name]} continue
         return [concat [lreplace $names $index $index] [list $name]]
     }
     error "every flop of a chain's share feeds a tile"
@@ -289,9 +291,10 @@ puts "chain $apb_chain: [llength $apb_order] flops"
 close $report
 
 # TIES LEFT WITHOUT LOADS
+# Spare ties are kept for a later change.
 set removed 0
 foreach inst [[block] getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set used 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

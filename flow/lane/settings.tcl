@@ -69,6 +69,25 @@ set scan_chains 8
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage_pattern {*first_stage*}
 
+# SPARE CELLS
+# Clusters along the middle of each band, every point of a band within 52 um of a cluster's
+# centre (doc/floorplan_lane.rst). The cluster nearest the APB registers, the configuration
+# crossing and the bias loop holds more flops of both clocks, and its neighbours pclk flops too.
+# Clusters with no register near them hold no flops.
+set spare_cells {
+    INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 1  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  AOI22x1_ASAP7_75t_R 1  OAI22x1_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1  OA21x2_ASAP7_75t_R 1  AO22x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R 1  XNOR2x1_ASAP7_75t_R 1  TIEHIx1_ASAP7_75t_R 1  TIELOx1_ASAP7_75t_R 1
+}
+set spare_flops {{SDFHx1_ASAP7_75t_R clk 2}}
+set spare_unit_flops {{SDFHx1_ASAP7_75t_R clk 4} {SDFHx1_ASAP7_75t_R pclk 4}}
+set spare_neighbour_flops {{SDFHx1_ASAP7_75t_R clk 2} {SDFHx1_ASAP7_75t_R pclk 2}}
+set spare_units {u_apb_regs u_config_crossing u_bias_loop}
+set spare_clusters_south 13
+set spare_clusters_north 11
+set spare_flop_register_reach 40.0      ;# um from a cluster's centre to the nearest register, for it to hold flops
+
 # PLACEMENT
 set place_density 0.45
 set pin_repeater_reach 10.0             ;# um from its pin within which a repeater stays where it is
@@ -88,6 +107,8 @@ set grt_setup_margin 10
 set clock_wire_layer M5
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_sizes {0 30 40 50}     ;# sinks a leaf cluster, 0 the builder's own choice
+set tile_register_window 25.0           ;# ps the tiles' registers may stand off the top's mean
 set cts_max_skew 30
 set cts_max_slew 60
 set scan_en_fanout 40                   ;# pins on one net of the scan_en tree, at most

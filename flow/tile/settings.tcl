@@ -56,6 +56,18 @@ set column_west_centre 0.25
 set column_east_centre 0.75
 set column_width 10.0
 
+# SPARE CELLS
+# A cluster of each kind on a grid of columns by rows over the core, which puts every point of the
+# core within 19 um of a cluster's centre (doc/floorplan_tile.rst).
+set spare_cells {
+    INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 1  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  AOI22x1_ASAP7_75t_R 1  OAI22x1_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1  OA21x2_ASAP7_75t_R 1  AO22x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R 1  XNOR2x1_ASAP7_75t_R 1  TIEHIx1_ASAP7_75t_R 1  TIELOx1_ASAP7_75t_R 1
+}
+set spare_flops {{SDFHx1_ASAP7_75t_R clk 2}}
+set spare_grid {4 3}
+
 # PLACEMENT
 set place_density 0.62
 set setup_margin 10

@@ -61,8 +61,11 @@ $(eval $(call tile_stage,3_pdn,pdn,$(TILE_BUILD)/2_pins.odb))
 $(eval $(call tile_stage,4_scan_swap,scan_swap,$(TILE_BUILD)/3_pdn.odb))
 $(eval $(call tile_stage,5_columns,columns,$(TILE_BUILD)/4_scan_swap.odb))
 $(eval $(call tile_stage,6_global_place,global_place,$(TILE_BUILD)/5_columns.odb))
-$(eval $(call tile_stage,7_scan_stitch,scan_stitch,$(TILE_BUILD)/6_global_place.odb))
+$(eval $(call tile_stage,6_spares,spares,$(TILE_BUILD)/6_global_place.odb))
+$(eval $(call tile_stage,7_scan_stitch,scan_stitch,$(TILE_BUILD)/6_spares.odb))
 $(eval $(call tile_stage,8_place,place,$(TILE_BUILD)/7_scan_stitch.odb))
+
+$(TILE_BUILD)/6_spares.odb: flow/spares.tcl
 
 $(TILE_BUILD)/reports/timing.rpt: $(TILE_BUILD)/8_place.odb $(TILE_FLOW)/report.tcl $(TILE_STAGE_DEPS)
 	STAGE_IN=$< TILE_SDC=$(TILE_SDC_FUNC) $(call run_layout,$(TILE_FLOW)/report.tcl,$(TILE_BUILD)/logs/report.log)
