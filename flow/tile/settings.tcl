@@ -103,6 +103,7 @@ set port_buffer_pattern {^(BUF|HB)}
 
 # ROUTE AND FINISH
 set route_slack_allowance 20
+set eco_input_hold_margin 2            ;# ps asked of the inputs' hold at FF on the routes
 # Each Vt flavour in the rows needs its own filler, for the implant.
 set fill_cells {}
 foreach lef $cell_lefs {

@@ -125,8 +125,11 @@ $(eval $(call tile_stage,9_global_route,global_route,$(TILE_BUILD)/8_place.odb))
 # CLOCK TREE, ROUTE, FILL AND FINAL
 $(eval $(call tile_stage,10_cts,cts,$(TILE_BUILD)/8_place.odb))
 $(eval $(call tile_stage,11_route,route,$(TILE_BUILD)/10_cts.odb))
-$(eval $(call tile_stage,12_fill,fill,$(TILE_BUILD)/11_route.odb))
+$(eval $(call tile_stage,11_eco,eco,$(TILE_BUILD)/11_route.odb))
+$(eval $(call tile_stage,12_fill,fill,$(TILE_BUILD)/11_eco.odb))
 $(eval $(call tile_stage,13_final,final,$(TILE_BUILD)/12_fill.odb))
+
+$(TILE_BUILD)/11_eco.odb: tools/layout_options.tcl
 
 $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_FINAL).sdc: $(TILE_FINAL).odb
 
