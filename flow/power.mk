@@ -47,3 +47,52 @@ power-workloads: $(foreach workload,$(POWER_WORKLOADS),power-$(workload))
 		$(foreach workload,$(POWER_WORKLOADS),build/signoff/$(LANE)_$(workload))
 
 .PHONY: power-workloads
+
+# CLOCK-ONLY POWER
+# One timer session at TT for each level, with every data net held still and only the clocks
+# running. The lane counts its tiles with the tile's session, since the tile's view states no power.
+CLOCK_POWER_BUILD := build/clock_power
+CLOCK_POWER_THREADS ?= 4
+CLOCK_POWER_TILE_NETLIST ?= $(TILE_BUILD)/13_final.v
+CLOCK_POWER_LANE_NETLIST ?= $(LANE_FINAL).v
+CLOCK_POWER_TILE_SPEF ?= build/signoff/$(TILE)/parasitics/TT.spef
+CLOCK_POWER_LANE_SPEF ?= build/signoff/$(LANE)/parasitics/TT.spef
+CLOCK_POWER_TILE_VIEW ?= $(LANE_SIGNOFF_TT_LIB)
+
+# Each held net is taken as high half of the time, because the flops' clock-pin power depends
+# on the state of D, SI and QN. All nets low gives 0.57 mW less in each tile.
+CLOCK_POWER_DUTY ?= 0.5
+
+# clock_power_session(level, top, netlist, SPEF, SDC, Liberty files, block cells)
+define clock_power_session
+	mkdir -p $(CLOCK_POWER_BUILD)
+	rm -f $(CLOCK_POWER_BUILD)/$(1).rpt
+	CLOCK_POWER_TOP=$(2) CLOCK_POWER_NETLIST=$(strip $(3)) CLOCK_POWER_SPEF=$(strip $(4)) \
+	CLOCK_POWER_SDC=$(strip $(5)) CLOCK_POWER_LIBS='$(strip $(6))' CLOCK_POWER_BLOCKS='$(7)' \
+	CLOCK_POWER_DUTY=$(CLOCK_POWER_DUTY) \
+	CLOCK_POWER_REPORT=$(CLOCK_POWER_BUILD)/$(1).rpt \
+	sta -no_splash -exit -threads $(CLOCK_POWER_THREADS) scripts/clock_power.tcl > $(CLOCK_POWER_BUILD)/$(1).log 2>&1 \
+		|| { grep -v '^Warning' $(CLOCK_POWER_BUILD)/$(1).log | tail -20; exit 1; }
+	test -s $(CLOCK_POWER_BUILD)/$(1).rpt || { echo "clock power FAIL: $(1) wrote no report" >&2; exit 1; }
+endef
+
+CLOCK_POWER_TILE = $(call clock_power_session,tile,$(TILE),$(CLOCK_POWER_TILE_NETLIST),\
+	$(CLOCK_POWER_TILE_SPEF),$(TILE_SDC_FUNC),$(TILE_TT_LIBS))
+CLOCK_POWER_LANE = $(call clock_power_session,lane,$(LANE),$(CLOCK_POWER_LANE_NETLIST),\
+	$(CLOCK_POWER_LANE_SPEF),$(LANE_SDC_FUNC),$(TILE_TT_LIBS) $(CLOCK_POWER_TILE_VIEW),$(TILE))
+
+clock-power-tile:
+	$(CLOCK_POWER_TILE)
+
+clock-power-lane:
+	$(CLOCK_POWER_LANE)
+
+# The sessions run one after the other to keep within CLOCK_POWER_THREADS under make -j.
+clock-power:
+	rm -f $(CLOCK_POWER_BUILD)/clock_power.json
+	$(CLOCK_POWER_TILE)
+	$(CLOCK_POWER_LANE)
+	$(PYTHON) scripts/clock_power.py --tile $(CLOCK_POWER_BUILD)/tile.rpt --lane $(CLOCK_POWER_BUILD)/lane.rpt \
+		--tiles 8 --json $(CLOCK_POWER_BUILD)/clock_power.json
+
+.PHONY: clock-power clock-power-tile clock-power-lane

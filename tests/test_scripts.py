@@ -413,3 +413,99 @@ def test_spare_reach_fails_on_an_unparsed_component(tmp_path):
     result = spare_reach(path)
     assert result.returncode == 1
     assert "unparsed component" in result.stderr
+
+
+# CLOCK POWER
+def power_groups(sequential, clock, data_switching=0.0):
+    groups = {"Sequential": (sequential, data_switching, 2e-6), "Combinational": (0.0, 0.0, 5e-6),
+              "Clock": (clock[0], clock[1], 1e-6), "Macro": (0.0, 0.0, 0.0), "Pad": (0.0, 0.0, 0.0)}
+    totals = [sum(values[column] for values in groups.values()) for column in range(3)]
+    lines = ["Group                    Internal    Switching      Leakage        Total",
+             "                            Power        Power        Power        Power (Watts)",
+             "-" * 72]
+    for name, (internal, switching, leakage) in list(groups.items()) + [("Total", totals)]:
+        if name == "Total":
+            lines.append("-" * 72)
+        lines.append(f"{name:<20} {internal:e} {switching:e} {leakage:e} {internal + switching + leakage:e}  50.0%")
+    lines.append("                            75.9%        24.0%         0.1%")
+    return lines
+
+
+def power_instances(section, rows):
+    lines = [f"== {section}", "     Internal    Switching      Leakage        Total",
+             "        Power        Power        Power        Power (Watts)", "-" * 52]
+    for name, internal in rows:
+        lines.append(f" {internal:e} {0.0:e} {0.0:e} {internal:e} {name}")
+    return lines
+
+
+def clock_power_report(path, design, clocks, blocks=(), pass_through=(), **groups):
+    lines = [f"design {design}"] + [f"clock {name} period {period:f}" for name, period in clocks]
+    lines += ["parasitics unannotated_drivers 122 with_loads 0",
+              f"instances blocks {len(blocks)} pass_through_registers {len(pass_through)}", "== design"]
+    lines += power_groups(**groups)
+    if blocks:
+        lines += power_instances("blocks", [(name, 0.0) for name in blocks])
+    if pass_through:
+        lines += power_instances("pass_through_registers", pass_through)
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def clock_power_pair(tmp_path):
+    tile = clock_power_report(tmp_path / "tile.rpt", "kkr_tile", [("clk", 941.0)],
+                              pass_through=[(f"u_pass_through.frm_stage_east\\[{bit}\\]$_DFF_P_", 1.2e-6) for bit in range(4)],
+                              sequential=6e-3, clock=(1.6e-3, 2.4e-3))
+    lane = clock_power_report(tmp_path / "lane.rpt", "kkr_lane", [("clk", 941.0), ("pclk", 10000.0)],
+                              blocks=[f"u_tile{index}" for index in range(8)], sequential=7.6e-3, clock=(2.3e-3, 3.6e-3))
+    return tile, lane
+
+
+def test_clock_power_counts_eight_tiles_and_the_top(tmp_path):
+    clock_power = load("clock_power")
+    tile, lane = clock_power_pair(tmp_path)
+    result = clock_power.summarize(tile, lane, 8)
+    parts = result["levels"]["lane"]["parts_mw"]
+    assert parts["clock network"]["total"] == pytest.approx(8 * 4.001 + 5.901)
+    assert parts["pass-through registers"]["total"] == pytest.approx(8 * 4 * 1.2e-3)
+    assert parts["registers"]["total"] == pytest.approx(8 * (6.002 - 4.8e-3) + 7.602)
+    assert parts["rest"]["total"] == pytest.approx(9 * 5e-3)
+    assert result["levels"]["lane"]["total_mw"]["total"] == pytest.approx(8 * 10.008 + 13.508)
+    assert result["clock_periods_ps"] == {"clk": 941.0, "pclk": 10000.0}
+
+
+def test_clock_power_fails_on_a_report_without_group_lines(tmp_path):
+    clock_power = load("clock_power")
+    tile, lane = clock_power_pair(tmp_path)
+    text = tile.read_text().splitlines()
+    tile.write_text("\n".join(line for line in text if not line.startswith(("Sequential", "Clock "))) + "\n")
+    with pytest.raises(SystemExit, match="no group line for Sequential, Clock"):
+        clock_power.summarize(tile, lane, 8)
+
+
+def test_clock_power_fails_on_a_line_it_cannot_read(tmp_path):
+    clock_power = load("clock_power")
+    tile, lane = clock_power_pair(tmp_path)
+    lane.write_text(lane.read_text().replace("== blocks", "Warning: 3 pins are not annotated\n== blocks"))
+    with pytest.raises(SystemExit, match="cannot read: 'Warning: 3 pins are not annotated'"):
+        clock_power.summarize(tile, lane, 8)
+
+
+def test_clock_power_fails_on_a_missing_report(tmp_path):
+    clock_power = load("clock_power")
+    tile, _ = clock_power_pair(tmp_path)
+    with pytest.raises(SystemExit, match="no report"):
+        clock_power.summarize(tile, tmp_path / "absent.rpt", 8)
+
+
+def test_clock_power_fails_when_data_nets_switch_or_tiles_are_missing(tmp_path):
+    clock_power = load("clock_power")
+    tile, lane = clock_power_pair(tmp_path)
+    with pytest.raises(SystemExit, match="7 tile instances, not 8"):
+        clock_power.summarize(tile, clock_power_report(tmp_path / "seven.rpt", "kkr_lane", [("clk", 941.0)],
+                                                       blocks=[f"u_tile{index}" for index in range(7)],
+                                                       sequential=7.6e-3, clock=(2.3e-3, 3.6e-3)), 8)
+    busy = clock_power_report(tmp_path / "busy.rpt", "kkr_tile", [("clk", 941.0)], sequential=6e-3,
+                              clock=(1.6e-3, 2.4e-3), data_switching=1e-4)
+    with pytest.raises(SystemExit, match="data nets switch"):
+        clock_power.summarize(busy, lane, 8)
