@@ -75,3 +75,5 @@ tile-19,tile,sign-off,32.3,0.0,1.1,0,0,4498.4,28235,0.0,"make signoff SIGNOFF_FL
 lane-53,lane,sign-off,36.4,0.0,10.0,0,0,5576.0,39823,0.0,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 73ee3cd beside the locked limits (release 1.2 build), 98.9 minutes with the tile and the own checks; SIGNOFF PASS (29 passed; lock and levels included); 12_final.def equal to lane-51's; 274.98 mW; IR 1.665%/1.497%; latency 513.6 ps; flat timing, scan, four-state and ir-landings pass"
 tile-20,tile,sign-off,32.3,0.0,1.1,0,0,4498.4,28235,0.0,"signoff run --release of commit 8a4521d (release 1.2) on the build of tile-19 from a clean clone beside the locked limits; SIGNOFF PASS (28 passed; lock and record included), 11.2 minutes; same figures as tile-19"
 lane-54,lane,sign-off,36.4,0.0,10.0,0,0,5576.0,39823,0.0,"signoff run --release of commit 8a4521d (release 1.2) on the build of lane-53 from a clean clone beside the locked limits; SIGNOFF PASS (30 passed; lock, levels and record included), 72.5 minutes; same figures as lane-53; tiles counted with tile-19's 27.57 mW"
+tile-21,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"release 1.3 base: the tile with 252 spare cells in 12 clusters and the inputs' hold repair on the routes (commit 753199f); signoff run --record; SIGNOFF PASS (27 passed); hold SS/TT/FF +15.1/+9.4/+3.4; insertion 170.9 ps; IR 0.334%/0.338%; 27.65 mW; spare reach 21.0 um"
+lane-55,lane,sign-off,44.2,0.0,9.9,0,0,5647.2,40279,0.0,"release 1.3 base: the lane with 508 spare cells in 24 clusters and the tree chosen from four trials (commit 753199f) on tile-21's views; signoff run --record; SIGNOFF PASS (29 passed); hold SS/TT/FF +37.7/+23.7/+9.9; latency 494.0 ps; skew 37.1 ps; IR 1.673%/1.507%; 275.82 mW; spare reach 56.3 um"

@@ -10,6 +10,14 @@ at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a 
 
 ![The routed lane (lane-51, the layout of release 1.2, signed off as lane-53): eight tiles in one row between the south and north bands, signal wires on M2 to M7](doc/images/lane_routed.png)
 
+**Release 1.3, in progress: the base is signed off.** Both levels carry spare cells for changes
+after tape-out (`doc/floorplan_tile.rst`, `doc/floorplan_lane.rst`, "Spare cells"; checked by
+`make spares-tile spares-lane`), and were laid out again from release 1.2's RTL at commit
+`753199f`: tile `tile-21` and lane `lane-55`, both SIGNOFF PASS with `signoff run --record`
+(`runs/release-1.3-base.rst`, which also gives the spares' reach and cost, and the release 1.2
+targets that the base no longer meets). This base is the start of a metal-only ECO of the top
+that adds `STATUS.BIAS_RAIL`. Until that ECO is signed off, the figures below are release 1.2's.
+
 **Release 1.2 (commit `8a4521d`): both levels signed off on a power virus that bounds every
 measured workload, and the hand-off passes.** One `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of `73ee3cd` built both levels from RTL to GDS and signed them off (tile `tile-19`,
