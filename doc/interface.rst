@@ -187,10 +187,11 @@ Registers
      - the core's running bias as of the last round, refreshed every 6 pclk cycles
    * - 0x018
      - ``STATUS``
-     - RO
-     - [0] ``CORE_READY``
+     - RO/W1C
+     - [0] ``CORE_READY`` (RO), [1] ``BIAS_RAIL`` (W1C)
      - 0x00000000
-     - the core is out of reset and its configuration is loaded, as seen on pclk
+     - the core is out of reset and its configuration is loaded, as seen on pclk, and the bias
+       accumulator has been clamped at a bound since ``BIAS_RAIL`` was last cleared
 
 Unused bits read 0 and are ignored on writes. The bias loop itself (error, gain, saturation and
 its 8 edges) is specified in the plan's section on the bias loop.
@@ -212,9 +213,12 @@ in its first access phase cycle.
        not 0)
      - 0
      - ``pslverr`` 1, read data 0, no effect
-   * - write to ``ID``, ``BIAS_LIVE`` or ``STATUS``
+   * - write to ``ID`` or ``BIAS_LIVE``
      - 0
      - ``pslverr`` 1, no effect
+   * - write to ``STATUS``
+     - 0
+     - ``pslverr`` 1, ``BIAS_RAIL`` cleared when ``pwdata[1]`` is 1, no other effect
    * - write to ``CTRL``, ``TARGET``, ``BIAS`` or ``NCO_FREQ`` while the core is in reset
      - 0
      - the value is taken into the register and reaches the core with its reload
@@ -343,6 +347,44 @@ Where requests meet
    * - ``adc_valid`` while the core is not ready
      - the vector is dropped
 
+Bias saturation flag
+--------------------
+
+``STATUS.BIAS_RAIL`` is set when the bias accumulator has been clamped at one of its bounds (0 or
+255.9375 counts) by the update of an accepted vector. The accumulator takes that update in a clk
+cycle in which the loop runs, that is, the error is valid, the core is ready and the loop is not
+frozen, and no value is loaded into the accumulator. The update is clamped when the unclamped sum
+lies below 0 or above 2^20 - 1 in units of 2^-12 count.
+
+* An update that lands exactly on a bound is not clamped and does not set the bit.
+* A frozen loop never sets it, and neither does a load of the accumulator (the reload after a core
+  reset, or a ``BIAS`` write while frozen).
+* The core collects its saturations between rounds of the configuration crossing, and the next
+  round that comes back sets the bit on pclk. In simulation that took 28 to 85 ns, or 3 to 9 pclk
+  cycles, with a round every 60 ns (bench ``test=bias_rail``).
+
+A write to ``STATUS`` with ``pwdata[1]`` = 1 clears the bit at the end of the write's setup phase,
+with zero wait states, and ``pwdata[1]`` = 0 leaves it. Every other bit of the write is ignored,
+and the write still ends with ``pslverr`` 1. When a report is captured at the same pclk edge as the
+clear, the bit is 1.
+
+No saturation is lost. Every saturation after the clearing write's setup phase sets the bit again.
+A saturation up to one round before the clear can also set it again after the clear, because the
+crossing does not order events of the two domains more finely than a round. A 1 that is read
+within a round of a clear therefore does not prove a saturation after the clear.
+
+The bit is reset by each reset, in the same way as ``BIAS_LIVE``.
+
+* ``presetn`` clears it.
+* A core reset drops the saturations that the core has not yet delivered, and the bit is held at 0
+  while pclk sees ``CORE_READY`` at 0. ``STATUS`` therefore reads 0 during and after a core reset
+  until the core is ready again.
+* Across an APB reset alone a saturation that the core has seen but pclk has not yet captured is
+  kept, and the first round after the reset delivers it. That round can also deliver again a
+  saturation of the last round before the reset, so after an APB reset the bit can be set by a
+  saturation up to one round before it.
+* No unknown value reaches the bit after either reset.
+
 Resets
 ------
 
@@ -371,7 +413,8 @@ handshake flops of each side start from the other side's reset values.
 Core reset alone:
 
 * ``CORE_READY`` drops. The core's shadows, bias loop, NCO, valid pipelines and handshake flops are
-  reset, and ``fld_valid`` goes low. The APB registers are not touched.
+  reset, and ``fld_valid`` goes low. The APB registers are not touched, apart from
+  ``STATUS.BIAS_RAIL``, which is held at 0 while ``CORE_READY`` is 0.
 * After the reset the core reloads every field from the APB registers. ``CORE_READY`` is set in the
   core about 95 clk cycles after ``rst_n`` rises (92 to 102 in simulation) and on pclk 2 to 3 pclk
   cycles later.
@@ -385,7 +428,8 @@ APB reset alone:
 * The running core is untouched and ``fld_valid`` carries on.
 * If the core is ready, the registers are refilled from the core's shadows before the first access
   completes. Otherwise they keep their defaults and the core reloads from them.
-* ``BIAS_LIVE`` reads 0 until the first round after the reset has come back.
+* ``BIAS_LIVE`` reads 0 until the first round after the reset has come back, and so does
+  ``STATUS.BIAS_RAIL`` unless that round delivers a saturation.
 
 Both resets: every register and shadow returns to its reset value, and the core reloads the
 defaults.

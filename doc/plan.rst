@@ -196,6 +196,12 @@ each k is in ``arithmetic.rst``.
 * The accumulator saturates to [0, 255.9375] counts, and the target cannot be set below 17/16
   count, one LSB above the clamp floor. Otherwise the mean could never reach the target and the
   bias would run away.
+* The loop reports every update that it clamps (``rail``), in the cycle of the update. An update
+  counts only while the loop runs on a valid vector and nothing is loaded into the accumulator, so
+  a frozen loop, the reload and a ``BIAS`` write while frozen report nothing. A sum that lands
+  exactly on 0 or on the top value is not clamped. The report is combinational from the
+  accumulator's own sum, so the loop keeps its 8 edges. It reaches ``STATUS.BIAS_RAIL`` through the
+  configuration crossing.
 * Setting freeze holds the accumulator and copies the held bias into the core's bias shadow and
   into the APB ``BIAS`` register. While frozen, a write to ``BIAS`` loads the accumulator.
 * After a core reset the accumulator starts from ``BIAS`` once the configuration reload has
@@ -278,6 +284,54 @@ shadows come back the same way.
   their defaults otherwise. The APB side never waits for a core that is in reset.
 * After a core reset the core requests a reload of every field before the loop or the ADC input
   starts.
+
+The saturation report rides the same readback. It needs five registers of its own, because a
+saturation between rounds must be kept until a round carries it and must survive an APB reset
+that drops the round in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - reset
+     - function
+   * - ``rail_new``
+     - ``clk``
+     - core
+     - saturations since the last round was taken, cleared when a round is taken
+   * - ``readback_rail``
+     - ``clk``
+     - none
+     - the report of the round, loaded when a round is taken and held while the acknowledge is up
+   * - ``rail_confirm``
+     - ``pclk``
+     - APB
+     - set when a round is captured, so 1 once a round has come back since the APB reset
+   * - ``hold_rail_ack``
+     - ``pclk``
+     - none
+     - ``rail_confirm`` as the round starts, carried forward with the bundle
+   * - ``bias_rail``
+     - ``pclk``
+     - APB, and held at 0 while pclk sees the core not ready
+     - ``STATUS.BIAS_RAIL``, set at a capture whose report is 1, cleared by a write to ``STATUS``
+       with bit 1 set
+
+* When the core takes a round, ``readback_rail`` is loaded with ``rail_new`` and the saturation of
+  that cycle, and with its own old value unless ``hold_rail_ack`` is 1 or the core is not yet
+  ready. A report is therefore sent again in every round until a round starts after pclk captured
+  it, and the first round after a core reset drops the report from before it.
+* After an APB reset ``rail_confirm`` is 0, so the first round also carries the last report from
+  before the reset. A saturation that pclk had not captured is delivered, and one that it had
+  captured can be delivered a second time.
+* ``readback_rail`` and ``hold_rail_ack`` are the only ones that cross. They are held stable while
+  the acknowledge or the request is up and are read only after the synchronized handshake, like the
+  rest of the readback and of the bundle.
+* Both are plain flops with an enable rather than on the gated clocks of the readback and the
+  bundle. ``readback_rail`` has no reset, like the rest of the readback, so that a core reset in
+  mid-round leaves it stable for a pclk side that still sees the acknowledge.
+* A clear at the same pclk edge as a capture with a report of 1 leaves the bit at 1.
 
 Scan and test
 -------------

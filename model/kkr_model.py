@@ -50,6 +50,7 @@ class LaneResult:
     intensity: np.ndarray          # per vector and sample
     bias_used: np.ndarray          # bias applied at edge 1 to the vector of each port cycle
     acc: np.ndarray                # accumulator after each edge, edge c loads x with vector c
+    rail: np.ndarray               # the accumulator update at each edge was clamped
     nco_base: np.ndarray           # P(c), the phase of sample 0
     log_value: np.ndarray
     amplitude: np.ndarray
@@ -124,7 +125,7 @@ def tile_neighbours(samples_per_tile):
 # BIAS LOOP
 
 def bias_loop(samples, adc_valid, config):
-    """Intensities, applied bias and accumulator, edge by edge."""
+    """Intensities, applied bias, accumulator and clamp events, edge by edge."""
     check_config(config)
     samples = np.asarray(samples, dtype=np.int64)
     adc_valid = np.asarray(adc_valid, dtype=bool)
@@ -136,6 +137,7 @@ def bias_loop(samples, adc_valid, config):
     start = config.bias << ACC_FRAC_SHIFT
     edges = cycles + ACC_EDGE
     acc = np.zeros(edges, dtype=np.int64)
+    rail = np.zeros(edges, dtype=bool)
     bias_used = np.zeros(cycles, dtype=np.int64)
     intensity = np.zeros((cycles, vector_samples), dtype=np.int64)
     error = np.zeros(cycles, dtype=np.int64)
@@ -161,9 +163,11 @@ def bias_loop(samples, adc_valid, config):
             if edge in config.bias_writes:
                 value = config.bias_writes[edge] << ACC_FRAC_SHIFT
         elif source >= 0 and adc_valid[source]:
-            value = min(max(value + (int(error[source]) >> shift), 0), ACC_MAX)
+            total = value + (int(error[source]) >> shift)
+            value = min(max(total, 0), ACC_MAX)
+            rail[edge] = value != total
         acc[edge] = value
-    return intensity, bias_used, acc
+    return intensity, bias_used, acc, rail
 
 
 # NCO
@@ -200,7 +204,7 @@ def run_lane(samples, adc_valid, config):
     if samples.min(initial=0) < 0 or samples.max(initial=0) > 255:
         raise ValueError("samples are 8-bit unsigned")
 
-    intensity, bias_used, acc = bias_loop(samples, adc_valid, config)
+    intensity, bias_used, acc, rail = bias_loop(samples, adc_valid, config)
     nco_base, nco_sample = nco_phases(adc_valid, config)
 
     # LOG AND SQRT
@@ -248,8 +252,8 @@ def run_lane(samples, adc_valid, config):
         out.append(arith.hb_eval(pair[:, taps]))
 
     return LaneResult(config=config, adc_valid=adc_valid, intensity=intensity, bias_used=bias_used,
-                      acc=acc, nco_base=nco_base, log_value=log_value, amplitude=amplitude, phi=phi,
-                      theta=theta, field_i=field_i, field_q=field_q, tile_valid=tile_valid,
+                      acc=acc, rail=rail, nco_base=nco_base, log_value=log_value, amplitude=amplitude,
+                      phi=phi, theta=theta, field_i=field_i, field_q=field_q, tile_valid=tile_valid,
                       fld_valid=fld_valid, out_i=out[0], out_q=out[1],
                       extra=dict(nco_sample=nco_sample, windows=windows))
 

@@ -28,7 +28,7 @@ def step_response(k, cycles):
     final = 16 * STEP_AFTER - STEP_TARGET
     config = model.LaneConfig(k=k, target=STEP_TARGET, bias=start)
     samples = np.full((cycles, config.vector_samples), STEP_AFTER)
-    _, bias, _ = model.bias_loop(samples, np.ones(cycles, dtype=bool), config)
+    _, bias, _, _ = model.bias_loop(samples, np.ones(cycles, dtype=bool), config)
     return bias, start, final
 
 

@@ -33,7 +33,8 @@ module kkr_apb_regs
   input  logic [BIAS_W-1:0]   readback_target,
   input  logic [BIAS_W-1:0]   readback_bias,
   input  logic [NCO_W-1:0]    readback_freq,
-  input  logic [BIAS_W-1:0]   readback_live
+  input  logic [BIAS_W-1:0]   readback_live,
+  input  logic                readback_rail
 );
 
   // REGISTER MAP
@@ -54,6 +55,7 @@ module kkr_apb_regs
   logic mapped;
   logic writable;
   logic [BIAS_W-1:0] live;
+  logic bias_rail;
   logic [31:0] register_value;
 
   assign index = paddr[4:2];
@@ -68,7 +70,7 @@ module kkr_apb_regs
       BIAS: register_value = {20'b0, bias};
       NCO_FREQ: register_value = {8'b0, freq};
       BIAS_LIVE: register_value = {20'b0, live};
-      STATUS: register_value = {31'b0, ready_view};
+      STATUS: register_value = {30'b0, bias_rail & ready_view, ready_view};
       default: register_value = '0;
     endcase
   end
@@ -155,6 +157,21 @@ module kkr_apb_regs
       live <= '0;
     end else if (capture) begin
       live <= readback_live;
+    end
+  end
+
+  // STATUS.BIAS_RAIL
+  // A write to STATUS still fails, but its bit 1 clears the flag. A report captured at the
+  // clearing edge wins. The flag is held at 0 while the core is not ready, as CORE_READY is.
+  logic rail_clear;
+
+  assign rail_clear = start & pwrite & mapped & (index == STATUS) & pwdata[1];
+
+  always_ff @(posedge pclk) begin
+    if (!reset_n | !ready_view) begin
+      bias_rail <= 1'b0;
+    end else begin
+      bias_rail <= (bias_rail & !rail_clear) | (capture & readback_rail);
     end
   end
 

@@ -15,6 +15,7 @@ module kkr_bias_loop
   input  logic                      bias_load,        // reload, freeze capture or BIAS write while frozen
   input  logic [BIAS_W-1:0]         bias_load_value,
   output logic [BIAS_W-1:0]         bias_live,
+  output logic                      rail,             // the update was clamped at a bound
   output logic [TILES*BIAS_W-1:0]   tile_bias
 );
 
@@ -101,11 +102,13 @@ module kkr_bias_loop
   logic signed [ERROR_W-1:0] step;
   logic signed [SUM_W-1:0] sum_next;
   logic [ACC_W-1:0] saturated;
+  logic clamped;
   logic running;
 
   assign step = error >>> ({1'b0, loop_k} + 4'd1);
   assign sum_next = $signed({2'b00, accumulator}) + SUM_W'(step);
   assign running = error_valid & core_ready & !freeze;
+  assign clamped = sum_next[SUM_W-1] | (sum_next[SUM_W-2:ACC_W] != '0);
 
   always_comb begin
     if (sum_next[SUM_W-1]) begin
@@ -128,6 +131,7 @@ module kkr_bias_loop
   end
 
   assign bias_live = accumulator[ACC_W-1 -: BIAS_W];
+  assign rail = running & !bias_load & clamped;
 
   // EDGE 6: BROADCAST RELAY
   logic [1:0][BIAS_W-1:0] relay_bias;

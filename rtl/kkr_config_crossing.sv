@@ -27,9 +27,11 @@ module kkr_config_crossing
   output logic [BIAS_W-1:0]   readback_bias,
   output logic [NCO_W-1:0]    readback_freq,
   output logic [BIAS_W-1:0]   readback_live,
+  output logic                readback_rail,     // the bias loop saturated, on clk
 
   // core side
   input  logic [BIAS_W-1:0]   bias_live,
+  input  logic                rail,              // the bias loop saturates this cycle
   output logic                core_ready,        // configuration loaded
   output logic                loop_hold,          // freeze, or freeze being set this cycle
   output logic [2:0]          loop_k,
@@ -40,8 +42,8 @@ module kkr_config_crossing
 );
 
   // Every round of the handshake carries the whole register bundle forward and a readback of the
-  // core's shadows and live bias back. The APB side starts a new round as soon as the last one
-  // has ended, so the readback stays fresh and a write is carried by the next round.
+  // core's shadows, live bias and saturation report back. The APB side starts a new round as soon
+  // as the last one has ended, so the readback stays fresh and a write is carried by the next round.
 
   logic request;           // pclk
   logic ack;               // clk
@@ -131,6 +133,27 @@ module kkr_config_crossing
     hold_target <= reg_target;
     hold_bias <= reg_bias;
     hold_freq <= reg_freq;
+  end
+
+  // APB SIDE: RAIL CONFIRM
+  // hold_rail_ack tells the core whether pclk captured the round before this one. The round in
+  // flight at an APB reset is never captured, so the first round after it carries 0 and the core
+  // sends its last report again.
+  logic rail_confirm;     // a round was captured since the APB reset
+  logic hold_rail_ack;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      rail_confirm <= 1'b0;
+    end else if (capture) begin
+      rail_confirm <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      hold_rail_ack <= rail_confirm;
+    end
   end
 
   // CORE SIDE: ROUNDS
@@ -226,6 +249,29 @@ module kkr_config_crossing
     readback_freq <= apply ? hold_freq : freq;
     readback_bias <= bias_set ? bias_load_value : bias_shadow;
     readback_live <= bias_load ? bias_load_value : bias_live;
+  end
+
+  // CORE SIDE: RAIL REPORT
+  // Saturations are collected on plain clk flops between rounds, and each take moves them into
+  // the report, which is sent again until a round confirms it. The report has no reset, so that
+  // a core reset in mid-round leaves it stable for a pclk side that still sees ack. The first
+  // round after a core reset drops the old report instead.
+  logic rail_new;         // saturations since the last take
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      rail_new <= 1'b0;
+    end else if (take) begin
+      rail_new <= 1'b0;
+    end else begin
+      rail_new <= rail_new | rail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      readback_rail <= ((hold_rail_ack | !core_ready) ? 1'b0 : readback_rail) | rail_new | rail;
+    end
   end
 
 endmodule

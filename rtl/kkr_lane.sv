@@ -73,6 +73,7 @@ module kkr_lane
   logic [BIAS_W-1:0] readback_bias;
   logic [NCO_W-1:0] readback_freq;
   logic [BIAS_W-1:0] readback_live;
+  logic readback_rail;
 
   kkr_apb_regs u_apb_regs (
     .pclk(pclk),
@@ -102,7 +103,8 @@ module kkr_lane
     .readback_target(readback_target),
     .readback_bias(readback_bias),
     .readback_freq(readback_freq),
-    .readback_live(readback_live)
+    .readback_live(readback_live),
+    .readback_rail(readback_rail)
   );
 
   // CONFIGURATION CROSSING
@@ -114,6 +116,7 @@ module kkr_lane
   logic bias_load;
   logic [BIAS_W-1:0] bias_load_value;
   logic [BIAS_W-1:0] bias_live;
+  logic loop_rail;
 
   kkr_config_crossing u_config_crossing (
     .pclk(pclk),
@@ -139,7 +142,9 @@ module kkr_lane
     .readback_bias(readback_bias),
     .readback_freq(readback_freq),
     .readback_live(readback_live),
+    .readback_rail(readback_rail),
     .bias_live(bias_live),
+    .rail(loop_rail),
     .core_ready(core_ready),
     .loop_hold(loop_hold),
     .loop_k(loop_k),
@@ -187,6 +192,7 @@ module kkr_lane
     .bias_load(bias_load),
     .bias_load_value(bias_load_value),
     .bias_live(bias_live),
+    .rail(loop_rail),
     .tile_bias(tile_bias)
   );
 

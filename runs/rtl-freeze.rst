@@ -58,3 +58,72 @@ Function checks at freeze
 The lane figures come from ``signoff run signoff/kkr_lane.toml --only coverage,mutants`` and the
 tile figures from the tile's whole sign-off (run ``tile-12``). The surviving mutants are listed in
 the README with the reason that no port-level test catches them.
+
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - RTL
+   * - ``STATUS.BIAS_RAIL``, set when the bias accumulator is clamped at a bound and cleared by
+       writing 1 to bit 1 of ``STATUS``
+     - the specification's change for release 1.3 (``doc/interface.rst``, bias saturation flag)
+     - ``rail`` out of ``kkr_bias_loop``, ``rail_new``, ``readback_rail``, ``rail_confirm`` and
+       ``hold_rail_ack`` in ``kkr_config_crossing``, ``bias_rail`` in ``kkr_apb_regs``, and the
+       wiring in ``kkr_lane``
+
+The report rides the readback of the configuration crossing, so the change adds five registers
+and no new synchronizer. Nothing else in the RTL changed. The bias loop still has 8 edges and a
+write to ``STATUS`` still ends with ``pslverr`` 1.
+
+The change was first run against the bench as it stood at freeze, before any run for the new
+bit was added, and then with the bench's new run for it (``test=bias_rail``, chained after
+``test=apb`` because sign-off takes at most 12 bench runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bench at freeze
+     - bench with ``test=bias_rail``
+   * - bench
+     - 12 runs pass
+     - 12 runs pass (16 items)
+   * - lines, branches
+     - 99.58% (474 of 476), 98.70% (152 of 154)
+     - 99.58% (475 of 477), 98.72% (154 of 156)
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - bias loop and exchange latency (``tests/run_latency.sh``)
+     - 8 cycles, largest raw exchange count 5 edges
+     -
+   * - model tests (``python3 -m pytest tests``)
+     - 89 passed
+     -
+   * - lane synthesis
+     - 23,597 cells, 6,714 of them registers
+     -
+
+The figures come from ``signoff run signoff/kkr_lane.toml --only
+lock,design,bench,coverage,mutants``. Synthesized on the same tile views, the lane had 23,551
+cells and 6,709 registers before the change, so it adds 46 cells and the five registers. Each
+register keeps its RTL name in the netlist (``u_config_crossing.rail_new``,
+``u_config_crossing.readback_rail``, ``u_config_crossing.rail_confirm``,
+``u_config_crossing.hold_rail_ack`` and ``u_apb_regs.bias_rail``).
+
+The new run sets the bit from the ``target_min`` and ``target_max`` scenarios and at both bounds,
+checks that a landing on 0 without a clamp leaves it, clears it with a write of 1 and keeps it on
+a write of 0, races clears against saturations, and resets each domain alone and both together,
+with a frozen loop on saturating data that never sets it. A monitor judges every ``STATUS`` read in
+every run: the bit is never X, rises only after a saturation that the model reports, falls only
+on a clear or a reset, shows a saturation after a clear within 140 ns, and reads 0 while
+``CORE_READY`` reads 0. The mutant draw put no mutant in the new logic. Of 15 faults planted in
+it by hand, 11 fail the bench. The four that pass are a clear that beats a capture at the same
+edge (not visible at the ports), the sign term of the clamp (a negative sum also sets the bits above
+the accumulator's, so the other term alone catches it), and the core reset of ``rail_new`` and the
+``!core_ready`` term of ``readback_rail`` (the bit is held at 0 while the rounds after a core
+reset arrive, which masks both).

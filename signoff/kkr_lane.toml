@@ -269,12 +269,12 @@ reason = "The four-phase handshake's request and acknowledge, and the core's out
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_crossing.hold_*"]
-reason = "The forward bundle is held stable while the request is up and is taken in the core only after the synchronized request is seen."
+reason = "The forward bundle, hold_rail_ack included, is held stable while the request is up and is taken in the core only after the synchronized request is seen. hold_rail_ack is a plain pclk flop that loads with the other hold registers when a round starts."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_crossing.readback_*"]
-reason = "The readback is held stable while the acknowledge is up and is taken on pclk only after the synchronized acknowledge is seen."
+reason = "The readback, readback_rail included, is held stable while the acknowledge is up and is taken on pclk only after the synchronized acknowledge is seen. readback_rail is a plain clk flop without a reset that loads only when the core takes a round, so a core reset in mid-round leaves it stable too."
 
 # STRUCTURE
 [[allow]]

@@ -119,7 +119,8 @@ def test_bias_loop_edges():
     config = model.LaneConfig(k=4, target=0x400, bias=0x100)
     cycles = 20
     samples = np.full((cycles, 32), 100)
-    intensity, bias, acc = model.bias_loop(samples, np.ones(cycles, dtype=bool), config)
+    intensity, bias, acc, rail = model.bias_loop(samples, np.ones(cycles, dtype=bool), config)
+    assert not rail.any()
     assert (bias[:8] == 0x100).all()
     step = (32 * ((1600 - 0x100) - 0x400)) >> 1
     assert (acc[:5] == 0x100 << 8).all()
@@ -132,9 +133,69 @@ def test_bias_stays_in_range_at_extreme_targets():
     for target, level, edge in [(17, 255, 4095), (4095, 0, 0)]:
         config = model.LaneConfig(k=4, target=target, bias=0x800)
         samples = np.full((200, 32), level)
-        _, bias, acc = model.bias_loop(samples, np.ones(200, dtype=bool), config)
+        _, bias, acc, _ = model.bias_loop(samples, np.ones(200, dtype=bool), config)
         assert acc.min() >= 0 and acc.max() <= model.ACC_MAX
         assert edge in bias
+
+
+def test_rail_marks_only_clamped_updates():
+    # Samples at 0 hold every intensity at the floor, so the bias runs down to 0 and every update
+    # from the one that first reaches it is clamped. Full-scale samples overshoot to the top.
+    cycles = 200
+    valid = np.ones(cycles, dtype=bool)
+    for target, level, bound in [(4095, 0, 0), (17, 255, model.ACC_MAX)]:
+        config = model.LaneConfig(k=4, target=target, bias=0x800)
+        samples = np.full((cycles, 32), level)
+        _, _, acc, rail = model.bias_loop(samples, valid, config)
+        first = int(np.flatnonzero(rail)[0])
+        assert acc[first] == bound and acc[first - 1] != bound
+        assert (acc[rail] == bound).all()
+        assert not rail[:first].any()
+        if bound == 0:
+            assert rail[first:].all()
+
+
+def test_rail_not_set_on_landing_at_a_bound():
+    # From 1/16 count the first step is exactly -1/16 count, so the accumulator lands on 0
+    # without a clamp. The next vector still sees the old bias and its step is clamped.
+    cycles = 12
+    config = model.LaneConfig(k=4, target=47, bias=1)
+    samples = np.full((cycles, 32), 2)
+    _, _, acc, rail = model.bias_loop(samples, np.ones(cycles, dtype=bool), config)
+    assert acc[model.ACC_EDGE - 1] == 1 << model.ACC_FRAC_SHIFT
+    assert acc[model.ACC_EDGE] == 0 and not rail[model.ACC_EDGE]
+    assert acc[model.ACC_EDGE + 1] == 0 and rail[model.ACC_EDGE + 1]
+    assert not rail[:model.ACC_EDGE].any()
+
+
+def test_rail_never_set_while_frozen_or_without_a_vector():
+    cycles = 120
+    samples = np.zeros((cycles, 32), dtype=np.int64)
+    valid = np.ones(cycles, dtype=bool)
+    frozen = model.LaneConfig(k=4, target=4095, bias=0, freeze=True,
+                              bias_writes={40: 0xFFF, 60: 0x000})
+    _, _, acc, rail = model.bias_loop(samples, valid, frozen)
+    assert not rail.any()
+    assert acc[59] == model.ACC_MAX - 0xFF and acc[60] == 0
+
+    freeze = np.zeros(cycles + model.ACC_EDGE, dtype=bool)
+    freeze[50:80] = True
+    valid[90:100] = False
+    config = model.LaneConfig(k=4, target=4095, bias=0, freeze=freeze)
+    _, _, acc, rail = model.bias_loop(samples, valid, config)
+    running = ~freeze & np.concatenate([np.zeros(model.ACC_EDGE, dtype=bool), valid])
+    assert rail[running].all()
+    assert not rail[~running].any()
+
+
+def test_lane_result_carries_rail():
+    cycles = 40
+    config = model.LaneConfig(k=4, target=4095, bias=0)
+    samples = np.zeros((cycles, 32), dtype=np.int64)
+    result = model.run_lane(samples, np.ones(cycles, dtype=bool), config)
+    _, _, _, rail = model.bias_loop(samples, np.ones(cycles, dtype=bool), config)
+    assert result.rail.shape == result.acc.shape
+    assert (result.rail == rail).all() and rail.any()
 
 
 def test_valid_rule_around_gaps():
