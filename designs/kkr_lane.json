@@ -80,7 +80,7 @@
       "+test=loop_k7 +seed=3",
       "+test=gaps +seed=4",
       "+test=extremes +seed=5",
-      "+test=apb +seed=6",
+      "+test=apb +seed=6 +then=bias_rail +then_seed=13",
       "+test=reset_core +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_mixed +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=freeze_resume +seed=11",

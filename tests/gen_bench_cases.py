@@ -31,13 +31,14 @@ TARGET_RESET = 0x400
 OP = dict(END=0x00, WRITE=0x01, READ=0x02, JOIN=0x03, WAITS=0x04, CORE_LOW=0x05, CORE_HIGH=0x06,
           APB_LOW=0x07, APB_HIGH=0x08, WAIT_CLK=0x09, WAIT_PCLK=0x0A, WAIT_READY=0x0B, QUIET=0x0C,
           SEGMENT=0x0D, MARK=0x0E, RELEASE=0x0F, DRAIN=0x10, WINDOW=0x11, PICK=0x12, STOP=0x13,
-          LIMIT=0x14, STEPS=0x15)
+          LIMIT=0x14, STEPS=0x15, POLL=0x16, AT=0x17)
 F_SLVERR = 1 << 0
 F_BACK = 1 << 1
 F_NONBLOCK = 1 << 2
 F_NOCHECK = 1 << 3
 F_TRACE = 1 << 4
 F_REMEMBER = 1 << 5
+F_DIRTY = 1 << 6
 F_FOUND = 1 << 0
 
 # TIMING
@@ -76,13 +77,14 @@ class Stream:
         samples = np.asarray(samples, dtype=np.int64).copy()
         valid = np.asarray(valid, dtype=bool)
         self.lines = len(valid)
+        # Idle lines get their noise before a period is repeated, so that the repeat is exact.
+        idle = ~valid
+        rng = np.random.default_rng(len(name) * 7919 + self.lines)
+        samples[idle] = rng.integers(0, 256, size=(int(idle.sum()), N))
         if period:
             # Three periods through the model, two written: the second repeats without end.
             samples = np.concatenate([samples, samples[-period:]])
             valid = np.concatenate([valid, valid[-period:]])
-        idle = ~valid
-        rng = np.random.default_rng(len(name) * 7919 + self.lines)
-        samples[idle] = rng.integers(0, 256, size=(int(idle.sum()), N))
         self.samples = samples
         self.valid = valid
         self.marks = set(marks)
@@ -127,7 +129,29 @@ class Stream:
             f"{self.name}.in.hex": "\n".join(lines_in) + "\n",
             f"{self.name}.out.hex": "\n".join(lines_out) + "\n",
             f"{self.name}.acc.hex": "\n".join(lines_acc) + "\n",
+            f"{self.name}.rail.hex": rail_file(header, self.rail_lines()),
         }
+
+    # Input lines whose accumulator update is clamped. A repeating stream must clamp the same way
+    # in every period, because the testbench repeats the written lines only.
+    def rail_lines(self):
+        lines = rail_sources(self.result)
+        if self.period:
+            written = [line for line in lines if line < self.lines]
+            repeated = [line - self.period for line in lines if line >= self.lines]
+            if repeated != [line for line in written if line >= self.lines - self.period]:
+                raise ValueError(f"{self.name}: the clamped updates do not repeat with period {self.period}")
+            lines = written
+        return lines
+
+
+# The update of input line s is taken at edge s + ACC_EDGE.
+def rail_sources(result):
+    return [int(edge) - model.ACC_EDGE for edge in np.flatnonzero(result.rail)]
+
+
+def rail_file(header, lines):
+    return "\n".join([header, f"{len(lines):04x}"] + [f"{line:04x}" for line in lines]) + "\n"
 
 
 def pack(values, width):
@@ -161,6 +185,7 @@ class Script:
         self.words = []
         self.streams = {}
         self.tables = {}
+        self.cases = set()
 
     def op(self, name, flags=0, a=0, b=0):
         self.words.append((OP[name] << 56) | (flags << 48) | ((a & 0xFFFF) << 32) | (b & 0xFFFFFFFF))
@@ -191,6 +216,7 @@ class Script:
 
     # A scenario of model/gen_vectors.py, read from tests/cases as it stands.
     def model_case(self, name):
+        self.cases.add(name)
         stem = name.encode()
         stem += b"\0" * (-len(stem) % 8)
         count = len(stem) // 8
@@ -202,6 +228,18 @@ class Script:
         self.op("PICK", 0, first_value, second_value)
         self.segment(first, found)
         self.segment(second, found)
+
+    # STATUS read again until it shows the value, for at most `bound` pclk cycles.
+    def poll(self, expect, bound):
+        self.op("POLL", a=bound, b=expect)
+
+    # Wait for the falling clk edge that drives input line `line` of the running stream.
+    def at(self, line):
+        self.op("AT", b=line)
+
+    def clear_rail(self, value=0x2, flags=0):
+        self.waits(0, 0)
+        self.write(STATUS, value, F_SLVERR | flags)
 
     def render(self):
         lines = [f"{HEADER}, run {self.name}"] + [f"{word:016x}" for word in self.words]
@@ -263,6 +301,34 @@ def read_case_config(name):
     if words[0] != S:
         raise ValueError(f"tests/cases/{name} was written for SAMPLES_PER_TILE {words[0]}")
     return words
+
+
+# A scenario of model/gen_vectors.py through the model, from its files. The model must give the
+# accumulator that the scenario's file holds, or the clamp flags would not belong to it.
+def case_result(name):
+    words = read_case_config(name)
+    rows = [int(line, 16) for line in (CASES / f"{name}.in.hex").read_text().splitlines()
+            if line.strip() and not line.startswith("//")]
+    valid = np.array([(row >> (8 * N)) & 1 for row in rows], dtype=bool)
+    samples = np.array([[(row >> (8 * n)) & 0xFF for n in range(N)] for row in rows], dtype=np.int64)
+    config = model.LaneConfig(samples_per_tile=S, k=model.K_MIN + words[2], target=words[3], bias=words[4],
+                              freeze=bool(words[1]), nco_freq=words[5])
+    result = model.run_lane(samples, valid, config)
+    acc = [int(line, 16) for line in (CASES / f"{name}.acc.hex").read_text().splitlines()
+           if line.strip() and not line.startswith("//")]
+    if acc != [int(value) for value in result.acc]:
+        raise ValueError(f"tests/cases/{name}: the model's accumulator differs from {name}.acc.hex")
+    return result
+
+
+def case_rail(name):
+    return rail_file(f"{HEADER}, scenario {name} of model/gen_vectors.py", rail_sources(case_result(name)))
+
+
+def check_case_bound(name, bound):
+    result = case_result(name)
+    if not result.rail.any() or set(result.acc[result.rail]) != {bound}:
+        raise ValueError(f"tests/cases/{name}: the accumulator is not clamped at {bound:#x} alone")
 
 
 def case_lines(name):
@@ -932,6 +998,266 @@ def run_bias_step():
     return script
 
 
+# STATUS.BIAS_RAIL
+# The loop rests exactly on 0 with every sample at 64 against a target of 64.0 counts, since the
+# error is then 0. A vector of 63s gives a step of -1/16 count, which is clamped, so the bias stays
+# at 0 and the stream repeats, with exactly one saturation where each such vector is placed.
+RAIL_TARGET = 0x400
+RAIL_LEVEL = RAIL_TARGET >> 4
+RAIL_PERIOD = 1024           # lines between single saturations, idle but for a few vectors
+RAIL_PULSE = 4
+RAIL_AFTER = -12             # a clear this many lines ahead of the clamping line comes before its update
+RAIL_CLEAN = 200             # a clear this many lines after it finds its report delivered and dropped
+
+
+def rail_config(freeze=False, bias=0):
+    return lane_config(freeze=freeze, loop_k=0, target=RAIL_TARGET, bias=bias)
+
+
+def check_rail(stream, lines):
+    found = stream.rail_lines()
+    if found != list(lines):
+        raise ValueError(f"{stream.name}: clamped updates on lines {found[:8]}, expected {list(lines)[:8]}")
+
+
+def rail_pulses(name):
+    period = np.full((RAIL_PERIOD, N), RAIL_LEVEL, dtype=np.int64)
+    period[RAIL_PULSE] = RAIL_LEVEL - 1
+    busy = np.arange(RAIL_PERIOD) <= 2 * RAIL_PULSE
+    stream = Stream(name, rail_config(), np.concatenate([period, period]), np.concatenate([busy, busy]),
+                    period=RAIL_PERIOD)
+    check_rail(stream, [RAIL_PULSE, RAIL_PULSE + RAIL_PERIOD])
+    if stream.result.acc.any():
+        raise ValueError(f"{name}: the accumulator leaves 0")
+    return stream
+
+
+def pulse_line(index):
+    return RAIL_PULSE + index * RAIL_PERIOD
+
+
+# From a bias of 1/16 count the first step of -1/16 count lands exactly on 0, and the vectors after
+# it hold the error at 0 under the old bias and then under the new one. One 63 more makes the first
+# step clamp.
+def rail_landing(name, past):
+    samples = np.full((40, N), RAIL_LEVEL, dtype=np.int64)
+    samples[:model.ACC_EDGE + model.BIAS_RELAY_EDGES, N - 2:] = RAIL_LEVEL + 1
+    samples[0] = RAIL_LEVEL - 1
+    samples[0, N - (1 if past else 2):] = RAIL_LEVEL
+    samples, valid = with_tail(samples, np.ones(len(samples), dtype=bool))
+    stream = Stream(name, rail_config(bias=1), samples, valid)
+    check_rail(stream, [0] if past else [])
+    if stream.result.acc[model.ACC_EDGE] != 0 or stream.result.acc[-1] != 0:
+        raise ValueError(f"{name}: the accumulator does not land on 0")
+    return stream
+
+
+# Samples up to 40 hold every update under the target, so each update from a bias of 0 is clamped.
+def rail_floor(name, seed):
+    rng = np.random.default_rng(seed)
+    period = rng.integers(0, 41, size=(64, N))
+    samples = np.concatenate([period, period])
+    stream = Stream(name, rail_config(), samples, np.ones(len(samples), dtype=bool), period=64)
+    check_rail(stream, range(len(samples)))
+    return stream
+
+
+# The same low samples frozen, with BIAS written to the top and back to 0 in the idle stretches.
+def rail_frozen(name, seed):
+    rng = np.random.default_rng(seed)
+    low = rng.integers(0, 41, size=(200, N))
+    pieces = [low, np.zeros((IDLE, N), dtype=np.int64), rng.integers(0, 256, size=(200, N)),
+              np.zeros((IDLE, N), dtype=np.int64), low]
+    valid = np.concatenate([np.full(len(piece), index % 2 == 0) for index, piece in enumerate(pieces)])
+    samples, valid = with_tail(np.concatenate(pieces), valid)
+    marks = [200, 200 + IDLE + 200]
+    config = rail_config(freeze=True)
+    config.bias_writes = {marks[0] + LAND: 0xFFF, marks[1] + LAND: 0x000}
+    stream = Stream(name, config, samples, valid, marks=marks)
+    check_rail(stream, [])
+    running = Stream(name, rail_config(), samples, valid)
+    if not running.rail_lines():
+        raise ValueError(f"{name}: the samples would not clamp a running loop")
+    return stream
+
+
+def run_bias_rail():
+    script = Script("bias_rail")
+
+    # POWER-UP, ALSO AFTER ANOTHER SCRIPT
+    script.op("CORE_LOW")
+    script.op("APB_LOW")
+    script.power_up(limit=120000)
+    script.read(STATUS, 1)
+    script.clear_rail(0xFFFFFFFF)
+    script.read(STATUS, 1)
+
+    # SATURATION AT 255.9375 COUNTS
+    check_case_bound("target_min", model.ACC_MAX)
+    words = read_case_config("target_min")
+    script.configure(freeze=False, loop_k=words[2], target=words[3], bias=words[4], freq=words[5], written=0)
+    script.model_case("target_min")
+    script.op("DRAIN")
+    script.read(STATUS, 3)
+
+    # ONLY A STATUS WRITE WITH BIT 1 CLEARS
+    script.clear_rail(0xFFFFFFFD)
+    script.read(STATUS, 3)
+    script.write(CTRL, ctrl(True, 0) | 0x2)
+    script.read(CTRL, ctrl(True, 0))
+    for addr in (ID, BIAS_LIVE, 0x019, 0x01A, 0x038, 0x118, 0x818):
+        script.waits(0, 0)
+        script.write(addr, 0xFFFFFFFF, F_SLVERR)
+    script.read(STATUS, 3, F_DIRTY)
+    script.read(0x038, 0, F_SLVERR | F_DIRTY)
+    script.read(STATUS, 3)
+    script.clear_rail()
+    script.read(STATUS, 1, F_BACK)
+    script.read(STATUS, 1)
+
+    # SATURATION AT 0
+    check_case_bound("target_max", 0)
+    script.core_reset_idle()
+    script.configure_case("target_max")
+    script.model_case("target_max")
+    script.op("DRAIN")
+    script.op("WAIT_PCLK", a=16)
+    script.read(STATUS, 3)
+    script.clear_rail()
+    script.read(STATUS, 1)
+
+    # LANDING ON 0 WITHOUT A CLAMP, THEN ONE STEP PAST IT
+    for past in (False, True):
+        script.configure(loop_k=0, target=RAIL_TARGET, bias=1)
+        script.segment(rail_landing(f"bias_rail_{'past' if past else 'landing'}", past))
+        script.op("DRAIN")
+        script.op("WAIT_PCLK", a=16)
+        script.read(STATUS, 3 if past else 1)
+    script.clear_rail()
+    script.read(STATUS, 1)
+
+    # FROZEN ON SATURATING SAMPLES, BIAS WRITTEN TO BOTH ENDS
+    script.configure(freeze=True, loop_k=0, target=RAIL_TARGET, bias=0)
+    script.segment(rail_frozen("bias_rail_frozen", 141))
+    for mark, bias in ((1, 0xFFF), (2, 0x000)):
+        script.op("MARK", a=mark)
+        script.write(BIAS, bias)
+        script.read(BIAS, bias)
+        script.op("RELEASE")
+    script.op("DRAIN")
+    script.op("WAIT_PCLK", a=16)
+    script.read(STATUS, 1)
+
+    # CLEARS WHILE EVERY UPDATE CLAMPS
+    # The gap moves each clear through the phases of the rounds.
+    script.configure(loop_k=0, target=RAIL_TARGET, bias=0)
+    script.segment(rail_floor("bias_rail_floor", 142))
+    script.op("WAIT_CLK", a=200)
+    for gap in range(12):
+        script.op("WAIT_PCLK", a=gap)
+        script.clear_rail()
+        script.read(STATUS, flags=F_BACK | F_NOCHECK)
+        script.poll(3, 16)
+    script.op("STOP")
+    script.op("DRAIN")
+    script.op("WAIT_PCLK", a=16)
+    script.read(STATUS, 3)
+    script.clear_rail()
+    script.read(STATUS, 1)
+
+    # ONE SATURATION ON EITHER SIDE OF A CLEAR
+    # A saturation after the clear must show, one long before it must not, and the monitor judges
+    # the reads in between.
+    script.segment(rail_pulses("bias_rail_pulses"))
+    pulse = 1
+    offsets = [-64, -32, -20, -16, -12, -8, -4, 0, 4, 8, 12, 16, 20, 24, 32, 40, 56, 72, 88, 104, 120,
+               136, 152, 168, 184, 200, 240, 280]
+    # Every other clear is left on an idle bus, where a clear that acted outside its setup phase
+    # would hold the bit down.
+    for index, offset in enumerate(offsets):
+        after = offset <= RAIL_AFTER
+        clean = offset >= RAIL_CLEAN
+        script.at(pulse_line(pulse) + offset)
+        script.clear_rail()
+        if index % 2:
+            script.read(STATUS, 1, 0 if clean else F_NOCHECK)
+        script.op("WAIT_PCLK", a=20)
+        script.read(STATUS, 3 if after else 1, 0 if after or clean else F_NOCHECK)
+        pulse += 1
+
+    # APB RESET: A SATURATION DURING IT IS DELIVERED, ONE LONG BEFORE IT IS CLEARED
+    # In the sweep the saturation comes as the reset reaches the crossing, where a round that has
+    # taken the report is lost and the first round after the reset must send it again.
+    script.at(pulse_line(pulse) - 300)
+    script.clear_rail()
+    script.read(STATUS, 1)
+    script.at(pulse_line(pulse) - 120)
+    script.op("APB_LOW")
+    script.op("APB_HIGH", a=30)
+    script.waits(*FIRST_ACCESS_WAITS)
+    script.read(STATUS, 3)
+    script.clear_rail()
+    script.read(STATUS, 1)
+    pulse += 1
+    script.at(pulse_line(pulse) + RAIL_CLEAN)
+    script.read(STATUS, 3)
+    script.at(pulse_line(pulse) + RAIL_CLEAN + 60)
+    script.op("APB_LOW")
+    script.op("APB_HIGH", a=4)
+    script.waits(*FIRST_ACCESS_WAITS)
+    script.read(STATUS, 1)
+    pulse += 2
+    for offset in range(-40, 0, 3):
+        script.at(pulse_line(pulse) - 600)
+        script.clear_rail()
+        script.read(STATUS, 1)
+        script.at(pulse_line(pulse) + offset)
+        script.op("APB_LOW")
+        script.op("APB_HIGH", a=4)
+        script.waits(*FIRST_ACCESS_WAITS)
+        script.read(STATUS, flags=F_NOCHECK)
+        script.op("WAIT_PCLK", a=20)
+        script.read(STATUS, flags=F_NOCHECK)
+        pulse += 2
+
+    # CORE RESET: STATUS READS 0 UNTIL THE CORE IS READY, AND THE BIT STAYS 0 AFTER IT
+    script.at(pulse_line(pulse) - 600)
+    script.clear_rail()
+    script.read(STATUS, 1)
+    script.at(pulse_line(pulse) + RAIL_CLEAN)
+    script.read(STATUS, 3)
+    for offset in (None, -16, 0, 8, 16, 32):
+        if offset is not None:
+            script.segment(rail_pulses("bias_rail_pulses"))
+            script.at(pulse_line(1) + offset)
+        script.op("CORE_LOW")
+        script.op("STOP")
+        script.op("WAIT_PCLK", a=8)
+        script.read(STATUS, 0)
+        script.op("CORE_HIGH", a=4)
+        script.read(STATUS, 0)
+        script.op("WAIT_READY")
+        script.read(STATUS, 1)
+        script.op("WAIT_CLK", a=8)
+
+    # BOTH RESETS
+    script.segment(rail_pulses("bias_rail_pulses"))
+    script.at(RAIL_PULSE + RAIL_CLEAN)
+    script.read(STATUS, 3)
+    script.op("CORE_LOW")
+    script.op("APB_LOW")
+    script.op("STOP")
+    script.op("APB_HIGH", a=4)
+    script.waits(*FIRST_ACCESS_WAITS)
+    script.read(STATUS, 0)
+    script.op("CORE_HIGH", a=4)
+    script.op("WAIT_READY")
+    script.read(STATUS, 1)
+    script.read(CTRL, CTRL_RESET)
+    script.op("END")
+    return script
+
+
 def build():
     return [
         run_virus(),
@@ -946,17 +1272,25 @@ def build():
         run_handshake_core(steps=112),
         run_handshake_apb(steps=12),
         run_bias_step(),
+        run_bias_rail(),
         run_typical(),
     ]
 
 
 def render():
     files = {}
-    for script in build():
+    scripts = build()
+    streams = {name for script in scripts for name in script.streams}
+    cases = {name for script in scripts for name in script.cases}
+    if streams & cases:
+        raise ValueError(f"streams named like model scenarios: {sorted(streams & cases)}")
+    for script in scripts:
         files[f"{script.name}.script.hex"] = script.render()
         for stream in script.streams.values():
             files.update(stream.files())
         files.update(script.tables)
+    for name in sorted(cases):
+        files[f"{name}.rail.hex"] = case_rail(name)
     return files
 
 
