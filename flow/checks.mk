@@ -8,7 +8,7 @@ CHECKS_BUILD := build/checks
 # The final netlist of each level once it is written, else the placed one.
 newest_of = $(firstword $(wildcard $(1)) $(lastword $(1)))
 CHECK_TILE_NETLIST ?= $(call newest_of,$(TILE_FINAL).v $(TILE_BUILD)/8_place.v)
-CHECK_LANE_NETLIST ?= $(call newest_of,$(LANE_FINAL).v $(LANE_BUILD)/7_place.v)
+CHECK_LANE_NETLIST ?= $(call newest_of,$(LANE_RELEASE).v $(LANE_FINAL).v $(LANE_BUILD)/7_place.v)
 CHECK_TILE_CHAINS ?= $(TILE_BUILD)/reports/scan_chains.rpt
 CHECK_LANE_CHAINS ?= $(LANE_BUILD)/reports/scan_chains.rpt
 
@@ -94,9 +94,9 @@ ifneq ($(wildcard $(CHECK_LANE_SIGNOFF)/parasitics/SS.spef),)
 FLAT_LANE_NETLIST := $(CHECK_LANE_SIGNOFF)/layout/final.v
 FLAT_LANE_SPEF = $(CHECK_LANE_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef
 FLAT_LANE_SOURCE := sign-off
-else ifneq ($(and $(LANE_FINAL),$(wildcard $(LANE_FINAL).spef)),)
-FLAT_LANE_NETLIST := $(LANE_FINAL).v
-FLAT_LANE_SPEF = $(LANE_FINAL).spef
+else ifneq ($(and $(LANE_RELEASE),$(wildcard $(LANE_RELEASE).spef)),)
+FLAT_LANE_NETLIST := $(LANE_RELEASE).v
+FLAT_LANE_SPEF = $(LANE_RELEASE).spef
 FLAT_LANE_SOURCE := final
 else
 FLAT_LANE_NETLIST := $(LANE_BUILD)/7_place.v

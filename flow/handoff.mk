@@ -27,7 +27,7 @@ endif
 
 HANDOFF_FLOW_FILES := $(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_GDS) $(TILE_VIEWS)/$(TILE).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib $(call handoff_tile_spef,$(corner))) \
-	$(TILE_FINAL).spef $(LANE_FINAL).odb $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef $(LANE_GDS)
+	$(TILE_FINAL).spef $(LANE_RELEASE).odb $(LANE_RELEASE).def $(LANE_RELEASE).v $(LANE_RELEASE).spef $(LANE_RELEASE_GDS)
 
 # run_sta(script, log)
 define run_sta
@@ -61,15 +61,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TILE)/$(TILE)_$(corner).spe
 # LANE
 # The netlist view holds both modules, the lane's first. The lane's own netlist and database are
 # copied for the sessions that read the tile as a block.
-$(HANDOFF_LANE)/$(LANE).gds: $(LANE_GDS)
+$(HANDOFF_LANE)/$(LANE).gds: $(LANE_RELEASE_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_WORK)/$(LANE).top.v: $(LANE_FINAL).v
+$(HANDOFF_WORK)/$(LANE).top.v: $(LANE_RELEASE).v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_WORK)/$(LANE).odb: $(LANE_FINAL).odb
+$(HANDOFF_WORK)/$(LANE).odb: $(LANE_RELEASE).odb
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -82,7 +82,7 @@ $(HANDOFF_LANE)/$(LANE).v: $(HANDOFF_WORK)/$(LANE).top.v $(HANDOFF_TILE)/$(TILE)
 LANE_EXTRACTION := build/signoff/$(LANE)_extraction
 LANE_EXTRACTION_SPEF := $(LANE_EXTRACTION)/parasitics/SS.spef
 
-$(LANE_EXTRACTION_SPEF): $(LANE_FINAL).odb $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_GDS)
+$(LANE_EXTRACTION_SPEF): $(LANE_RELEASE).odb $(LANE_RELEASE).def $(LANE_RELEASE).v $(LANE_RELEASE_GDS)
 	mkdir -p $(HANDOFF_WORK)/logs
 	signoff run signoff/$(LANE).toml -j $(PNR_THREADS) --only parasitics --out $(LANE_EXTRACTION) \
 		> $(HANDOFF_WORK)/logs/lane_extraction.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/lane_extraction.log; exit 1; }
@@ -325,6 +325,6 @@ handoff-joint-inputs: $(HANDOFF_JOINT_REPORTS)
 HANDOFF_PIN_TABLE := doc/integration_pins.rst
 
 handoff-pins: $(HANDOFF_LANE)/$(LANE).lef scripts/handoff_pin_table.py
-	$(PYTHON) scripts/handoff_pin_table.py --lef $< --def $(LANE_FINAL).def --out $(HANDOFF_PIN_TABLE)
+	$(PYTHON) scripts/handoff_pin_table.py --lef $< --def $(LANE_RELEASE).def --out $(HANDOFF_PIN_TABLE)
 
 .PHONY: handoff handoff-from-build handoff-pins handoff-joint-inputs

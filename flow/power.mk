@@ -54,7 +54,7 @@ power-workloads: $(foreach workload,$(POWER_WORKLOADS),power-$(workload))
 CLOCK_POWER_BUILD := build/clock_power
 CLOCK_POWER_THREADS ?= 4
 CLOCK_POWER_TILE_NETLIST ?= $(TILE_BUILD)/13_final.v
-CLOCK_POWER_LANE_NETLIST ?= $(LANE_FINAL).v
+CLOCK_POWER_LANE_NETLIST ?= $(LANE_RELEASE).v
 CLOCK_POWER_TILE_SPEF ?= build/signoff/$(TILE)/parasitics/TT.spef
 CLOCK_POWER_LANE_SPEF ?= build/signoff/$(LANE)/parasitics/TT.spef
 CLOCK_POWER_TILE_VIEW ?= $(LANE_SIGNOFF_TT_LIB)

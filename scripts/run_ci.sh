@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-step model /usr/bin/python3 -m pytest -q tests/test_model.py tests/test_scripts.py tests/test_handoff.py tests/test_scan_description.py
+step model /usr/bin/python3 -m pytest -q tests/test_model.py tests/test_scripts.py tests/test_handoff.py tests/test_scan_description.py tests/test_eco.py
 step function-lane signoff run signoff/kkr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/kkr_lane
 step function-tile signoff run signoff/kkr_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/kkr_tile
 step latency tests/run_latency.sh

@@ -18,10 +18,17 @@ stage = "layout"
 reason = "The scan chains are stitched after placement, and scan_en is held at 0 in functional mode. The tiles' scan inputs are tied low in the RTL and joined into the lane's chains by the stitch, so they are held at the RTL's value."
 
 # LAYOUT
+# The signed-off lane is the base of spare cells (build/lane) with the functional ECO of
+# STATUS.BIAS_RAIL on its metal layers (build/lane_eco). The synthesis is the changed RTL's.
 [files]
-synth = "build/lane/synth/kkr_lane.v"
-def = "build/lane/12_final.def"
-gds = "build/lane/kkr_lane.gds"
+synth = "build/lane_eco/synth/kkr_lane.v"
+def = "build/lane_eco/14_final.def"
+gds = "build/lane_eco/kkr_lane.gds"
+
+[frozen]
+start = "build/lane/12_final.def"
+keep = ["base_layers", "pins", "outline", "ports"]
+reason = "Release 1.3's change goes in on the metal layers of the signed-off base alone: the patch uses placed spare cells and moves only pins and wires, so every cell, its place and the fill stay, and so do the pins, the outline and the ports."
 
 [[mode]]
 name = "func"
@@ -275,6 +282,20 @@ reason = "The forward bundle, hold_rail_ack included, is held stable while the r
 scheme = "qualified"
 from = ["u_config_crossing.readback_*"]
 reason = "The readback, readback_rail included, is held stable while the acknowledge is up and is taken on pclk only after the synchronized acknowledge is seen. readback_rail is a plain clk flop without a reset that loads only when the core takes a round, so a core reset in mid-round leaves it stable too."
+
+# The ECO's spare flops keep their own names, so the two that carry the saturation report across
+# are listed by name, as flow/lane/patch/spare_assignment.csv assigns them.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_s06_SDFHx1_clk_2"]
+to = ["spare_s06_SDFHx1_pclk_1"]
+reason = "The spare flop that the ECO made u_config_crossing.readback_rail loads only when the core takes a round and is held while the acknowledge is up; the one made u_apb_regs.bias_rail reads it only at a capture, after the synchronized acknowledge is seen, as the rest of the readback."
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_s06_SDFHx1_pclk_3"]
+to = ["spare_s06_SDFHx1_clk_2"]
+reason = "The spare flop that the ECO made u_config_crossing.hold_rail_ack loads only as a round starts and is held with the bundle while the request is up; the core reads it only when it takes the round, after the synchronized request is seen."
 
 # STRUCTURE
 [[allow]]

@@ -8,8 +8,21 @@ LANE_FLOW := flow/lane
 # lane's synthesis. Units that both levels use are read once.
 LANE_TILE_UNITS := kkr_tile kkr_intensity kkr_normalizer kkr_log_sqrt kkr_quadratic kkr_delay_line \
 	kkr_window kkr_hilbert kkr_theta kkr_nco_phase kkr_sincos kkr_field kkr_pass_through kkr_valid_pipeline
-LANE_RTL := $(TILE_RTL_PACKAGES) \
+LANE_SOURCES := $(TILE_RTL_PACKAGES) \
 	$(filter-out $(TILE_RTL_PACKAGES) $(foreach unit,$(LANE_TILE_UNITS),rtl/$(unit).sv),$(sort $(wildcard rtl/*.sv)))
+
+# BASE RTL
+# The lane is laid out from the RTL of release 1.2, the base that a metal-only ECO changes
+# (FUNCTIONAL ECO below). Its files come from release 1.2's commit, in a folder named by it.
+LANE_BASE_COMMIT := 8a4521d
+LANE_BASE_RTL := $(LANE_BUILD)/base_rtl_$(LANE_BASE_COMMIT)
+LANE_RTL := $(addprefix $(LANE_BASE_RTL)/,$(LANE_SOURCES))
+
+$(LANE_RTL) &:
+	rm -rf $(LANE_BASE_RTL)
+	mkdir -p $(LANE_BASE_RTL)
+	git archive $(LANE_BASE_COMMIT) rtl | tar -x -C $(LANE_BASE_RTL)
+	for file in $(LANE_RTL); do test -f $$file || { echo "no $$file at $(LANE_BASE_COMMIT)" >&2; exit 1; }; done
 
 # CONSTRAINTS
 LANE_SDC_FUNC := constraints/$(LANE).func.sdc
@@ -41,6 +54,14 @@ LANE_DONT_USE := $(TILE_DONT_USE)
 export LANE_BUILD
 
 LANE_FINAL := $(LANE_BUILD)/12_final
+
+# The released lane is the base with the functional ECO (FUNCTIONAL ECO below): sign-off, the own
+# checks and the hand-off read it.
+LANE_ECO := build/lane_eco
+LANE_ECO_FINAL := $(LANE_ECO)/14_final
+LANE_ECO_GDS := $(LANE_ECO)/$(LANE).gds
+LANE_RELEASE := $(LANE_ECO_FINAL)
+LANE_RELEASE_GDS := $(LANE_ECO_GDS)
 
 # SYNTHESIS
 LANE_NETLIST := $(LANE_BUILD)/synth/$(LANE).v
@@ -188,7 +209,7 @@ clock-lane: $(LANE_BUILD)/reports/clock_final.rpt
 
 gds-lane: $(LANE_GDS)
 
-signoff-lane: $(LANE_GDS) $(LANE_FINAL).def
+signoff-lane: $(LANE_RELEASE_GDS) $(LANE_RELEASE).def $(LANE_FINAL).def
 	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --out build/signoff/$(LANE) $(SIGNOFF_FLAGS)
 
 ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
@@ -202,11 +223,66 @@ early-lane: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_SIGNOFF_TT_LIB) $(LANE_TILE_F
 LANE_CI_BUILD := build/ci/lane
 LANE_CI_NETLIST := $(LANE_CI_BUILD)/synth/$(LANE).v
 
-$(LANE_CI_NETLIST): $(LANE_RTL) rtl/$(TILE).sv $(LANE_SDC_ALL) tools/synth.tcl
-	$(call synthesize,$(LANE),$(LANE_RTL) rtl/$(TILE).sv,$(LANE_SDC_FUNC),$@,$(LANE_CI_BUILD)/synth,$(TILE_SS_LIBS),$(LANE_DONT_USE),$(TILE))
+$(LANE_CI_NETLIST): $(LANE_SOURCES) rtl/$(TILE).sv $(LANE_SDC_ALL) tools/synth.tcl
+	$(call synthesize,$(LANE),$(LANE_SOURCES) rtl/$(TILE).sv,$(LANE_SDC_FUNC),$@,$(LANE_CI_BUILD)/synth,$(TILE_SS_LIBS),$(LANE_DONT_USE),$(TILE))
 
 ci-lane: $(LANE_CI_NETLIST)
 	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --early $(LANE_CI_NETLIST) --out build/ci/signoff/$(LANE).early
+
+# FUNCTIONAL ECO
+# The RTL change of release 1.3 (STATUS.BIAS_RAIL) on the routed base, with the base's spare
+# cells only. The patch is found from the changed RTL's synthesis and the base's netlist, and
+# mapped onto the spares (scripts/eco). Its files in flow/lane/patch are generated and committed;
+# make lane-patch writes them again. The patched lane is built in a folder of its own.
+LANE_ECO_NETLIST := $(LANE_ECO)/synth/$(LANE).v
+LANE_PATCH := flow/lane/patch
+LANE_PATCH_FILES := $(LANE_PATCH)/patch.v $(LANE_PATCH)/spare_assignment.csv $(LANE_PATCH)/patch_connections.tcl \
+	$(LANE_PATCH)/patch_report.rst
+
+$(LANE_ECO_NETLIST): $(LANE_SOURCES) $(LANE_SDC_ALL) $(LANE_TILE_SS_LIB) tools/synth.tcl
+	$(call synthesize,$(LANE),$(LANE_SOURCES),$(LANE_SDC_FUNC),$@,$(LANE_ECO)/synth,$(LANE_SS_LIBS),$(LANE_DONT_USE))
+
+lane-patch: $(LANE_ECO_NETLIST) $(LANE_FINAL).v $(LANE_FINAL).def $(TILE_FINAL).v
+	$(MAKE) --no-print-directory spares-lane
+	mkdir -p $(LANE_ECO)/patch
+	$(PYTHON) scripts/eco/functional_patch.py --base $(LANE_FINAL).v --new $(LANE_ECO_NETLIST) \
+		--macro $(TILE)=$(TILE_FINAL).v --spares $(CHECKS_BUILD)/spares/lane.csv --def $(LANE_FINAL).def \
+		--out $(LANE_ECO)/patch > $(LANE_ECO)/patch/patch.log 2>&1 || { tail -20 $(LANE_ECO)/patch/patch.log; exit 1; }
+	tail -1 $(LANE_ECO)/patch/patch.log
+	mkdir -p $(LANE_PATCH)
+	cp $(addprefix $(LANE_ECO)/patch/,$(notdir $(LANE_PATCH_FILES))) $(LANE_PATCH)/
+
+# lane_eco_stage(stage, script, previous database)
+define lane_eco_stage
+$(LANE_ECO)/$(1).odb: $(LANE_FLOW)/$(2).tcl $(3) $(LANE_STAGE_DEPS) $(LANE_TILE_FF_LIB)
+	mkdir -p $(LANE_ECO)/logs $(LANE_ECO)/reports
+	LANE_BUILD=$(LANE_ECO) STAGE_IN=$(3) STAGE_OUT=$$@ ECO_PATCH=$(LANE_PATCH)/patch_connections.tcl \
+	LANE_SDC=$(LANE_SDC_FUNC) LANE_NETLIST=$(LANE_ECO_NETLIST) \
+	LANE_LEFS='$(LANE_LEFS)' LANE_LIBS='$(LANE_SS_LIBS)' LANE_DONT_USE='$(LANE_DONT_USE)' \
+	LANE_SS_LIBS='$(LANE_SS_LIBS)' LANE_FF_LIBS='$(LANE_FF_LIBS)' LANE_TT_LIBS='$(LANE_TT_LIBS)' \
+	$$(call run_layout,$(LANE_FLOW)/$(2).tcl,$(LANE_ECO)/logs/$(1).log)
+endef
+
+$(eval $(call lane_eco_stage,13_patch,patch,$(LANE_FINAL).odb))
+$(eval $(call lane_eco_stage,14_final,final,$(LANE_ECO)/13_patch.odb))
+
+$(LANE_ECO)/13_patch.odb: $(LANE_PATCH)/patch_connections.tcl
+$(LANE_ECO_FINAL).def $(LANE_ECO_FINAL).v $(LANE_ECO_FINAL).spef: $(LANE_ECO_FINAL).odb
+
+# The technology file names the LEFs relative to the DEF's folder, so the patched lane has its own.
+$(LANE_ECO)/gds/$(LANE).lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(LANE_TILE_LEF)
+	mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LANE_LEFS) --reference-dir $(LANE_ECO)
+
+$(LANE_ECO_GDS): $(LANE_ECO_FINAL).def $(LANE_ECO)/gds/$(LANE).lyt $(LANE_CELL_GDS) $(LANE_TILE_GDS)
+	klayout -zz -rd design_name=$(LANE) -rd in_def=$(LANE_ECO_FINAL).def -rd in_files="$(LANE_CELL_GDS) $(LANE_TILE_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE_ECO)/gds/$(LANE).lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LANE_ECO)/logs/gds.log 2>&1 || { tail -20 $(LANE_ECO)/logs/gds.log; rm -f $@; exit 1; }
+	! grep -q "ERROR\|WARN" $(LANE_ECO)/logs/gds.log || { grep "ERROR\|WARN" $(LANE_ECO)/logs/gds.log | head; rm -f $@; exit 1; }
+
+eco-lane: $(LANE_ECO_GDS) $(LANE_ECO_FINAL).def $(LANE_ECO_FINAL).v
+	cat $(LANE_ECO)/reports/patch_summary.rpt $(LANE_ECO)/reports/final_summary.rpt
 
 clean-lane:
 	rm -rf $(LANE_BUILD)/synth $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/views $(LANE_BUILD)/gds \
@@ -215,5 +291,5 @@ clean-lane:
 EARLY_TARGETS += early-lane
 SIGNOFF_TARGETS += signoff-lane
 
-.PHONY: cts-lane route-lane final-lane clock-lane gds-lane signoff-lane lane-pictures
+.PHONY: cts-lane route-lane final-lane clock-lane gds-lane signoff-lane lane-pictures lane-patch eco-lane
 .PHONY: synth-lane floorplan-lane place-lane grt-lane ir-estimate early-lane ci-lane clean-lane
