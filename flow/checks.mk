@@ -211,11 +211,33 @@ spares-tile:
 spares-lane:
 	$(call spare_reach,lane,$(CHECK_LANE_DEF),bands,60,--flops-at-registers --extra-clock pclk:u_apb_regs$(comma)u_config_crossing$(comma)u_bias_loop:40)
 
+# PATHS THROUGH THE FUNCTIONAL ECO
+# Setup and hold of the paths through the lane's patch and into the registers that it feeds, at
+# every corner in both modes, in OpenSTA on sign-off's netlist and extraction of the patched lane.
+ECO_PATHS := $(CHECKS_BUILD)/eco_paths
+ECO_SESSIONS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+eco_libs = $(TILE_$(call upper,$(1))_LIBS) $(TILE_VIEWS)/$(TILE)_$(1).lib
+
+eco-paths:
+	rm -rf $(ECO_PATHS)
+	mkdir -p $(ECO_PATHS)
+	$(MAKE) --no-print-directory -j 3 $(addprefix eco-path-,$(ECO_SESSIONS))
+	$(PYTHON) scripts/eco_paths.py $(foreach session,$(ECO_SESSIONS),$(session)=$(ECO_PATHS)/$(session).rpt) \
+		--json $(ECO_PATHS)/eco_paths.json
+
+eco-path-%:
+	ECO_CORNER=$(word 2,$(subst _, ,$*)) ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_TOP=$(LANE) \
+	ECO_LIBS='$(call eco_libs,$(word 2,$(subst _, ,$*)))' ECO_NETLIST=$(CHECK_LANE_SIGNOFF)/layout/final.v \
+	ECO_SPEF=$(CHECK_LANE_SIGNOFF)/parasitics/$(call upper,$(word 2,$(subst _, ,$*))).spef \
+	ECO_SDC=constraints/$(LANE).$(word 1,$(subst _, ,$*)).sdc ECO_CONNECTIONS=$(LANE_PATCH)/patch_connections.tcl \
+	ECO_REPORT=$(ECO_PATHS)/$*.rpt sta -no_splash -exit -threads 2 scripts/eco_paths.tcl > $(ECO_PATHS)/$*.log 2>&1 \
+		|| { grep -v '^Warning' $(ECO_PATHS)/$*.log | tail -20; exit 1; }
+
 # The inputs above are chosen when make reads this file, so after a clean build the checks run
 # in a make of their own, once the final netlists and sign-off's parasitics are there.
 signoff-checks:
-	$(MAKE) scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-landings spares-tile spares-lane
+	$(MAKE) scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-landings spares-tile spares-lane eco-paths
 
 SIGNOFF_TARGETS += signoff-checks
 
-.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane ir-landings spares-tile spares-lane signoff-checks
+.PHONY: scan-tile scan-lane four-state-tile four-state-lane flat-timing ir-maps ir-maps-tile ir-maps-lane ir-landings spares-tile spares-lane eco-paths signoff-checks

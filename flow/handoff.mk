@@ -15,7 +15,7 @@ handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # The flows' own goals, which a clean checkout needs first. With HANDOFF_FLOWS empty the views
 # are made from the files that are already in build/ (make handoff-from-build).
-HANDOFF_FLOWS ?= final-tile gds-tile tile-views final-lane gds-lane
+HANDOFF_FLOWS ?= final-tile gds-tile tile-views final-lane gds-lane eco-lane
 
 # The tile's views are written on sign-off's own extraction where the tile flow has one, and its
 # SPEF is taken from there to match them.

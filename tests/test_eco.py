@@ -141,7 +141,7 @@ def test_a_spare_kind_that_runs_out_fails(tmp_path):
     spares.write_text("\n".join(line for line in lines if not line.startswith("spare_c01_NAND2x1_0")) + "\n")
     result = generate(tmp_path / "out", spares=spares)
     assert result.returncode != 0
-    assert "too few spares (NAND2x1_ASAP7_75t_R): 2 needed, 1 free" in result.stderr
+    assert "too few spares for 1 gates, for example _0_ (NAND2x1_ASAP7_75t_R)" in result.stderr
 
 
 def test_a_new_register_without_a_spare_flop_on_its_clock_fails(tmp_path):

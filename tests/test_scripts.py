@@ -509,3 +509,45 @@ def test_clock_power_fails_when_data_nets_switch_or_tiles_are_missing(tmp_path):
                               clock=(1.6e-3, 2.4e-3), data_switching=1e-4)
     with pytest.raises(SystemExit, match="data nets switch"):
         clock_power.summarize(busy, lane, 8)
+
+
+# ECO PATHS
+ECO_REPORT = """corner ss mode func
+endpoint spare_s06_SDFHx1_clk_3/D setup_ps 21.5 hold_ps 30.2
+through_patch setup_ps 21.5 hold_ps 12.0
+endpoints 1
+"""
+
+
+def test_eco_paths_pass_on_positive_slack(tmp_path):
+    eco_paths = load("eco_paths")
+    path = tmp_path / "func_ss.rpt"
+    path.write_text(ECO_REPORT)
+    report = eco_paths.read_report(path)
+    assert report["through"] == (21.5, 12.0)
+    assert report["endpoints"]["spare_s06_SDFHx1_clk_3/D"] == (21.5, 30.2)
+
+
+def test_eco_paths_fail_on_negative_slack(tmp_path, monkeypatch):
+    eco_paths = load("eco_paths")
+    path = tmp_path / "func_ff.rpt"
+    path.write_text(ECO_REPORT.replace("hold_ps 12.0", "hold_ps -0.4"))
+    monkeypatch.setattr(sys, "argv", ["eco_paths.py", f"func_ff={path}"])
+    with pytest.raises(SystemExit, match="negative slack in func_ff"):
+        eco_paths.main()
+
+
+def test_eco_paths_fail_on_an_incomplete_report(tmp_path):
+    eco_paths = load("eco_paths")
+    path = tmp_path / "shift_tt.rpt"
+    path.write_text(ECO_REPORT.replace("endpoints 1\n", ""))
+    with pytest.raises(SystemExit, match="incomplete"):
+        eco_paths.read_report(path)
+
+
+def test_eco_paths_fail_on_an_unparsed_line(tmp_path):
+    eco_paths = load("eco_paths")
+    path = tmp_path / "shift_ss.rpt"
+    path.write_text(ECO_REPORT + "slack (VIOLATED)\n")
+    with pytest.raises(SystemExit, match="unparsed line"):
+        eco_paths.read_report(path)

@@ -236,6 +236,10 @@ ci-lane: $(LANE_CI_NETLIST)
 # make lane-patch writes them again. The patched lane is built in a folder of its own.
 LANE_ECO_NETLIST := $(LANE_ECO)/synth/$(LANE).v
 LANE_PATCH := flow/lane/patch
+
+# The change lies in the south band's control units. A spare across the tile row is reached only
+# through a 6 um channel, and one in the north band took 120 to 140 um of wire to each of its pins.
+LANE_PATCH_SPARES := ^spare_s
 LANE_PATCH_FILES := $(LANE_PATCH)/patch.v $(LANE_PATCH)/spare_assignment.csv $(LANE_PATCH)/patch_connections.tcl \
 	$(LANE_PATCH)/patch_report.rst
 
@@ -247,6 +251,7 @@ lane-patch: $(LANE_ECO_NETLIST) $(LANE_FINAL).v $(LANE_FINAL).def $(TILE_FINAL).
 	mkdir -p $(LANE_ECO)/patch
 	$(PYTHON) scripts/eco/functional_patch.py --base $(LANE_FINAL).v --new $(LANE_ECO_NETLIST) \
 		--macro $(TILE)=$(TILE_FINAL).v --spares $(CHECKS_BUILD)/spares/lane.csv --def $(LANE_FINAL).def \
+		--spare-pattern '$(LANE_PATCH_SPARES)' \
 		--out $(LANE_ECO)/patch > $(LANE_ECO)/patch/patch.log 2>&1 || { tail -20 $(LANE_ECO)/patch/patch.log; exit 1; }
 	tail -1 $(LANE_ECO)/patch/patch.log
 	mkdir -p $(LANE_PATCH)

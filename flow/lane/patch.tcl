@@ -45,6 +45,10 @@ foreach name $touched {
     }
     incr rerouted
 }
+# The patch's gates stand up to 170 um from the pins that they join, and x1 spares drove those
+# wires on the lower layers past the slew limit at SS. The nets that the patch routes again take
+# M4 to M7.
+net_layers [get_nets $touched] $eco_net_layers
 global_route -end_incremental
 puts "nets routed again: $rerouted"
 
@@ -76,6 +80,7 @@ puts $summary "nets_rerouted $rerouted"
 puts $summary [format "wns_ps %.1f" [worst_slack -max -corner ss]]
 puts $summary [format "hold_ss_ps %.1f" [worst_slack -min -corner ss]]
 puts $summary [format "hold_ff_ps %.1f" [worst_slack -min -corner ff]]
+puts $summary "limit_violations [limit_violations patch_limits.rpt]"
 puts $summary "drc $violations"
 puts $summary "wiring_faults $wiring_faults"
 close $summary

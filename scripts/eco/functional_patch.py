@@ -15,7 +15,8 @@ from design import Design, Patterns, compile_cells, free_variables, simulate, su
 from liberty import read_cells, restricted_library  # noqa: E402
 from patch import (BaseIndex, compare, confirm, excluded_base_nets, extract, gate_counts,  # noqa: E402
                    logic_module, map_patch, read_mapped)
-from spares import (KINDS, SUFFIX, check_spares, nearest_first, read_def, read_spares, relax,  # noqa: E402
+from spares import (KINDS, SUBSTITUTE_PENALTY_UM, SUFFIX, check_spares, cluster_of, distance, forms_for,
+                    nearest_first, read_def, read_spares, refine, relax, stand_in_first,  # noqa: E402
                     spares_in_base)
 from verilog import NetlistError, read_module  # noqa: E402
 
@@ -81,7 +82,7 @@ def rename_registers(module, path):
 
 
 # ECO NETS AND PINS
-def eco_connections(base, mapped, inputs, outputs, targets, added, chosen, prefix):
+def eco_connections(base, mapped, inputs, outputs, targets, added, chosen, forms, prefix):
     flops = {name: chosen[("register", name)][0] for name in added}
     port_of = {port: source for source, port in inputs.items()}
     names = {}
@@ -104,11 +105,23 @@ def eco_connections(base, mapped, inputs, outputs, targets, added, chosen, prefi
     clash = sorted(set(created) & (set(base.driver) | set(base.loads)))
     if clash:
         raise NetlistError(f"new net names clash with the base: {', '.join(clash[:3])}; pick another --prefix")
+    highs = {}
     for name in mapped.module.order:
         spare = chosen[("gate", name)][0]
+        pins, ties, high = forms[("gate", name)]
         for pin in mapped.instance_cell(name).pins:
             if (name, pin) in mapped.pin_net:
-                moves.append((spare.name, pin, spare.pins.get(pin), names[mapped.pin_net[name, pin]]))
+                own = pins.get(pin, pin) if pins else pin
+                moves.append((spare.name, own, spare.pins.get(own), names[mapped.pin_net[name, pin]]))
+        # A pin tied to 0 stays on the cluster's tie net; a 1 is taken from the cluster's TIEHI.
+        for pin, value in sorted(ties.items()):
+            if value == 0:
+                continue
+            if high.name not in highs:
+                highs[high.name] = f"{prefix}one_{high.name.split('_')[1]}"
+                created.append(highs[high.name])
+                moves.append((high.name, "H", high.pins.get("H"), highs[high.name]))
+            moves.append((spare.name, pin, spare.pins.get(pin), highs[high.name]))
     for name in targets:
         target = names[mapped.module.canonical(outputs[name])]
         if name in added:
@@ -116,6 +129,85 @@ def eco_connections(base, mapped, inputs, outputs, targets, added, chosen, prefi
         else:
             moves.append((name, "D", base.data_net(name), target))
     return names, created, moves
+
+
+REPEATERS = []
+
+
+# REPEATERS
+# A patch net whose far loads stand more than REPEATER_REACH_UM from its driver in all gets a spare buffer, or
+# a stand-in for one, next to the driver, which takes over the loads beyond REPEATER_NEAR_UM. An x1
+# spare drove 140 to 170 um of wire past the slew limit at SS.
+REPEATER_REACH_UM = 100.0
+REPEATER_NEAR_UM = 40.0
+
+
+def add_repeaters(spares, names, chosen, ends, fixed, moves, created, prefix):
+    places = {spare.name: (spare.x, spare.y) for spare in spares}
+    for node, where in fixed.items():
+        if node[0] == "register":
+            places[node[1]] = where
+    used = {chosen[node][0].name for node in chosen} | {instance for instance, pin, _, _ in moves if pin == "H"}
+    highs = {cluster_of(spare): spare for spare in spares if spare.master == "TIEHIx1" + SUFFIX}
+    ones = {net.rsplit("_", 1)[1]: net for _, pin, _, net in moves if pin == "H"}
+
+    def node_place(node):
+        if node in chosen:
+            return chosen[node][0].x, chosen[node][0].y
+        return fixed.get(node)
+
+    added = []
+    by_target = defaultdict(list)
+    for index, (instance, pin, _, target) in enumerate(moves):
+        by_target[target].append(index)
+    for net, points in sorted(ends.items(), key=lambda item: str(item[0])):
+        # A base net is joined where its wire passes, which can be far from its driver, so only
+        # the patch's own nets are judged.
+        if points[0][0] != "gate":
+            continue
+        driver_place = node_place(points[0])
+        if driver_place is None:
+            continue
+        target = names.get(net)
+        if target is None or target not in by_target:
+            continue
+        far = [index for index in by_target[target]
+               if moves[index][1] not in ("Y", "QN", "H") and moves[index][0] in places
+               and distance(places[moves[index][0]], driver_place) > REPEATER_NEAR_UM]
+        if not far or sum(distance(places[moves[index][0]], driver_place) for index in far) <= REPEATER_REACH_UM:
+            continue
+        options = []
+        for spare in spares:
+            if spare.name in used or spare.master.startswith(("SDFH", "TIE")):
+                continue
+            form = forms_for("BUFx2" + SUFFIX, spare.master)
+            if form is None or (1 in form[2].values() and cluster_of(spare) not in highs):
+                continue
+            options.append((distance((spare.x, spare.y), driver_place) + (SUBSTITUTE_PENALTY_UM if form[0] else 0.0),
+                            spare.name, spare, form))
+        if not options:
+            raise NetlistError(f"no spare left to repeat net {target}")
+        _, _, spare, (_, pins, ties) = min(options)
+        used.add(spare.name)
+        repeated = f"{prefix}r{len(added)}"
+        created.append(repeated)
+        own = pins["A"] if pins else "A"
+        moves.append((spare.name, own, spare.pins.get(own), target))
+        moves.append((spare.name, "Y", spare.pins.get("Y"), repeated))
+        for pin, value in sorted(ties.items()):
+            if value == 0:
+                continue
+            cluster = cluster_of(spare)
+            if cluster not in ones:
+                ones[cluster] = f"{prefix}one_{cluster}"
+                created.append(ones[cluster])
+                moves.append((highs[cluster].name, "H", highs[cluster].pins.get("H"), ones[cluster]))
+            moves.append((spare.name, pin, spare.pins.get(pin), ones[cluster]))
+        for index in far:
+            instance, pin, old, _ = moves[index]
+            moves[index] = (instance, pin, old, repeated)
+        added.append((spare, target, repeated, len(far), ties))
+    return added
 
 
 def assign_spares(base, mapped, inputs, outputs, added, clocks, spares, places):
@@ -163,31 +255,68 @@ def assign_spares(base, mapped, inputs, outputs, added, clocks, spares, places):
 
     # GATES AND TIES
     where = relax(gates, links, fixed)
-    by_kind = defaultdict(dict)
-    for node in gates:
-        by_kind[mapped.module.instances[node[1]].cell][node] = where[node]
-    for kind, wanted in sorted(by_kind.items()):
-        free = [spare for spare in spares if spare.master == kind]
-        chosen.update(nearest_first(wanted, free, kind))
-    return chosen
+    wanted = {node: (mapped.module.instances[node[1]].cell, where[node]) for node in gates}
+    used = {chosen[node][0].name for node in registers}
+    forms = {}
+    logic_spares = [spare for spare in spares if not spare.master.startswith("SDFH")]
+    chosen.update(stand_in_first(wanted, logic_spares, used, forms))
+    # The gates in front of clk registers sit on paths of one clk period and keep the nearest-first
+    # places; only the pclk logic, with ten times the period, is moved for shorter wire.
+    fast = set()
+    stack = [mapped.module.canonical(outputs[name]) for name in outputs if clocks.get(name) == "clk"]
+    while stack:
+        net = stack.pop()
+        kind, name, _ = mapped.driver[net]
+        if kind != "cell" or ("gate", name) in fast:
+            continue
+        fast.add(("gate", name))
+        stack += [mapped.pin_net[name, pin] for pin in mapped.instance_cell(name).pins
+                  if (name, pin) in mapped.pin_net and mapped.pin_net[name, pin] != net]
+    kinds = {node: wanted[node][0] for node in gates
+             if mapped.instance_cell(node[1]).kind != "tie" and node not in fast}
+    fixed.update({node: (chosen[node][0].x, chosen[node][0].y) for node in registers})
+    fixed.update({node: (chosen[node][0].x, chosen[node][0].y) for node in fast})
+    refine([points for points in ends.values()], kinds, chosen, forms, logic_spares, fixed)
+    for node, (spare, _) in list(chosen.items()):
+        if node in kinds:
+            chosen[node] = (spare, abs(where[node][0] - spare.x) + abs(where[node][1] - spare.y))
+    return chosen, forms, ends, fixed
 
 
 # OUTPUT FILES
-def write_patch_verilog(path, mapped, names, chosen, module_name):
+def constant_or_name(net):
+    return net if net.startswith("1'b") else verilog_name(net)
+
+
+def write_patch_verilog(path, mapped, names, chosen, forms, moves, repeaters, spare_list, module_name):
+    # The spares as the pin moves leave them: each spare of the patch with the nets that its pins
+    # join, and the pins that stay on the cluster's tie at 0.
     inputs = sorted({names[net] for net, (kind, _, _) in mapped.driver.items() if kind == "port"})
     outputs = sorted({names[mapped.module.canonical(bit)] for bit in mapped.module.port_bits("output")} - set(inputs))
-    wires = sorted({names[net] for net, (kind, _, _) in mapped.driver.items() if kind == "cell"} - set(outputs))
-    lines = [f"// Generated by {GENERATOR}: the patch on spare kinds, each instance named after its spare",
+    flops = {chosen[node][0].name for node in chosen if node[0] == "register"}
+    pins_of = defaultdict(dict)
+    for instance, pin, _, net in moves:
+        if instance.startswith("spare_") and instance not in flops:
+            pins_of[instance][pin] = net
+    masters = {spare.name: spare.master for spare in spare_list}
+    tied = [(chosen[node][0], forms[node][1]) for node in chosen if node[0] == "gate"]
+    tied += [(spare, ties) for spare, _, _, _, ties in repeaters]
+    for spare, ties in tied:
+        for pin, value in ties.items():
+            if value == 0:
+                pins_of[spare.name][pin] = "1'b0"
+    wires = sorted({net for pins in pins_of.values() for net in pins.values() if not net.startswith("1'b")}
+                   - set(inputs) - set(outputs))
+    lines = [f"// Generated by {GENERATOR}: the patch on spare cells, each instance named after its spare",
              f"module {module_name} (",
              "    " + ",\n    ".join(verilog_name(name) for name in inputs + outputs) + ");"]
     lines += [f"  input {verilog_name(name)};" for name in inputs]
     lines += [f"  output {verilog_name(name)};" for name in outputs]
     lines += [f"  wire {verilog_name(name)};" for name in wires]
-    for name in mapped.module.order:
-        cell = mapped.instance_cell(name)
-        pins = ", ".join(f".{pin}({verilog_name(names[mapped.pin_net[name, pin]])})"
-                         for pin in cell.pins if (name, pin) in mapped.pin_net)
-        lines.append(f"  {cell.name} {verilog_name(chosen[('gate', name)][0].name)} ({pins});")
+    for instance in sorted(pins_of):
+        master = masters[instance]
+        text = ", ".join(f".{pin}({constant_or_name(net)})" for pin, net in sorted(pins_of[instance].items()))
+        lines.append(f"  {master} {verilog_name(instance)} ({text});")
     lines.append("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -273,6 +402,8 @@ def read_inputs(args):
     if args.spares_in_base:
         spares = spares_in_base(base, {})
     kinds = sorted({spare.master for spare in spares}) if spares else [kind + SUFFIX for kind in KINDS]
+    if args.spare_pattern:
+        spares = [spare for spare in spares if re.match(args.spare_pattern, spare.name)]
     return base, new, cells, spares, kinds
 
 
@@ -325,9 +456,11 @@ def place_on_spares(args, base, mapped, inputs, outputs, spares, found):
     for spare in spares:
         if spare.name in unplaced:
             spare.x, spare.y = places[spare.name]
-    chosen = assign_spares(base, mapped, inputs, outputs, found.added, found.clocks, spares, places)
+    chosen, forms, ends, fixed = assign_spares(base, mapped, inputs, outputs, found.added, found.clocks, spares,
+                                               places)
     names, created, moves = eco_connections(base, mapped, inputs, outputs, found.targets, set(found.added),
-                                            chosen, args.prefix)
+                                            chosen, forms, args.prefix)
+    repeaters = add_repeaters(spares, names, chosen, ends, fixed, moves, created, args.prefix)
     rows = []
     for name in found.added:
         spare, length = chosen[("register", name)]
@@ -338,10 +471,20 @@ def place_on_spares(args, base, mapped, inputs, outputs, spares, found):
     for node in sorted((node for node in chosen if node[0] == "gate"), key=lambda node: chosen[node][0].name):
         spare, length = chosen[node]
         cell = mapped.instance_cell(node[1])
-        pins = ";".join(f"{pin}={names[mapped.pin_net[node[1], pin]]}" for pin in cell.pins
-                        if (node[1], pin) in mapped.pin_net)
-        rows.append([spare.name, spare.master, "constant" if cell.kind == "tie" else "gate", pins, f"{length:.1f}"])
-    return names, chosen, created, moves, rows
+        pins = ";".join(sorted(f"{pin}={net}" for instance, pin, _, net in moves if instance == spare.name))
+        role = "constant" if cell.kind == "tie" else "gate"
+        if forms[node][0]:
+            role = f"{cell.name[:-len(SUFFIX)]} on {spare.master[:-len(SUFFIX)]}"
+        rows.append([spare.name, spare.master, role, pins, f"{length:.1f}"])
+    for spare, target, repeated, loads, _ in repeaters:
+        pins = ";".join(sorted(f"{pin}={net}" for instance, pin, _, net in moves if instance == spare.name))
+        rows.append([spare.name, spare.master, f"repeater of {target} for {loads} loads", pins, "0.0"])
+    REPEATERS[:] = repeaters
+    listed = {row[0] for row in rows}
+    for instance, pin, _, net in moves:
+        if pin == "H" and instance.endswith("_TIEHIx1_0") and instance not in listed:
+            rows.append([instance, "TIEHIx1" + SUFFIX, "constant 1 for stand-ins", f"H={net}", "0.0"])
+    return names, chosen, forms, created, moves, rows
 
 
 def generate(args):
@@ -371,8 +514,9 @@ def generate(args):
 
     rows, created, moves = [], [], []
     if found.targets and spares:
-        names, chosen, created, moves, rows = place_on_spares(args, base, mapped, inputs, outputs, spares, found)
-        write_patch_verilog(out / "patch.v", mapped, names, chosen, MODULE)
+        names, chosen, forms, created, moves, rows = place_on_spares(args, base, mapped, inputs, outputs, spares,
+                                                                     found)
+        write_patch_verilog(out / "patch.v", mapped, names, chosen, forms, moves, REPEATERS, spares, MODULE)
         timer("assignment")
     elif not found.targets:
         (out / "patch.v").write_text(f"// Generated by {GENERATOR}: the functional patch is empty\n"
@@ -442,6 +586,7 @@ def main():
     parser.add_argument("--physical", default="FILLER|TAPCELL|DECAP",
                         help="cells without pins that the netlists may hold (regular expression)")
     parser.add_argument("--renames", help="spare assignment of an applied patch, to name its new registers")
+    parser.add_argument("--spare-pattern", help="only spares whose names match this regular expression")
     parser.add_argument("--out", required=True)
     parser.add_argument("--words", type=int, default=256, help="64-pattern words of the first run")
     parser.add_argument("--confirm-words", type=int, default=1024, help="words of the second run")

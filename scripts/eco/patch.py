@@ -54,6 +54,10 @@ class BaseIndex:
         # A hold buffer's output is late by design, and a repeater's is one stage later than
         # its input, so the patch taps the earliest copy of a signal.
         kind, name, _ = self.base.driver[net]
+        if kind == "port":
+            # A port's own net reaches logic only through the port buffer, which sign-off asks
+            # of every port, so the buffer's output is taken where it carries the same value.
+            return (2, 0)
         if kind != "cell":
             return (0, 0)
         if HOLD_BUFFER.match(self.base.instance_cell(name).name):
