@@ -45,10 +45,6 @@ foreach name $touched {
     }
     incr rerouted
 }
-# The patch's gates stand up to 170 um from the pins that they join, and x1 spares drove those
-# wires on the lower layers past the slew limit at SS. The nets that the patch routes again take
-# M4 to M7.
-net_layers [get_nets $touched] $eco_net_layers
 global_route -end_incremental
 puts "nets routed again: $rerouted"
 

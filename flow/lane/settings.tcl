@@ -126,7 +126,6 @@ set route_overflow_allowance 0          ;# tracks of global-route overflow that 
 set route_repair_rounds 4                ;# annealing rounds against overflow, and repairs on the second global route, at most
 set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_setup_margin 10                 ;# ps aimed for by the repair on the routes
-set eco_net_layers M4-M7                ;# layers of the functional patch's own nets
 set eco_hold_margin 5
 set m8_extraction_ohms_per_um 0.0084    ;# kohm per um, the extraction rules' values
 set m9_extraction_ohms_per_um 0.0089
