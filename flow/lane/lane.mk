@@ -102,7 +102,9 @@ $(eval $(call lane_stage,11_fill,fill,$(LANE_BUILD)/10_eco.odb))
 $(eval $(call lane_stage,12_final,final,$(LANE_BUILD)/11_fill.odb))
 
 $(LANE_BUILD)/9_cts.odb $(LANE_BUILD)/10_route.odb $(LANE_BUILD)/10_eco.odb $(LANE_BUILD)/12_final.odb: $(LANE_TILE_FF_LIB)
-$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(LANE_FINAL).odb
+# The final stage writes these beside its database. The empty recipe makes make look at them again
+# once the stage has run, so that the GDS and sign-off's inputs follow a new database.
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(LANE_FINAL).odb ;
 
 # CLOCK REPORT
 # Register clock pins of the top and the tiles' clk pins at SS, TT and FF on the extracted SPEF.
@@ -272,7 +274,7 @@ $(eval $(call lane_eco_stage,13_patch,patch,$(LANE_FINAL).odb))
 $(eval $(call lane_eco_stage,14_final,final,$(LANE_ECO)/13_patch.odb))
 
 $(LANE_ECO)/13_patch.odb: $(LANE_PATCH)/patch_connections.tcl
-$(LANE_ECO_FINAL).def $(LANE_ECO_FINAL).v $(LANE_ECO_FINAL).spef: $(LANE_ECO_FINAL).odb
+$(LANE_ECO_FINAL).def $(LANE_ECO_FINAL).v $(LANE_ECO_FINAL).spef: $(LANE_ECO_FINAL).odb ;
 
 # The technology file names the LEFs relative to the DEF's folder, so the patched lane has its own.
 $(LANE_ECO)/gds/$(LANE).lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(LANE_TILE_LEF)

@@ -131,7 +131,7 @@ $(eval $(call tile_stage,13_final,final,$(TILE_BUILD)/12_fill.odb))
 
 $(TILE_BUILD)/11_eco.odb: tools/layout_options.tcl
 
-$(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_FINAL).sdc: $(TILE_FINAL).odb
+$(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_FINAL).sdc: $(TILE_FINAL).odb ;
 
 # CLOCK REPORT
 # Register clock pins only, at SS, TT and FF: after the tree on estimated wires, at the end on
