@@ -33,7 +33,7 @@ if {![llength $patch_nets]} {
 }
 set endpoints {}
 foreach line [split [read [open [require $::env(ECO_CONNECTIONS)]]] "\n"] {
-    if {[regexp {^move_pin \{([^\}]*)\} (\S+) \{[^\}]*\} \{(eco_n\d+)\}} $line -> instance pin net]} {
+    if {[regexp {^move_pin \{([^\}]*)\} (\S+) \{[^\}]*\} \{(eco_\w+)\}} $line -> instance pin net]} {
         set object [get_pins -quiet "[string map {\\ {}} $instance]/$pin"]
         if {[llength $object] && [get_property $object direction] eq "input" && $pin eq "D"} {
             lappend endpoints $object
