@@ -140,6 +140,10 @@ REPEATERS = []
 # spare drove 140 to 170 um of wire past the slew limit at SS.
 REPEATER_REACH_UM = 100.0
 REPEATER_NEAR_UM = 40.0
+REPEATER_STAND_IN_UM = 30.0
+# Only the x2 drives repeat: an XNOR2x1 stand-in drove two branches of 85 um each past the slew
+# limit at SS in sign-off.
+REPEATER_MASTERS = ("BUFx2" + SUFFIX, "OA21x2" + SUFFIX)
 
 
 def add_repeaters(spares, names, chosen, ends, fixed, moves, created, prefix):
@@ -160,7 +164,15 @@ def add_repeaters(spares, names, chosen, ends, fixed, moves, created, prefix):
     by_target = defaultdict(list)
     for index, (instance, pin, _, target) in enumerate(moves):
         by_target[target].append(index)
-    for net, points in sorted(ends.items(), key=lambda item: str(item[0])):
+    # The longest nets choose first, and a spare BUFx2 counts 30 um nearer than a stand-in.
+    def far_length(item):
+        points = item[1]
+        if points[0][0] != "gate" or node_place(points[0]) is None:
+            return 0.0
+        return sum(distance(node_place(point), node_place(points[0])) for point in points[1:]
+                   if node_place(point) is not None)
+
+    for net, points in sorted(ends.items(), key=lambda item: (-far_length(item), str(item[0]))):
         # A base net is joined where its wire passes, which can be far from its driver, so only
         # the patch's own nets are judged.
         if points[0][0] != "gate":
@@ -180,10 +192,12 @@ def add_repeaters(spares, names, chosen, ends, fixed, moves, created, prefix):
         for spare in spares:
             if spare.name in used or spare.master.startswith(("SDFH", "TIE")):
                 continue
+            if spare.master not in REPEATER_MASTERS:
+                continue
             form = forms_for("BUFx2" + SUFFIX, spare.master)
             if form is None or (1 in form[2].values() and cluster_of(spare) not in highs):
                 continue
-            options.append((distance((spare.x, spare.y), driver_place) + (SUBSTITUTE_PENALTY_UM if form[0] else 0.0),
+            options.append((distance((spare.x, spare.y), driver_place) + (REPEATER_STAND_IN_UM if form[0] else 0.0),
                             spare.name, spare, form))
         if not options:
             raise NetlistError(f"no spare left to repeat net {target}")
