@@ -6,12 +6,14 @@ field samples in every ``clk`` cycle of 941 ps at SS. The chip places it four ti
 each receive lane. Inside, eight ``kkr_tile`` macros of 127.44 x 63.72 um stand in one row
 between a south band and a north band (``floorplan_lane.rst``). The ports, registers and resets
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
-it. The hand-off views and their read-back are those of run ``handoff-09`` of release 1.2
-(``runs/release-1.2.rst``), made by ``make handoff`` of commit ``a6d2d4b`` on the build of one
-``make signoff`` from a clean checkout of commit ``73ee3cd``: the routed lane whose whole sign-off
-is ``lane-53`` (SIGNOFF PASS) and the tile whose sign-off is ``tile-19`` (SIGNOFF PASS), the same
-layouts as the working runs ``lane-51`` and ``tile-18``. The views of release 1.1 (``handoff-07``)
-do not fit release 1.2: the layouts, the ``fld_data[0:47]`` pins and the figures below changed.
+it. Release 1.3 adds spare cells to both levels and ``STATUS.BIAS_RAIL`` to the lane as a
+metal-only ECO (``runs/release-1.3.rst``); the pins, outline and ports are those of release 1.2.
+Its hand-off views are those of run ``handoff-12``, made by ``make handoff`` of commit ``67554ba``
+from the tile of ``tile-21`` and the patched lane in ``build/lane_eco``. Two of their read-back
+comparisons failed there: the lane's models differ from its netlist by 5.83 ps on ``apb_paddr``
+hold and by 5.91 ps on ``apb_psel`` setup, against 5 ps (``runs/release-1.3-eco.rst``). The
+figures in the rest of this note are release 1.2's, from run ``handoff-09`` (``runs/release-1.2.rst``)
+on the layouts of ``lane-53`` and ``tile-19``, unless a release 1.3 run is named.
 
 Views
 -----

@@ -77,3 +77,7 @@ tile-20,tile,sign-off,32.3,0.0,1.1,0,0,4498.4,28235,0.0,"signoff run --release o
 lane-54,lane,sign-off,36.4,0.0,10.0,0,0,5576.0,39823,0.0,"signoff run --release of commit 8a4521d (release 1.2) on the build of lane-53 from a clean clone beside the locked limits; SIGNOFF PASS (30 passed; lock, levels and record included), 72.5 minutes; same figures as lane-53; tiles counted with tile-19's 27.57 mW"
 tile-21,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"release 1.3 base: the tile with 252 spare cells in 12 clusters and the inputs' hold repair on the routes (commit 753199f); signoff run --record; SIGNOFF PASS (27 passed); hold SS/TT/FF +15.1/+9.4/+3.4; insertion 170.9 ps; IR 0.334%/0.338%; 27.65 mW; spare reach 21.0 um"
 lane-55,lane,sign-off,44.2,0.0,9.9,0,0,5647.2,40279,0.0,"release 1.3 base: the lane with 508 spare cells in 24 clusters and the tree chosen from four trials (commit 753199f) on tile-21's views; signoff run --record; SIGNOFF PASS (29 passed); hold SS/TT/FF +37.7/+23.7/+9.9; latency 494.0 ps; skew 37.1 ps; IR 1.673%/1.507%; 275.82 mW; spare reach 56.3 um"
+tile-22,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"signoff run --release of the tile-21 layout, started at commit 6aa17b6 with runs/signoff.csv as committed a minute later in 1eb2ae9; SIGNOFF PASS (28 passed; lock and record included), 11.2 minutes; the released tile of release 1.3"
+lane-56,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the first functional patch on lane-55 (commit 81ef4e2); signoff run --record, stopped before routing's result: frozen, equiv, rtl, structure, crossings, slack, clocks, ir, lvs and drc passed, electrical failed (25 pins over the 320 ps slew limit at SS, 4 APB ports into spare gates without a port buffer)"
+lane-57,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the patch of commit 3ba5792 on lane-55; signoff run --release, stopped: lvs failed on a GDS made before the last patch (2,433 shapes missing)"
+lane-58,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the patch of commit 67554ba on lane-55; signoff run --release (a first start stopped when the disk filled), stopped after electrical failed on 2 pins (363 ps against 320 at SS, one net repeated by an XNOR2x1 stand-in into two 85 um branches); lock, frozen, equiv, rtl, structure, bench, coverage, mutants, gatesim, placement, lvs, parasitics, slack and corners passed"

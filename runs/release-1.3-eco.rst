@@ -1,0 +1,160 @@
+Release 1.3 ECO: STATUS.BIAS_RAIL on the lane's metal layers
+=============================================================
+
+The RTL change of release 1.3 (``STATUS.BIAS_RAIL``, ``doc/interface.rst`` and ``doc/plan.rst``;
+``runs/rtl-freeze.rst``) goes into the signed-off base (``lane-55``, ``runs/release-1.3-base.rst``)
+as a metal-only ECO of the top, with the spare cells that the base carries. The tile is not
+touched: the released tile is ``tile-21``. The figures below are those of the patch of commit
+``3ba5792`` and ``67554ba``; commit ``0bcdbfa`` changes only which spares repeat two nets
+(below).
+
+The patch
+---------
+
+``make lane-patch`` synthesizes the changed RTL (``build/lane_eco/synth``) and runs
+``scripts/eco/functional_patch.py`` on it and on the base's final netlist, with the spare list
+that ``make spares-lane`` writes from the base's DEF:
+
+* Both netlists are simulated on 16,384 random patterns, with the registers, inputs and tile
+  outputs shared by name. A register is changed when it is new or its next state differs.
+* Each changed register's cone in the new netlist is walked back to nets whose function, or its
+  complement, a base net already has (a port's buffered net before the port's own). Those cut
+  points are checked again on 65,536 other patterns.
+* The rest is mapped by ABC onto the spare kinds alone, and each gate goes on a spare of its kind
+  or on a stand-in: another kind with inputs tied (a 0 stays on the cluster's tie, a 1 comes from
+  the cluster's spare ``TIEHIx1``), nearest first. Gates in front of ``clk`` registers keep those
+  places; the ``pclk`` gates are moved between spares while the wire gets shorter.
+* A patch net whose far loads lie over 100 um from its driver in all gets a spare buffer (or a
+  stand-in for one) next to the driver.
+
+Random patterns only find the patch. The proof is sign-off's ``equiv`` and ``rtl`` on the patched
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - patch in ``flow/lane/patch`` (generated, committed with its generator)
+   * - changed registers
+     - 5 new (``rail_new``, ``readback_rail`` on ``clk``; ``rail_confirm``, ``hold_rail_ack``,
+       ``bias_rail`` on ``pclk``), and ``u_apb_regs.prdata[1]``, which now reads ``bias_rail``
+   * - cut points in the base
+     - 34 nets, one of them in both polarities
+   * - gates as mapped
+     - 36: 10 ``NOR2``, 7 ``NAND2``, 7 ``INV``, 5 ``AO21``, 2 ``AO22``, 2 ``AOI21`` and one each of
+       ``OA21``, ``OAI21``, ``OAI22``
+   * - spares used
+     - 50 of 508, all in the south band: the 5 flops in ``s06``, 36 gates (12 on stand-ins),
+       5 repeaters and 4 ``TIEHIx1``; 22 in ``s06``, 15 in ``s07``, 7 in ``s05`` and 6 in ``s08``
+   * - pin moves
+     - ``patch_connections.tcl``: each used spare's inputs taken off its tie, the new nets, and
+       ``prdata[1]``'s D moved to the patch
+
+The layout stages
+-----------------
+
+``flow/lane/patch.tcl`` reads the base's ``12_final.odb``, sources the pin moves, destroys the
+wires of the 89 nets whose pins moved, routes them globally and in detail on the base, and times
+the result on the layout tool's extraction. No cell is added, moved or resized, and the fill and
+the power grid stay. ``final.tcl`` writes the DEF, netlist and SPEF in ``build/lane_eco``, and the
+GDS follows. Both stages take about a minute.
+
+.. code-block:: text
+
+    patch:  nets_rerouted 89  wns_ps 20.9  hold_ss_ps 37.5  hold_ff_ps 12.4  limit_violations 0
+            drc 0  wiring_faults 0
+    final:  wns_ps 20.9  hold_ss_ps 37.5  hold_ff_ps 12.4  cells 40279  cell_area_um2 5647.2
+
+The router also jogged two nets that the patch does not touch, ``net81721`` and ``scan_out[4]``,
+around new wires. A route with every other net set ``dont_touch`` moved them too. Holding them
+exactly would need the patch routed in a session where every other net is special, which was not
+done.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - the first generator: each gate on the nearest spare of its own kind
+     - 36 gates in ``s05`` to ``s08`` and ``n05``, up to 185 um from their pins. ``frozen``,
+       ``equiv``, ``rtl`` and ``structure`` passed, and ``crossings`` with the two spare flops
+       listed, but ``electrical`` failed in the whole run (``lane-56``): 25 pins over the 320 ps slew limit at SS
+       (0.55 ns at worst), and ``apb_paddr[4]``, ``apb_psel``, ``apb_pwdata[1]`` and ``apb_pwrite``
+       met spare gates with no port buffer between (the hand-off's models of those ports then
+       differed from the netlist by up to 12 ps). The run was stopped before the routing check ended.
+   * - buffered port nets, stand-ins, no north band
+     - 10, then 5 pins over the limit in the layout tool, on nets between ``s05`` and ``s08``
+   * - wire refinement of the ``pclk`` gates, scarce kinds chosen first
+     - 2 to 5 pins over
+   * - repeaters on the patch's long nets
+     - no pin over. With the patch's nets held to M4-M7 the router jogged 31 neighbouring nets,
+       so they route on every layer again (2 jogged).
+
+Scan, reset and hand-off
+------------------------
+
+The scan chains keep the five spare flops that the patch uses: ``make scan-lane`` on the patched
+netlist traced 9 chains (5,974 to 5,984 flops on ``clk``, 179 on ``pclk``) and shifted every one,
+and ``make four-state-lane`` found no unknown control output after reset. ``make handoff``
+rewrote the lane's views from the patched lane (run ``handoff-12``, commit ``67554ba``): the
+layout read-backs, the SDC read-backs and the tile's models passed, and the STIL description
+matched the scan shift simulation on 17 chains. The lane's models failed two comparisons:
+
+.. code-block:: text
+
+    func_ss    apb_paddr    hold       12       41.22          41.21        5.83  MISMATCH
+    func_ss    apb_psel     setup       1      614.85         608.94        5.91  MISMATCH
+
+Both ports now reach spare gates of the patch besides their old loads, through their port
+buffers. Why the model and the netlist part by 0.8 and 0.9 ps more than the 5 ps bound there was
+not found. With the first patch, which joined the ports before their buffers, the same
+comparison differed by up to 12 ps (``handoff-10``); ``handoff-11`` stopped when the disk filled.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - patch
+     - result
+   * - ``lane-56``, ``--record``
+     - ``81ef4e2``
+     - electrical failed (25 pins over the slew limit, 4 ports without a buffer); every other
+       check that ended passed
+   * - ``lane-57``, ``--release``
+     - ``3ba5792``
+     - lvs failed on a GDS made before the last patch (``67554ba`` mends the rule); stopped
+   * - ``lane-58``, ``--release``
+     - ``67554ba``
+     - a first start stopped when the disk filled; the second passed lock, frozen, equiv, rtl,
+       structure, bench, coverage, mutants, gatesim, placement, lvs, parasitics, slack and corners,
+       and failed electrical on two pins, 363 ps against 320 at SS (``spare_s05_AO22x1_0/A1``,
+       ``spare_s07_AO21x1_0/A2``, one net that an ``XNOR2x1`` stand-in repeated into two branches
+       of 85 um); stopped
+   * - ``--only electrical``
+     - ``0bcdbfa``
+     - PASS, 13 of 13: repeaters are now a spare ``BUFx2`` or an ``OA21x2`` stand-in
+   * - ``lane-59``, ``--release``
+     - ``0bcdbfa``
+     - running when this was written
+
+On ``lane-58``'s extraction ``make eco-paths`` gave, for the six registers that the patch feeds
+and every path through it:
+
+.. code-block:: text
+
+    func_ss    setup     33.4 ps  hold     94.2 ps  (6 endpoints)
+    func_tt    setup    308.0 ps  hold     59.2 ps  (6 endpoints)
+    func_ff    setup    455.9 ps  hold     38.3 ps  (6 endpoints)
+    shift_ss   setup    545.4 ps  hold     94.2 ps  (6 endpoints)
+    shift_tt   setup    679.0 ps  hold     59.2 ps  (6 endpoints)
+    shift_ff   setup    756.1 ps  hold     38.3 ps  (6 endpoints)
+    eco paths PASS
+
+and ``make flat-timing`` on it and ``tile-21``: function mode +33.4 ps setup at SS and +8.2 ps
+hold at FF, shift mode +545.4 and +8.4 ps (PASS).

@@ -10,13 +10,29 @@ at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a 
 
 ![The routed lane (lane-51, the layout of release 1.2, signed off as lane-53): eight tiles in one row between the south and north bands, signal wires on M2 to M7](doc/images/lane_routed.png)
 
-**Release 1.3, in progress: the base is signed off.** Both levels carry spare cells for changes
-after tape-out (`doc/floorplan_tile.rst`, `doc/floorplan_lane.rst`, "Spare cells"; checked by
-`make spares-tile spares-lane`), and were laid out again from release 1.2's RTL at commit
-`753199f`: tile `tile-21` and lane `lane-55`, both SIGNOFF PASS with `signoff run --record`
-(`runs/release-1.3-base.rst`, which also gives the spares' reach and cost, and the release 1.2
-targets that the base no longer meets). This base is the start of a metal-only ECO of the top
-that adds `STATUS.BIAS_RAIL`. Until that ECO is signed off, the figures below are release 1.2's.
+**Release 1.3, in its last sign-off run: spare cells at both levels, and `STATUS.BIAS_RAIL` put
+in as a metal-only ECO of the top.** Both levels now carry spare cells for changes after tape-out
+(`doc/floorplan_tile.rst`, `doc/floorplan_lane.rst`, "Spare cells"; `make spares-tile
+spares-lane`). They were laid out again from release 1.2's RTL and signed off as the base
+(`runs/release-1.3-base.rst`: tile `tile-21`, lane `lane-55`, both SIGNOFF PASS with `--record`;
+the tile's release run `tile-22` SIGNOFF PASS with `--release`). The RTL then gained the bias
+loop's saturation flag, `STATUS.BIAS_RAIL` (`doc/interface.rst`, `doc/plan.rst`,
+`runs/rtl-freeze.rst`), and that change went into the base lane on its metal layers alone, on
+50 of its 508 spare cells (`runs/release-1.3-eco.rst`). The patched lane's `signoff run --release`
+against the changed RTL, with the base's cells, places, fill, pins, outline and ports held by
+`[frozen]`, is running on the patch of commit `0bcdbfa` (`lane-59`). On the patch before it
+(`lane-58`, commit `67554ba`) every check that ran passed but `electrical`, two pins over the slew
+limit; `0bcdbfa` mends that, and sign-off's `electrical` check passes on it. The tile is the base's.
+Until `lane-59` has ended, the table of targets further down gives release 1.2's figures; the
+base's are in `runs/release-1.3-base.rst` and the patch's in `runs/release-1.3-eco.rst`.
+
+| item | release 1.3 |
+|---|---|
+| spare cells | tile 252 in 12 clusters (0.9%), every point of the core within 21.0 um of all kinds; lane 508 in 24 clusters (1.3%), every point of both bands within 56.3 um (`runs/release-1.3-base.rst`) |
+| the spares' cost | tile +28.5 um2 of cells (31.1 um2 of spares), +0.085 mW, insertion 170.9 ps (163.1), skew 54.7 ps (52.8); lane +71.2 um2, +0.84 mW on the virus, latency 494.0 ps (513.6), skew 37.1 ps (54.3), 3,100 hold cells inserted at the top (2,420) |
+| functional ECO | 36 gates (12 on stand-in kinds with tied inputs), 5 flops, 5 repeaters and 4 tie cells, all spares of the south band; on the patch of `67554ba` (`lane-58`) sign-off's `frozen` (base layers, pins, outline, ports), `equiv`, `rtl`, `crossings` and `structure` passed; the layout of 89 nets was routed again, and 2 more nets were jogged |
+| the new paths | setup +33.4 ps at SS, hold +38.3 ps at FF in function mode, +545.4 / +38.3 ps in shift mode (`make eco-paths` on `lane-58`'s extraction) |
+| clock-only power (`make clock-power`) | 94.06 mW of the lane's virus power: clock network 38.25 mW, registers 50.42 mW, pass-through registers 5.34 mW; each tile 10.05 mW, the top 13.66 mW (release 1.2's layouts: 93.70 mW) |
 
 **Release 1.2 (commit `8a4521d`): both levels signed off on a power virus that bounds every
 measured workload, and the hand-off passes.** One `make signoff SIGNOFF_FLAGS=--record` from a
@@ -101,9 +117,9 @@ signoff-checks`). The IR maps in `doc/images` are drawn from lane-53 and tile-19
 | `tb/` | self-checking top-level testbench (`kkr_lane_tb`) |
 | `tests/` | model tests, own latency, scan and four-state simulations, generated cases in `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/tile/`, `flow/lane/` | one Tcl script per layout stage, OpenROAD commands only; `flow/checks.mk` runs the own checks |
+| `flow/tile/`, `flow/lane/` | one Tcl script per layout stage, OpenROAD commands only; `flow/checks.mk` runs the own checks; `flow/spares.tcl` adds the spare clusters, `flow/lane/patch/` holds the generated patch |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | own checks: floorplan, SLVT share, IR estimate, breakdown and maps, clock reports, scan, four-state, flat timing, tile port arrivals, view comparison, hand-off comparisons, pin table and scan description, SPEF grounding, CI runner |
+| `scripts/` | own checks: floorplan, SLVT share, IR estimate, breakdown and maps, clock reports, scan, four-state, flat timing, tile port arrivals, view comparison, hand-off comparisons, pin table and scan description, SPEF grounding, CI runner, spare reach, the ECO's paths, clock-only power; `scripts/eco/` finds the functional ECO's patch and places it on spares |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits; `*.virus.toml` (the default) and the other `*.WORKLOAD.toml` give the power workload; a `pending` file would list open items, and none is open |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | plan (specification), interface, arithmetic, floorplans, design review, integration notes, IR maps |
@@ -119,22 +135,55 @@ the tools named in `tools/README.rst`.
 | `make ci` | the test command: model and script tests, sign-off of design, bench, coverage and mutants at both levels, latency simulations, the tile through global placement with equivalence, early sign-off and floorplan checks, the lane's early sign-off |
 | `make tile-handoff` | tile from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
 | `make place-lane`, `make grt-lane` | lane from RTL to placement and global route |
-| `make signoff` | both levels to GDS, the sign-off command on each (tile, then lane), and the own checks (`make signoff-checks`: scan shift, four-state reset, flat timing in OpenSTA, IR maps, IR with the tiles at their landings); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, the lane's patch on its base, the sign-off command on each (tile, then the patched lane), and the own checks (`make signoff-checks`: scan shift, four-state reset, flat timing in OpenSTA, IR maps, IR with the tiles at their landings, spare reach, the patch's paths); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, each read back and compared (`doc/integration.rst`); after `make signoff`, whose scan shift simulations the scan description is compared with |
 | `make handoff-joint-inputs` | the `apb_pwdata` hold of the lane's models with the layout tool's joint inputs on and off beside OpenSTA's, the evidence of `flow/handoff/allowances.txt` |
 | `make power-workloads` | sign-off's power check with each workload that keeps the tiles busy (`make power-typical` and the like for one), tile then lane, and `scripts/power_bound.py` against the sign-off runs' virus power |
 | `make final-lane gds-lane clock-lane` | the lane's stages up to `12_final`, its GDS and its own clock report; each stage saves its database under `build/lane` |
 | `make lane-pictures` | the routed lane's pictures in `doc/images` |
+| `make spares-tile spares-lane` | the spare cells' kinds, ties and reach on each level's final DEF (`scripts/spare_reach.py`), and the spare list that the ECO takes |
+| `make lane-patch` | the functional patch of the changed RTL on the base lane's spares, written again into `flow/lane/patch` (`scripts/eco`) |
+| `make eco-lane` | the patch on the routed base lane, its final stage and GDS in `build/lane_eco`, the lane that sign-off judges |
+| `make eco-paths` | setup and hold of the paths through the patch at SS, TT and FF in both modes, on sign-off's extraction (part of `make signoff-checks`) |
+| `make clock-power` | the clock-only power of the tile and the lane at TT, data held still, on sign-off's extraction |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Open items and limitations
 
+- The base lane's `signoff run --release` was not run: the base was signed off with `--record`
+  (`lane-55`, SIGNOFF PASS), and the release run went to the patched lane (`lane-59`). The tile's
+  release run is `tile-22`.
+- Release 1.2's targets that the base misses after the spare cells (`runs/release-1.3-base.rst`):
+  the tile's insertion at most 170 ps (170.9 ps; ten tree trials gave 181.9 to 202.6 ps on
+  estimated wires for this placement, against 174.4 ps for release 1.2's), the top's cells inserted
+  by hold repair at most 2,653 (3,100), and the tiles' registers within 25 ps of the top's mean
+  (+25.1 ps at `u_tile5`, own clock report). A tree that kept the tiles' registers no more than 5 ps
+  before the mean took 3,726 hold cells.
+- The ECO's router jogged two nets that the patch does not touch (`net81721`, `scan_out[4]`), so 91 nets differ
+  from the base's against the 89 that the patch moved (DEF compared by hand). Holding every
+  other net exactly would need the patch routed where the others are special nets, which was not
+  done. On an earlier patch sign-off's `frozen` also counted 4 cells added: spare `TIEHIx1` cells,
+  placed in the base with open outputs, that now drive the stand-ins' tied inputs; `base_layers`
+  found no change.
+- `make handoff` fails on the patched lane (`handoff-12`): its models differ from the netlist by
+  5.83 ps on `apb_paddr` hold and 5.91 ps on `apb_psel` setup, against 5 ps. Both ports now reach
+  spare gates of the patch through their port buffers; the cause of the extra 0.8 to 0.9 ps was
+  not found. Every other read-back passed, and the STIL description matched on 17 chains.
+- The ECO's cross-domain spare flops are listed by their spare names in `signoff/kkr_lane.toml`, so
+  a new patch that picks other spares needs those two entries changed with it.
+- `test=bias_rail` runs chained after `test=apb`, since sign-off takes at most twelve bench runs.
+  Of 15 faults planted by hand in the new logic, four pass the bench: a clear that beats a capture
+  at the same edge is not visible at the ports, the clamp's sign term is redundant, and the core
+  reset of `rail_new` and the `!core_ready` term of `readback_rail` are masked because the bit is
+  held at 0 while the rounds after a core reset arrive (`runs/rtl-freeze.rst`).
+- `make power-workloads`, `make handoff-joint-inputs` and the IR maps of the other workloads were
+  not run again for release 1.3; the workloads' figures in the table are release 1.2's.
 - Three targets of the recovery are missed, each after three attempts, and the top's HB count is
   over its target (the table at the top; `runs/release-1.2.rst` gives the attempts and limits):
-  - lane power 274.98 mW against 261.81 mW. With every data pin held still, the clock network
-    and the flops' clock pins draw about 94.6 mW of it, fixed by the 47,781 flops and the clock
-    rate; the other 180.4 mW follows the virus's data, 109.2 mW of it in the datapath. The flops
+  - lane power 274.98 mW against 261.81 mW in release 1.2 (275.82 mW in the base of release
+    1.3). With every data pin held still, the clock network and the flops' clock pins draw 93.70 mW
+    of it (94.06 mW in release 1.3, `make clock-power`), fixed by the flops and the clock rate; the other 180.4 mW follows the virus's data, 109.2 mW of it in the datapath. The flops
     are RVT `SDFHx1` and leakage is 0.01 mW at TT, so neither sizing nor Vt has room left;
     fewer flops or less logic per sample is an RTL change not made here.
   - placed cells 265,703 against 252,995, of which 231,282 are the synthesized logic.
@@ -156,12 +205,6 @@ the tools named in `tools/README.rst`.
   read-back fails beyond it. A timer without joint inputs is optimistic for hold through such
   gates; on the release 1.2 layouts the layout tool's worst hold at FF moves by 0.16 ps at most
   with joint inputs on and off (`runs/release-1.2.rst`).
-- The tile's inputs meet hold by a thin margin: +1.1 ps at FF on `xn_data` in the tile's own
-  sign-off, where routing takes 8 to 9 ps of the 10 ps repaired at the tree stage, and the layout
-  tool's timer reads -0.16 ps there with the project's SDC; in the lane their real drivers arrive
-  25 ps or more later, and flat timing's worst hold at FF is +5.3 ps
-  (`runs/tile-18_clock_hold.rst`). Repairing hold again on the global routes would cost about
-  600 cells.
 - Sign-off's power leaves out glitches: its activity comes from a simulation without cell delays.
 - IR drop at the typical load was not run; it draws 6.0% less than the virus in a tile.
 - The STIL scan description has not been read by a test generator, and the TT models are not
