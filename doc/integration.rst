@@ -8,10 +8,10 @@ between a south band and a north band (``floorplan_lane.rst``). The ports, regis
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
 it. Release 1.3 adds spare cells to both levels and ``STATUS.BIAS_RAIL`` to the lane as a
 metal-only ECO (``runs/release-1.3.rst``); the pins, outline and ports are those of release 1.2.
-Its hand-off views are those of run ``handoff-12``, made by ``make handoff`` of commit ``67554ba``
-from the tile of ``tile-21`` and the patched lane in ``build/lane_eco``. Two of their read-back
+Its hand-off views are those of run ``handoff-13``, made by ``make handoff`` of commit ``0bcdbfa``
+from the tile of ``tile-21`` and the patched lane in ``build/lane_eco``. One of their read-back
 comparisons failed there: the lane's models differ from its netlist by 5.83 ps on ``apb_paddr``
-hold and by 5.91 ps on ``apb_psel`` setup, against 5 ps (``runs/release-1.3-eco.rst``). The
+hold, against 5 ps (``runs/release-1.3-eco.rst``). The
 figures in the rest of this note are release 1.2's, from run ``handoff-09`` (``runs/release-1.2.rst``)
 on the layouts of ``lane-53`` and ``tile-19``, unless a release 1.3 run is named.
 

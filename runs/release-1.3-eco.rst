@@ -65,8 +65,8 @@ GDS follows. Both stages take about a minute.
             drc 0  wiring_faults 0
     final:  wns_ps 20.9  hold_ss_ps 37.5  hold_ff_ps 12.4  cells 40279  cell_area_um2 5647.2
 
-The router also jogged two nets that the patch does not touch, ``net81721`` and ``scan_out[4]``,
-around new wires. A route with every other net set ``dont_touch`` moved them too. Holding them
+The router also jogged nets that the patch does not touch around new wires: ``net81721`` and
+``scan_out[4]`` with the patch of ``67554ba``, ``net81721`` alone with that of ``0bcdbfa``. A route with every other net set ``dont_touch`` moved them too. Holding them
 exactly would need the patch routed in a session where every other net is special, which was not
 done.
 
@@ -99,19 +99,20 @@ Scan, reset and hand-off
 The scan chains keep the five spare flops that the patch uses: ``make scan-lane`` on the patched
 netlist traced 9 chains (5,974 to 5,984 flops on ``clk``, 179 on ``pclk``) and shifted every one,
 and ``make four-state-lane`` found no unknown control output after reset. ``make handoff``
-rewrote the lane's views from the patched lane (run ``handoff-12``, commit ``67554ba``): the
+rewrote the lane's views from the patched lane (run ``handoff-13``, commit ``0bcdbfa``): the
 layout read-backs, the SDC read-backs and the tile's models passed, and the STIL description
-matched the scan shift simulation on 17 chains. The lane's models failed two comparisons:
+matched the scan shift simulation on 17 chains. The lane's models failed one comparison:
 
 .. code-block:: text
 
-    func_ss    apb_paddr    hold       12       41.22          41.21        5.83  MISMATCH
-    func_ss    apb_psel     setup       1      614.85         608.94        5.91  MISMATCH
+    func_ss    apb_paddr    hold       12       41.22          41.22        5.83  MISMATCH
+    shift_ss   apb_paddr    hold       12       41.22          41.22        5.83  MISMATCH
 
-Both ports now reach spare gates of the patch besides their old loads, through their port
-buffers. Why the model and the netlist part by 0.8 and 0.9 ps more than the 5 ps bound there was
-not found. With the first patch, which joined the ports before their buffers, the same
-comparison differed by up to 12 ps (``handoff-10``); ``handoff-11`` stopped when the disk filled.
+The port now reaches spare gates of the patch besides its old loads, through its port buffer.
+Why the model and the netlist part by 0.83 ps more than the 5 ps bound on one of its bits was not
+found. On the patch of ``67554ba`` (``handoff-12``) ``apb_psel`` setup differed by 5.91 ps as well,
+and with the first patch, which joined the ports before their buffers, the same comparison
+differed by up to 12 ps (``handoff-10``); ``handoff-11`` stopped when the disk filled.
 
 Sign-off
 --------
@@ -143,18 +144,22 @@ Sign-off
      - ``0bcdbfa``
      - running when this was written
 
-On ``lane-58``'s extraction ``make eco-paths`` gave, for the six registers that the patch feeds
+On ``lane-59``'s extraction ``make eco-paths`` gave, for the six registers that the patch feeds
 and every path through it:
 
 .. code-block:: text
 
-    func_ss    setup     33.4 ps  hold     94.2 ps  (6 endpoints)
-    func_tt    setup    308.0 ps  hold     59.2 ps  (6 endpoints)
-    func_ff    setup    455.9 ps  hold     38.3 ps  (6 endpoints)
-    shift_ss   setup    545.4 ps  hold     94.2 ps  (6 endpoints)
-    shift_tt   setup    679.0 ps  hold     59.2 ps  (6 endpoints)
-    shift_ff   setup    756.1 ps  hold     38.3 ps  (6 endpoints)
+    func_ss    setup     32.8 ps  hold     94.0 ps  (6 endpoints)
+    func_tt    setup    307.7 ps  hold     59.0 ps  (6 endpoints)
+    func_ff    setup    455.7 ps  hold     38.2 ps  (6 endpoints)
+    shift_ss   setup    534.1 ps  hold     94.0 ps  (6 endpoints)
+    shift_tt   setup    671.8 ps  hold     59.0 ps  (6 endpoints)
+    shift_ff   setup    751.5 ps  hold     38.2 ps  (6 endpoints)
     eco paths PASS
 
-and ``make flat-timing`` on it and ``tile-21``: function mode +33.4 ps setup at SS and +8.2 ps
-hold at FF, shift mode +545.4 and +8.4 ps (PASS).
+and ``make flat-timing`` on it and ``tile-21``: function mode +32.8 ps setup at SS and +8.2 ps
+hold at FF, shift mode +534.1 and +8.4 ps (PASS). The patch of ``lane-58`` gave +33.4 and
++38.3 ps through the patch.
+
+With the patch of ``0bcdbfa`` the router changed 90 nets of the base: the 89 that the patch
+touches and ``net81721``, jogged around a new wire (DEF compared by hand).

@@ -30,8 +30,8 @@ base's are in `runs/release-1.3-base.rst` and the patch's in `runs/release-1.3-e
 |---|---|
 | spare cells | tile 252 in 12 clusters (0.9%), every point of the core within 21.0 um of all kinds; lane 508 in 24 clusters (1.3%), every point of both bands within 56.3 um (`runs/release-1.3-base.rst`) |
 | the spares' cost | tile +28.5 um2 of cells (31.1 um2 of spares), +0.085 mW, insertion 170.9 ps (163.1), skew 54.7 ps (52.8); lane +71.2 um2, +0.84 mW on the virus, latency 494.0 ps (513.6), skew 37.1 ps (54.3), 3,100 hold cells inserted at the top (2,420) |
-| functional ECO | 36 gates (12 on stand-in kinds with tied inputs), 5 flops, 5 repeaters and 4 tie cells, all spares of the south band; on the patch of `67554ba` (`lane-58`) sign-off's `frozen` (base layers, pins, outline, ports), `equiv`, `rtl`, `crossings` and `structure` passed; the layout of 89 nets was routed again, and 2 more nets were jogged |
-| the new paths | setup +33.4 ps at SS, hold +38.3 ps at FF in function mode, +545.4 / +38.3 ps in shift mode (`make eco-paths` on `lane-58`'s extraction) |
+| functional ECO | 36 gates (12 on stand-in kinds with tied inputs), 5 flops, 5 repeaters and 4 tie cells, all spares of the south band; sign-off's `frozen` (base layers, pins, outline, ports), `equiv`, `rtl`, `crossings` and `structure` pass (`lane-58`, `lane-59`); 89 nets routed again, and 1 more jogged |
+| the new paths | setup +32.8 ps at SS, hold +38.2 ps at FF in function mode, +534.1 / +38.2 ps in shift mode (`make eco-paths` on `lane-59`'s extraction) |
 | clock-only power (`make clock-power`) | 94.06 mW of the lane's virus power: clock network 38.25 mW, registers 50.42 mW, pass-through registers 5.34 mW; each tile 10.05 mW, the top 13.66 mW (release 1.2's layouts: 93.70 mW) |
 
 **Release 1.2 (commit `8a4521d`): both levels signed off on a power virus that bounds every
@@ -160,16 +160,17 @@ the tools named in `tools/README.rst`.
   by hold repair at most 2,653 (3,100), and the tiles' registers within 25 ps of the top's mean
   (+25.1 ps at `u_tile5`, own clock report). A tree that kept the tiles' registers no more than 5 ps
   before the mean took 3,726 hold cells.
-- The ECO's router jogged two nets that the patch does not touch (`net81721`, `scan_out[4]`), so 91 nets differ
+- The ECO's router jogged a net that the patch does not touch (`net81721`), so 90 nets differ
   from the base's against the 89 that the patch moved (DEF compared by hand). Holding every
   other net exactly would need the patch routed where the others are special nets, which was not
   done. On an earlier patch sign-off's `frozen` also counted 4 cells added: spare `TIEHIx1` cells,
   placed in the base with open outputs, that now drive the stand-ins' tied inputs; `base_layers`
   found no change.
-- `make handoff` fails on the patched lane (`handoff-12`): its models differ from the netlist by
-  5.83 ps on `apb_paddr` hold and 5.91 ps on `apb_psel` setup, against 5 ps. Both ports now reach
-  spare gates of the patch through their port buffers; the cause of the extra 0.8 to 0.9 ps was
-  not found. Every other read-back passed, and the STIL description matched on 17 chains.
+- `make handoff` fails on the patched lane (`handoff-13`, the patch of `0bcdbfa`): its models
+  differ from the netlist by 5.83 ps on `apb_paddr` hold, against 5 ps (on the patch of `67554ba`
+  also by 5.91 ps on `apb_psel` setup, `handoff-12`). The port now reaches spare gates of the
+  patch through its port buffer besides its old loads; the cause of the extra 0.83 ps was not
+  found. Every other read-back passed, and the STIL description matched on 17 chains.
 - The ECO's cross-domain spare flops are listed by their spare names in `signoff/kkr_lane.toml`, so
   a new patch that picks other spares needs those two entries changed with it.
 - `test=bias_rail` runs chained after `test=apb`, since sign-off takes at most twelve bench runs.
