@@ -142,7 +142,56 @@ Sign-off
      - PASS, 13 of 13: repeaters are now a spare ``BUFx2`` or an ``OA21x2`` stand-in
    * - ``lane-59``, ``--release``
      - ``0bcdbfa``
-     - running when this was written
+     - 29 passed; ``levels`` and ``record`` failed (below); 66.2 minutes at ``-j 10``
+
+``lane-59`` passed every check of the design: lock, frozen, equiv, rtl, structure, crossings,
+bench, coverage, mutants, gatesim, size, placement, macros, grid, routing, power, ir, drc, lvs,
+parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions and goals. Two
+checks of the records failed:
+
+.. code-block:: text
+
+    FAIL  levels       fail kkr_tile: build/signoff/kkr_tile/report.json says PASS, but changed since:
+                       rtl/kkr_apb_regs.sv, rtl/kkr_bias_loop.sv, rtl/kkr_config_crossing.sv, rtl/kkr_lane.sv
+    FAIL  record       fail excepted_endpoints: 836, recorded as 824 (within 0.02)
+    SIGNOFF FAIL kkr_lane (not signed off): 29 passed; failed: levels, record
+
+The tile's bench runs inside the lane's, so the tile's whole run has to be made again on the
+changed RTL, and the patched lane's figures have to be recorded with ``--record`` before its
+release run. Which twelve endpoints are new under the exceptions was not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, ``lane-55``
+     - patched, ``lane-59``
+   * - setup at SS (shift mode)
+     - +44.2 ps (+351.0 ps)
+     - +32.8 ps (+350.2 ps)
+   * - hold at SS, TT, FF
+     - +37.7, +23.7, +9.9 ps
+     - +37.7, +23.7, +10.0 ps
+   * - clock skew, latency, port skew at SS
+     - 37.1, 494.0, 19.5 ps
+     - 37.1, 494.0, 19.5 ps
+   * - IR drop VDD, VSS
+     - 1.673%, 1.507%
+     - 1.673%, 1.507%
+   * - power at TT on the virus (the top's own cells)
+     - 275.82 mW (54.60 mW)
+     - 275.83 mW (54.60 mW)
+   * - cells, cell area, synthesized cells
+     - 40,279, 5,647.2 um2, 23,543
+     - 40,279, 5,647.2 um2, 23,574
+   * - ``[frozen]``
+     -
+     - cells added 4, removed 0, resized 0, moved 0; nets rerouted 90
+
+The four cells counted as added are the spare ``TIEHIx1`` cells of ``s05`` to ``s08``. They stood
+in the base with their outputs open, so sign-off's netlist left them out, and they now drive the
+stand-ins' tied inputs; ``base_layers`` finds every cell in its place. The 90 rerouted nets are the
+89 that the patch touches and ``net81721``.
 
 On ``lane-59``'s extraction ``make eco-paths`` gave, for the six registers that the patch feeds
 and every path through it:

@@ -1,8 +1,10 @@
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2 with spare cells at both levels and one functional
-change, ``STATUS.BIAS_RAIL``, made after the base was signed off as a metal-only ECO of the top.
+Release 1.3 is release 1.2 with spare cells at both levels and one functional change,
+``STATUS.BIAS_RAIL``, made after the base was signed off as a metal-only ECO of the top. It is not
+yet signed off: the patched lane's release run ``lane-59`` passed every check of the design and
+failed ``levels`` and ``record`` (``runs/release-1.3-eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,8 @@ change, ``STATUS.BIAS_RAIL``, made after the base was signed off as a metal-only
      - ``runs/rtl-freeze.rst``
    * - the metal-only ECO on the base lane, and its sign-off configuration
      - ``81ef4e2``, ``620647e``, ``3ba5792``, ``67554ba``, ``0bcdbfa``
-     - ``lane-56`` to ``lane-58`` (stopped), ``lane-59`` (``--release``, running)
+     - ``lane-56`` to ``lane-58`` (stopped), ``lane-59`` (``--release``: 29 passed, ``levels`` and
+       ``record`` failed)
      - ``runs/release-1.3-eco.rst``
    * - the clock-only power as a make target
      - ``6aa17b6``
@@ -39,8 +42,8 @@ signoff`` of the release was not run; the base's layouts come from the flow as c
 Clock-only power
 ----------------
 
-``make clock-power`` on ``tile-21`` and the patched lane of ``67554ba`` with ``lane-58``'s TT
-extraction:
+``make clock-power`` on ``tile-21`` and the patched lane with ``lane-59``'s TT extraction (the
+same figures as on ``lane-58``'s):
 
 .. list-table::
    :header-rows: 1

@@ -81,3 +81,4 @@ tile-22,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"signoff run --release o
 lane-56,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the first functional patch on lane-55 (commit 81ef4e2); signoff run --record, stopped before routing's result: frozen, equiv, rtl, structure, crossings, slack, clocks, ir, lvs and drc passed, electrical failed (25 pins over the 320 ps slew limit at SS, 4 APB ports into spare gates without a port buffer)"
 lane-57,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the patch of commit 3ba5792 on lane-55; signoff run --release, stopped: lvs failed on a GDS made before the last patch (2,433 shapes missing)"
 lane-58,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the patch of commit 67554ba on lane-55; signoff run --release (a first start stopped when the disk filled), stopped after electrical failed on 2 pins (363 ps against 320 at SS, one net repeated by an XNOR2x1 stand-in into two 85 um branches); lock, frozen, equiv, rtl, structure, bench, coverage, mutants, gatesim, placement, lvs, parasitics, slack and corners passed"
+lane-59,lane,sign-off,32.8,0.0,10.0,0,0,5647.2,40279,0.0,"the patch of commit 0bcdbfa on lane-55 (the patched lane of release 1.3); signoff run --release, 66.2 minutes: 29 passed, levels failed (tile-21's run predates the RTL change) and record failed (excepted_endpoints 836 against 824); frozen: 4 cells added (spare ties now driving), 0 removed, resized or moved, 90 nets rerouted; 275.83 mW; IR 1.673%/1.507%"

@@ -10,21 +10,22 @@ at 1.0625 GHz as eight identical hardened tiles (`kkr_tile`) in one row under a 
 
 ![The routed lane (lane-51, the layout of release 1.2, signed off as lane-53): eight tiles in one row between the south and north bands, signal wires on M2 to M7](doc/images/lane_routed.png)
 
-**Release 1.3, in its last sign-off run: spare cells at both levels, and `STATUS.BIAS_RAIL` put
-in as a metal-only ECO of the top.** Both levels now carry spare cells for changes after tape-out
+**Release 1.3, not yet signed off: spare cells at both levels, and `STATUS.BIAS_RAIL` put in as
+a metal-only ECO of the top.** Both levels now carry spare cells for changes after tape-out
 (`doc/floorplan_tile.rst`, `doc/floorplan_lane.rst`, "Spare cells"; `make spares-tile
 spares-lane`). They were laid out again from release 1.2's RTL and signed off as the base
 (`runs/release-1.3-base.rst`: tile `tile-21`, lane `lane-55`, both SIGNOFF PASS with `--record`;
 the tile's release run `tile-22` SIGNOFF PASS with `--release`). The RTL then gained the bias
 loop's saturation flag, `STATUS.BIAS_RAIL` (`doc/interface.rst`, `doc/plan.rst`,
 `runs/rtl-freeze.rst`), and that change went into the base lane on its metal layers alone, on
-50 of its 508 spare cells (`runs/release-1.3-eco.rst`). The patched lane's `signoff run --release`
-against the changed RTL, with the base's cells, places, fill, pins, outline and ports held by
-`[frozen]`, is running on the patch of commit `0bcdbfa` (`lane-59`). On the patch before it
-(`lane-58`, commit `67554ba`) every check that ran passed but `electrical`, two pins over the slew
-limit; `0bcdbfa` mends that, and sign-off's `electrical` check passes on it. The tile is the base's.
-Until `lane-59` has ended, the table of targets further down gives release 1.2's figures; the
-base's are in `runs/release-1.3-base.rst` and the patch's in `runs/release-1.3-eco.rst`.
+50 of its 508 spare cells (`runs/release-1.3-eco.rst`). `signoff run --release` of the patched
+lane against the changed RTL, with the base's cells, places, fill, pins, outline and ports held
+by `[frozen]`, passed 29 checks on the patch of commit `0bcdbfa` (`lane-59`), every check of the
+design among them, and failed two of the records: `levels`, because the tile's whole run
+predates the RTL change (the tile's bench runs inside the lane's), and `record`, because
+`excepted_endpoints` moved from the base's 824 to 836. The tile's release run on the changed RTL
+(`tile-23`) and a `--record` run of the patched lane before its release run are what remains.
+The tile is the base's.
 
 | item | release 1.3 |
 |---|---|
@@ -69,41 +70,43 @@ goes ahead with them listed:
 
 ## Targets and measured results
 
-Each figure names the run that gave it (`runs/runs.csv` and the records beside it). `tile-19` and
-`lane-53` are the sign-off runs of the clean `make signoff` of commit `73ee3cd`, and `tile-20`
-and `lane-54` the release runs of commit `8a4521d` on the same build, which gave the same
-figures. `tile-18` and `lane-51` are the same layouts (the same `13_final.def` and
-`12_final.def`) built in the working tree, on which the flow's own reports were read. The figures
-are sign-off's own unless a script is named.
+Each figure names the run that gave it (`runs/runs.csv` and the records beside it). The tile's
+figures are `tile-21`'s, the base's sign-off, which its release run `tile-22` repeats. The lane's
+are those of `lane-59`, the release run of the patched lane, unless another run is named;
+`lane-55` is the base lane before the patch. The figures are sign-off's own unless a script is
+named. Release 1.2's are in `runs/release-1.2.rst` and `runs/signoff.csv` of its commit.
 
 | target | required | tile | lane |
 |---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | slack >= 0 | +32.3 ps (tile-19) | +36.4 ps (lane-53) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.8 / +2.5 / +1.1 ps (tile-19) | +31.3 / +17.0 / +10.0 ps (lane-53) |
-| shift mode, 10 ns | slack >= 0 | setup +3,224 ps, hold +1.1 ps (tile-19) | setup +319.6 ps, hold +10.0 ps (lane-53) |
-| clock skew, insertion at SS | bounded | 52.8 ps, 163.1 ps (tile-19) | sign-off 54.3 ps, 513.6 ps (lane-53); own clock report 50.6 ps, 493.3 ps mean on the top's registers, the tiles' registers 0.2 ps before to 21.8 ps after that mean (lane-51) |
-| ports near the mean clock arrival | within 47 ps | 35.0 ps (tile-19) | 24.4 ps (lane-53) |
-| IR drop at virus power | tile 0.4%, top 2.0% | 0.334% VDD, 0.317% VSS at 27.57 mW, fed at 168 VDD landings (tile-19) | 1.665% VDD at `u_tile2`, 1.497% VSS at 274.98 mW (lane-53); with the tiles drawing at their landings 1.40% VDD, 1.35% VSS (`make ir-landings`, lane-53) |
-| virus power at TT | | 27.57 mW a tile (tile-19) | 274.98 mW: 8 tiles at 27.57 mW and the top's own cells at 54.44 mW (lane-53) |
-| other workloads at TT (`make power-workloads`) | at most the virus | typical 25.92, extremes 25.63, loop_k0 25.15, loop_k7 25.40 mW, each at least 6.0% below the virus (power-03) | typical 257.86, extremes 256.91, loop_k0 247.22, loop_k7 251.66 mW, each at least 6.2% below the virus (power-03) |
-| routing, DRC, LVS | clean | 0 violations, DRC and LVS pass (tile-19) | 0 overflow before detailed routing, 0 router violations, DRC and LVS pass (lane-51, lane-53) |
-| signal layers | M1-M6 tile, M1-M7 top | M2-M6 (tile-19) | M2-M7 (lane-53) |
-| throughput | 8*S in, 4*S out per cycle | | 32 in, 16 out per cycle (bench `test=virus`, lane-53) |
-| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 28,235 final with 464 hold cells | 23,684 synthesized, 39,823 final with 11,934 repeaters and 2,420 hold cells (lane-53). Over both levels, sign-off's `all_levels_cells` of 231,282 counts the logic cells of the synthesized netlists (8 x 25,951 + 23,674); the final netlists place 8 x 28,235 + 39,823 = 265,703 cells with fill and taps left out, 18.6% over the planned 224,000 (tile-19, lane-53) |
+| setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | slack >= 0 | +34.5 ps | +32.8 ps |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +15.1 / +9.4 / +3.4 ps | +37.7 / +23.7 / +10.0 ps |
+| shift mode, 10 ns | slack >= 0 | setup +3,238 ps, hold +3.4 ps | setup +350.2 ps, hold +10.0 ps |
+| clock skew, insertion at SS | bounded | 54.7 ps, 170.9 ps | sign-off 37.1 ps, 494.0 ps; own clock report of the base 36.3 ps, 474.8 ps mean on the top's registers, the tiles' registers 8.0 ps before to 25.1 ps after that mean (lane-55's layout) |
+| ports near the mean clock arrival | within 47 ps | 40.2 ps | 19.5 ps |
+| IR drop at virus power | tile 0.4%, top 2.0% | 0.334% VDD, 0.338% VSS at 27.65 mW, fed at 168 VDD landings | 1.673% VDD, 1.507% VSS at `u_tile2` |
+| virus power at TT | | 27.65 mW a tile | 275.83 mW: 8 tiles at 27.65 mW and the top's own cells at 54.60 mW |
+| other workloads at TT (`make power-workloads`) | at most the virus | release 1.2: at least 6.0% below the virus (power-03); not run again | release 1.2: at least 6.2% below the virus (power-03); not run again |
+| routing, DRC, LVS | clean | 0 violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
+| signal layers | M1-M6 tile, M1-M7 top | M2-M6 | M2-M7 |
+| throughput | 8*S in, 4*S out per cycle | | 32 in, 16 out per cycle (bench `test=virus`) |
+| cells | tile 26,000, top 24,000 (first estimate 16,000) | 25,961 synthesized, 28,406 final with 501 hold cells and 252 spares | 23,574 synthesized, 40,279 final with 508 spares, 3,100 hold cells inserted. Over both levels `all_levels_cells` is 231,172, and the final netlists place 8 x 28,406 + 40,279 = 267,527 cells |
 | SLVT share (`scripts/slvt_share.py`) | at most 25% | 0% | 0% |
-| utilization | tile 50% of its core | sign-off's utilization of the 7,712 um2 core, placed cells and taps by area: 58.7%, of which the logic cells take 4,498 um2 or 58.3% (tile-19); 60.4% in release 1.1 | 43.6% of the core with the tiles; the bands' cells 5,576 um2 beside 64,964 um2 of tiles in 162,137 um2 (lane-53) |
+| utilization | tile 50% of its core | 59.1% of the 7,712 um2 core, placed cells and taps by area | 43.7% of the core with the tiles; the bands' cells 5,647 um2 |
 | tile outline, aspect | 2:1 at 50% | 127.44 x 63.72 um (2.0:1) | die 1100 x 150 um (7.3:1) |
 | channels between tiles | at most 10 um | | 6.05 um, one row |
 | bias loop | at most 9 cycles | | 8 cycles, every tile on the same edge (`tests/run_latency.sh`) |
 | exchange latency | 3 on transport, at most 5 | | 3 for every slot, 5 at most (`tests/run_latency.sh`) |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | lines 100%, branches 100%, mutants 30/30 and 20/20 (tile-19) | lines 99.6%, branches 98.6%, mutants 30/30 and 20/20 (lane-53) |
-| scan chains (`make scan-tile scan-lane`) | shift through every chain | 8 chains of 641 to 642 | 9 chains, 5,944 to 5,954 on clk and 171 on pclk, on the final netlist |
-| no unknown control output after reset (`make four-state-tile four-state-lane`) | none | pass | pass, scan outputs included |
-| flat timing across the hierarchy (`make flat-timing`) | slack >= 0 | | func +32.3 ps setup at SS, +5.3 ps hold at FF; shift +740.4 / +9.7 ps (OpenSTA on sign-off's netlists and SPEF of lane-53 and tile-19, coupling grounded) |
-| hand-off read-back (`make handoff`) | models within 5 ps of the netlist | func and shift models within 2.56 ps; within 2.58 ps at the lane's loads (handoff-09) | func and shift models within 4.39 ps, `apb_pwdata` hold up to 28.9 ps higher (listed); 17 chains of the STIL description match the scan shift simulation (handoff-09) |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | lines 100%, branches 100%, mutants 30/30 and 20/20 | lines 99.6%, branches 98.7%, mutants 100% and 100% (30 and 20 drawn), bench 12 runs with `test=bias_rail` |
+| spare cells (`make spares-tile spares-lane`) | every point within 25 um (tile) and 60 um (bands) of every kind | 252 in 12 clusters, 21.0 um | 508 in 24 clusters, 56.3 um; every register within 53.4 um of spare flops |
+| functional ECO on the base (`[frozen]`) | metal only | | cells added 4 (the 4 spare TIEHI cells that now drive tied inputs; `base_layers` unchanged), removed 0, resized 0, moved 0; nets rerouted 90 (89 of the patch and 1 jogged) |
+| the ECO's paths (`make eco-paths`) | slack >= 0 | | setup +32.8 ps at SS, hold +38.2 ps at FF in function mode; +534.1 / +38.2 ps in shift mode; 6 registers |
+| scan chains (`make scan-tile scan-lane`) | shift through every chain | 8 chains of 644 to 645 | 9 chains, 5,974 to 5,984 on clk and 179 on pclk, on the patched netlist |
+| no unknown control output after reset (`make four-state-tile four-state-lane`) | none | pass | pass on the patched netlist, scan outputs included |
+| flat timing across the hierarchy (`make flat-timing`) | slack >= 0 | | func +32.8 ps setup at SS, +8.2 ps hold at FF; shift +534.1 / +8.4 ps (OpenSTA on sign-off's netlists and SPEF of lane-59 and tile-21, coupling grounded) |
+| hand-off read-back (`make handoff`) | models within 5 ps of the netlist | func and shift models within 5 ps, also at the lane's loads (handoff-13) | FAIL: models within 5 ps but `apb_paddr` hold, 5.83 ps; `apb_pwdata` hold up to 28.7 ps higher (allowed); 17 chains of the STIL description match the scan shift simulation (handoff-13) |
+| clock-only power (`make clock-power`) | | 10.05 mW | 94.06 mW, of which the top 13.66 mW |
 
-The scan, four-state, flat timing and IR checks ran in the same clean `make signoff` (`make
-signoff-checks`). The IR maps in `doc/images` are drawn from lane-53 and tile-19 by
+The IR maps in `doc/images` are drawn from release 1.2's runs lane-53 and tile-19 by
 `scripts/ir_maps.py` (`make ir-maps`).
 
 ![Lane VDD static drop on the virus run (lane-53): the bright squares are the tiles' terminals, where sign-off draws each tile's current](doc/images/ir_lane_VDD.png)
@@ -151,9 +154,13 @@ the tools named in `tools/README.rst`.
 
 ## Open items and limitations
 
+- The patched lane is not signed off: `lane-59` failed `levels` (the tile's whole run predates
+  the RTL change) and `record` (`excepted_endpoints` 836 against the base's 824); every check of
+  the design passed. It needs the tile's run on the changed RTL, then a `--record` run of the lane
+  and its `--release` run.
 - The base lane's `signoff run --release` was not run: the base was signed off with `--record`
-  (`lane-55`, SIGNOFF PASS), and the release run went to the patched lane (`lane-59`). The tile's
-  release run is `tile-22`.
+  (`lane-55`, SIGNOFF PASS), and the release runs went to the patched lane. The tile's release
+  run on the base's RTL is `tile-22`.
 - Release 1.2's targets that the base misses after the spare cells (`runs/release-1.3-base.rst`):
   the tile's insertion at most 170 ps (170.9 ps; ten tree trials gave 181.9 to 202.6 ps on
   estimated wires for this placement, against 174.4 ps for release 1.2's), the top's cells inserted
