@@ -306,8 +306,9 @@ handoff-from-build:
 	$(MAKE) --no-print-directory handoff HANDOFF_FLOWS= $(addprefix -o ,$(HANDOFF_FLOW_FILES))
 
 # JOINT INPUTS
-# The evidence behind the apb_pwdata allowance, at SS and FF: each APB write-data input's hold time
-# in the lane's model session with joint inputs on and off, beside OpenSTA's for the netlist.
+# The evidence behind the apb_pwdata and apb_paddr allowances, at SS and FF: each APB write-data and
+# address input's hold time in the lane's model session with joint inputs on and off, beside
+# OpenSTA's for the netlist.
 HANDOFF_JOINT_REPORTS := $(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF)/joint_inputs_$(corner).rpt)
 
 $(HANDOFF)/joint_inputs_%.rpt: $(HANDOFF_WORK)/$(LANE).odb $(call handoff_model_sdc,$(LANE),func) flow/handoff/joint_inputs.tcl \

@@ -82,3 +82,5 @@ lane-56,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the first functional p
 lane-57,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the patch of commit 3ba5792 on lane-55; signoff run --release, stopped: lvs failed on a GDS made before the last patch (2,433 shapes missing)"
 lane-58,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the patch of commit 67554ba on lane-55; signoff run --release (a first start stopped when the disk filled), stopped after electrical failed on 2 pins (363 ps against 320 at SS, one net repeated by an XNOR2x1 stand-in into two 85 um branches); lock, frozen, equiv, rtl, structure, bench, coverage, mutants, gatesim, placement, lvs, parasitics, slack and corners passed"
 lane-59,lane,sign-off,32.8,0.0,10.0,0,0,5647.2,40279,0.0,"the patch of commit 0bcdbfa on lane-55 (the patched lane of release 1.3); signoff run --release, 66.2 minutes: 29 passed, levels failed (tile-21's run predates the RTL change) and record failed (excepted_endpoints 836 against 824); frozen: 4 cells added (spare ties now driving), 0 removed, resized or moved, 90 nets rerouted; 275.83 mW; IR 1.673%/1.507%"
+tile-23,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"signoff run --release of the tile-21 layout against the changed RTL (STATUS.BIAS_RAIL) at commit 8b03302, -j 12; SIGNOFF PASS (28 passed; lock and record included), 7.5 minutes; hold SS/TT/FF as tile-21; the tile run that the patched lane's levels check takes"
+lane-60,lane,sign-off,n/a,n/a,n/a,n/a,n/a,5647.2,40279,0.0,"signoff run --only exceptions --record of the patched lane of lane-59 at commit 8b03302: exceptions PASS, excepted_endpoints 836 (the base: 824) written to runs/signoff.csv; SIGNOFF PARTIAL, 24.8 minutes"

@@ -8,7 +8,7 @@ kkr_lane,cell_area_um2,5647.23
 kkr_lane,core_area_um2,162137
 kkr_lane,decimation_balance,0
 kkr_lane,die_area_um2,165000
-kkr_lane,excepted_endpoints,824
+kkr_lane,excepted_endpoints,836
 kkr_lane,exceptions,8
 kkr_lane,hold_slack_ns,0.009915
 kkr_lane,max_delays_ns,0.941

@@ -219,6 +219,16 @@ ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
 early-lane: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_SIGNOFF_TT_LIB) $(LANE_TILE_FF_LIB)
 	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --early $(LANE_BUILD)/6_scan_stitch.def
 
+# THE BASE'S SIGN-OFF
+# The base (spare cells on release 1.2's RTL) is signed off at the commit that records it, on this
+# build's tile and base lane, in a worktree of that commit beside this checkout
+# (scripts/signoff_base.sh). make signoff judges the released lane, the base with its ECO.
+LANE_BASE_SIGNOFF_COMMIT := 1eb2ae9
+LANE_BASE_WORKTREE ?= ../$(notdir $(CURDIR))-base-$(LANE_BASE_SIGNOFF_COMMIT)
+
+signoff-base: $(TILE_GDS) $(TILE_FINAL).def tile-views $(LANE_GDS) $(LANE_FINAL).def
+	scripts/signoff_base.sh $(LANE_BASE_SIGNOFF_COMMIT) $(LANE_BASE_WORKTREE) $(PNR_THREADS) $(SIGNOFF_FLAGS)
+
 # CI
 # CI places only the tile, so the lane's early sign-off reads a netlist synthesized with the tile
 # as a black box, and the tile's paths are not judged there.
@@ -298,5 +308,5 @@ clean-lane:
 EARLY_TARGETS += early-lane
 SIGNOFF_TARGETS += signoff-lane
 
-.PHONY: cts-lane route-lane final-lane clock-lane gds-lane signoff-lane lane-pictures lane-patch eco-lane
+.PHONY: cts-lane route-lane final-lane clock-lane gds-lane signoff-lane signoff-base lane-pictures lane-patch eco-lane
 .PHONY: synth-lane floorplan-lane place-lane grt-lane ir-estimate early-lane ci-lane clean-lane
