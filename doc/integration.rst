@@ -8,10 +8,11 @@ between a south band and a north band (``floorplan_lane.rst``). The ports, regis
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
 it. Release 1.3 adds spare cells to both levels and ``STATUS.BIAS_RAIL`` to the lane as a
 metal-only ECO (``runs/release-1.3.rst``); the pins, outline and ports are those of release 1.2.
-Its hand-off views are those of run ``handoff-13``, made by ``make handoff`` of commit ``0bcdbfa``
-from the tile of ``tile-21`` and the patched lane in ``build/lane_eco``. One of their read-back
-comparisons failed there: the lane's models differ from its netlist by 5.83 ps on ``apb_paddr``
-hold, against 5 ps (``runs/release-1.3-eco.rst``). The
+Its hand-off views are those of run ``handoff-14``, made by ``make handoff`` of commit ``a3ab743``
+from the tile of ``tile-21`` and the patched lane in ``build/lane_eco``, and every read-back passed
+there. The first run on the patched lane (``handoff-13``, commit ``0bcdbfa``) failed one
+comparison, ``apb_paddr`` hold at SS, 5.83 ps against 5; its cause is a gate with joint inputs
+(below), and the group is now listed with a bound of 6.5 ps (``runs/release-1.3-eco.rst``). The
 figures in the rest of this note are release 1.2's, from run ``handoff-09`` (``runs/release-1.2.rst``)
 on the layouts of ``lane-53`` and ``tile-19``, unless a release 1.3 run is named.
 
@@ -256,6 +257,23 @@ the ``clk`` reference is 474.4 ps early and 552.4 ps late, so the ADC inputs get
 mean at every corner in its header. It reads in a plain timing session with the lane's netlist,
 SPEF and Liberty views alone, and gives the same port slacks as the project's SDC within 0.01 ps.
 
+Registers
+---------
+
+The APB map is ``interface.rst``'s, with seven registers. Release 1.3 adds one bit to ``STATUS``
+(0x018): bit 1, ``BIAS_RAIL``, write 1 to clear. It is set when the bias accumulator has been
+clamped at 0 or 255.9375 counts by the update of an accepted vector since the bit was last
+cleared (``interface.rst``, "Bias saturation flag"). A write with ``pwdata[1]`` at 1 clears it, one
+with 0 leaves it, and every write to ``STATUS`` still ends with ``pslverr`` at 1, as in release 1.2.
+The flag is collected on ``clk`` and sent to ``pclk`` with the configuration crossing's readback
+round, resent until ``pclk`` confirms it, so a saturation after the clearing write sets it again
+within 3 to 9 ``pclk`` cycles in simulation (bench ``test=bias_rail``), and none is lost across
+readback rounds or an APB-only reset. Each reset clears it, as it clears ``BIAS_LIVE``. A frozen
+loop never sets it. Bit 0, ``CORE_READY``, and the other registers are unchanged, so software of
+release 1.2 that reads ``STATUS`` as a whole sees bit 1 as new: mask it where only ``CORE_READY`` is
+meant. The bit is put into the routed lane on spare cells, without any new cell or a change to the
+pins or timing views' ports (``runs/release-1.3-eco.rst``).
+
 Resets
 ------
 
@@ -409,13 +427,22 @@ netlist flat sees the smaller. ``flow/handoff/allowances.txt`` lists the group w
 32 ps at SS and 16 ps at FF, and the read-back fails above it or where the model reads less than
 the netlist.
 
+On the patched lane of release 1.3 ``apb_paddr[4]`` shows the same: the model asks for 5.83 ps
+more hold than OpenSTA at SS (2.62 ps at FF). Its shortest path reaches ``u_apb_regs.pslverr``
+through an ``AO221x1`` whose ``A1`` carries the bit and ``B1`` its inverse, one ``INVx4`` later.
+The ECO's patch takes that inverter's output as one of its inputs. With joint inputs off the
+layout tool gives OpenSTA's figure within 0.17 ps on all 12 address bits (``make
+handoff-joint-inputs``, ``handoff-14``). ``allowances.txt`` lists ``apb_paddr`` hold at SS with a
+bound of 6.5 ps.
+
 Open items and limitations
 --------------------------
 
 * The lane's VDD drop passes sign-off with 0.34% to spare (1.665% against 2.0%, ``lane-53``),
   at the middle of ``u_tile2``, where sign-off draws each tile's current.
 * The models' hold on ``apb_pwdata`` is up to 28.9 ps higher than OpenSTA's for the netlist at
-  SS, from joint inputs that OpenSTA does not model (above). It is listed, not matched.
+  SS, and on ``apb_paddr`` up to 5.83 ps higher on the patched lane, from joint inputs that
+  OpenSTA does not model (above). They are listed, not matched.
 * The lane's registers reach ``clk`` 513.4 ps after the port at SS; the specification's aim of
   400 ps is not met (``runs/release-1.2.rst``), and the chip's tree must allow for that insertion.
 * Sign-off's power leaves out glitches: its activity comes from a simulation without cell delays.

@@ -298,6 +298,23 @@ $(LANE_ECO_GDS): $(LANE_ECO_FINAL).def $(LANE_ECO)/gds/$(LANE).lyt $(LANE_CELL_G
 		-r $(FLOW_HOME)/util/def2stream.py > $(LANE_ECO)/logs/gds.log 2>&1 || { tail -20 $(LANE_ECO)/logs/gds.log; rm -f $@; exit 1; }
 	! grep -q "ERROR\|WARN" $(LANE_ECO)/logs/gds.log || { grep "ERROR\|WARN" $(LANE_ECO)/logs/gds.log | head; rm -f $@; exit 1; }
 
+# The patched lane's south band from x = 440 to 740 um, where the patch's spares lie, with the used
+# spares and their nets highlighted, for the README. Selections and highlights are drawn only in
+# a session with the GUI (offscreen).
+LANE_ECO_PICTURE := $(LANE_ECO)/reports/eco_spares.png
+
+$(LANE_ECO_PICTURE): $(LANE_ECO_FINAL).def $(LANE_PATCH)/spare_assignment.csv $(LANE_FLOW)/picture.tcl
+	mkdir -p $(@D) $(LANE_ECO)/logs
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LANE_ECO_FINAL).def PICTURE=$@ PICTURE_VIEW=eco \
+	PICTURE_SPARES=$(LANE_PATCH)/spare_assignment.csv PICTURE_AREA='440 0 740 60' \
+	LANE_LEFS='$(LANE_LEFS)' openroad -gui -no_splash -exit -threads 2 $(LANE_FLOW)/picture.tcl > $(LANE_ECO)/logs/eco_picture.log 2>&1 \
+		|| { tail -20 $(LANE_ECO)/logs/eco_picture.log; rm -f $@; exit 1; }
+	grep "^picture:" $(LANE_ECO)/logs/eco_picture.log
+
+eco-picture: $(LANE_ECO_PICTURE)
+	mkdir -p doc/images
+	cp $< doc/images/lane_eco_spares.png
+
 eco-lane: $(LANE_ECO_GDS) $(LANE_ECO_FINAL).def $(LANE_ECO_FINAL).v
 	cat $(LANE_ECO)/reports/patch_summary.rpt $(LANE_ECO)/reports/final_summary.rpt
 
@@ -308,5 +325,5 @@ clean-lane:
 EARLY_TARGETS += early-lane
 SIGNOFF_TARGETS += signoff-lane
 
-.PHONY: cts-lane route-lane final-lane clock-lane gds-lane signoff-lane signoff-base lane-pictures lane-patch eco-lane
+.PHONY: cts-lane route-lane final-lane clock-lane gds-lane signoff-lane signoff-base lane-pictures lane-patch eco-lane eco-picture
 .PHONY: synth-lane floorplan-lane place-lane grt-lane ir-estimate early-lane ci-lane clean-lane

@@ -9,7 +9,8 @@ read_def $::env(STAGE_DEF)
 # grid: tiles and the straps above M6; cells: placed cells and tiles, no wires; row: the whole
 # die with the guide regions; strip: the south band's top under tiles 3 and 4, with M4, M5 and
 # the cuts between them; routed and routed_middle: the final layout's signal wires; clock: the
-# final layout's clock nets alone, with the cells and tiles
+# final layout's clock nets alone, with the cells and tiles; eco: the patched lane's south band
+# with the patch's spares and nets highlighted
 if {$::env(PICTURE_VIEW) eq "clock"} {
     save_image -width 2400 \
         -display_option {Layers/* true} \
@@ -58,6 +59,45 @@ if {$::env(PICTURE_VIEW) eq "clock"} {
         -display_option {Nets/* true} \
         -display_option {Nets/Power false} \
         -display_option {Nets/Ground false} \
+        -display_option {Instances/* true} \
+        -display_option {Instances/Physical/* false} \
+        $::env(PICTURE)
+} elseif {$::env(PICTURE_VIEW) eq "eco"} {
+    # The patched lane's south band under the patch: the placed cells, the spare cells that the
+    # patch uses selected and the wires of the nets on their pins highlighted; no other wire is
+    # drawn. The spares and their pins come from the patch's spare
+    # assignment.
+    set assignment [open $::env(PICTURE_SPARES)]
+    set spares 0
+    set nets {}
+    while {[gets $assignment line] >= 0} {
+        if {[string match "#*" $line] || [string match "spare,*" $line]} {
+            continue
+        }
+        set fields [split $line ","]
+        set spare [lindex $fields 0]
+        if {[[ord::get_db_block] findInst $spare] eq "NULL"} {
+            puts stderr "picture: no spare $spare in $::env(STAGE_DEF)"
+            exit 1
+        }
+        gui::selection_add_inst $spare
+        incr spares
+        foreach pin [split [lindex $fields 3] ";"] {
+            set net [lindex [split $pin "="] 1]
+            if {$net ne "" && [lsearch -exact $nets $net] < 0 && [[ord::get_db_block] findNet $net] ne "NULL"} {
+                lappend nets $net
+            }
+        }
+    }
+    close $assignment
+    foreach net $nets {
+        gui::highlight_net $net 1
+    }
+    puts "picture: $spares spares and [llength $nets] nets highlighted"
+    save_image -width 2400 -area $::env(PICTURE_AREA) \
+        -display_option {Layers/* true} \
+        -display_option {Nets/* false} \
+        -display_option {{Misc/Highlight selected} true} \
         -display_option {Instances/* true} \
         -display_option {Instances/Physical/* false} \
         $::env(PICTURE)
