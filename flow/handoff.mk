@@ -7,7 +7,7 @@ HANDOFF_LANE := $(HANDOFF)/$(LANE)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_COMPARED_CORNERS := ss ff
+HANDOFF_COMPARED_CORNERS := ss tt ff
 HANDOFF_THREADS ?= $(CHECK_THREADS)
 HANDOFF_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -306,7 +306,7 @@ handoff-from-build:
 	$(MAKE) --no-print-directory handoff HANDOFF_FLOWS= $(addprefix -o ,$(HANDOFF_FLOW_FILES))
 
 # JOINT INPUTS
-# The evidence behind the apb_pwdata and apb_paddr allowances, at SS and FF: each APB write-data and
+# The evidence behind the apb_pwdata and apb_paddr allowances, at SS, TT and FF: each APB write-data and
 # address input's hold time in the lane's model session with joint inputs on and off, beside
 # OpenSTA's for the netlist.
 HANDOFF_JOINT_REPORTS := $(foreach corner,$(HANDOFF_COMPARED_CORNERS),$(HANDOFF)/joint_inputs_$(corner).rpt)
