@@ -58,6 +58,7 @@ LANE_FINAL := $(LANE_BUILD)/12_final
 # The released lane is the base with the functional ECO (FUNCTIONAL ECO below): sign-off, the own
 # checks and the hand-off read it.
 LANE_ECO := build/lane_eco
+LANE_ECO_NETLIST := $(LANE_ECO)/synth/$(LANE).v
 LANE_ECO_FINAL := $(LANE_ECO)/14_final
 LANE_ECO_GDS := $(LANE_ECO)/$(LANE).gds
 LANE_RELEASE := $(LANE_ECO_FINAL)
@@ -211,7 +212,8 @@ clock-lane: $(LANE_BUILD)/reports/clock_final.rpt
 
 gds-lane: $(LANE_GDS)
 
-signoff-lane: $(LANE_RELEASE_GDS) $(LANE_RELEASE).def $(LANE_FINAL).def
+# Sign-off's configuration names the changed RTL's synthesis (FUNCTIONAL ECO below) and the base's DEF.
+signoff-lane: $(LANE_RELEASE_GDS) $(LANE_RELEASE).def $(LANE_FINAL).def $(LANE_ECO_NETLIST)
 	signoff run -j $(PNR_THREADS) signoff/$(LANE).toml --out build/signoff/$(LANE) $(SIGNOFF_FLAGS)
 
 ir-estimate: $(LANE_BUILD)/reports/ir_estimate.json
@@ -246,7 +248,6 @@ ci-lane: $(LANE_CI_NETLIST)
 # cells only. The patch is found from the changed RTL's synthesis and the base's netlist, and
 # mapped onto the spares (scripts/eco). Its files in flow/lane/patch are generated and committed;
 # make lane-patch writes them again. The patched lane is built in a folder of its own.
-LANE_ECO_NETLIST := $(LANE_ECO)/synth/$(LANE).v
 LANE_PATCH := flow/lane/patch
 
 # The change lies in the south band's control units. A spare across the tile row is reached only
