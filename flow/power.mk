@@ -57,7 +57,7 @@ CLOCK_POWER_TILE_NETLIST ?= $(TILE_BUILD)/13_final.v
 CLOCK_POWER_LANE_NETLIST ?= $(LANE_RELEASE).v
 CLOCK_POWER_TILE_SPEF ?= build/signoff/$(TILE)/parasitics/TT.spef
 CLOCK_POWER_LANE_SPEF ?= build/signoff/$(LANE)/parasitics/TT.spef
-CLOCK_POWER_TILE_VIEW ?= $(LANE_SIGNOFF_TT_LIB)
+CLOCK_POWER_TILE_VIEW ?= $(LANE_TILE_TT_LIB)
 
 # Each held net is taken as high half of the time, because the flops' clock-pin power depends
 # on the state of D, SI and QN. All nets low gives 0.57 mW less in each tile.
@@ -84,11 +84,11 @@ CLOCK_POWER_LANE = $(call clock_power_session,lane,$(LANE),$(CLOCK_POWER_LANE_NE
 clock-power-tile:
 	$(CLOCK_POWER_TILE)
 
-clock-power-lane:
+clock-power-lane: $(CLOCK_POWER_TILE_VIEW)
 	$(CLOCK_POWER_LANE)
 
 # The sessions run one after the other to keep within CLOCK_POWER_THREADS under make -j.
-clock-power:
+clock-power: $(CLOCK_POWER_TILE_VIEW)
 	rm -f $(CLOCK_POWER_BUILD)/clock_power.json
 	$(CLOCK_POWER_TILE)
 	$(CLOCK_POWER_LANE)
