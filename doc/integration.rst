@@ -8,9 +8,9 @@ between a south band and a north band (``floorplan_lane.rst``). The ports, regis
 are specified in ``interface.rst``. Run names refer to ``runs/runs.csv`` and the records beside
 it. Release 1.3 adds spare cells to both levels and ``STATUS.BIAS_RAIL`` to the lane as a
 metal-only ECO (``runs/release-1.3.rst``); the pins, outline and ports are those of release 1.2.
-Its hand-off views are those of run ``handoff-14``, made by ``make handoff`` of commit ``a3ab743``
-from the tile of ``tile-21`` and the patched lane in ``build/lane_eco``, and every read-back passed
-there. The first run on the patched lane (``handoff-13``, commit ``0bcdbfa``) failed one
+Its hand-off views are those of run ``handoff-16``, made by ``make handoff`` of commit ``c33279e``
+in the clean build of release 1.3 from the tile of ``tile-26`` and the patched lane of ``lane-63``
+(``build/lane_eco``), and every read-back passed there, at SS, TT and FF. The first run on the patched lane (``handoff-13``, commit ``0bcdbfa``) failed one
 comparison, ``apb_paddr`` hold at SS, 5.83 ps against 5; its cause is a gate with joint inputs
 (below), and the group is now listed with a bound of 6.5 ps (``runs/release-1.3-eco.rst``). The
 figures in the rest of this note are release 1.2's, from run ``handoff-09`` (``runs/release-1.2.rst``)
@@ -383,7 +383,8 @@ their landings solves sign-off's own network again (``scripts/ir_breakdown.py``,
 ir-landings``). Both sums meet the 3% target at 1.25 times the virus power on both rails. The
 chip's own drop from its bumps to the lane's M9 pins comes on top. The maps of both levels are in
 ``images/ir_lane_VDD.png``, ``images/ir_lane_VSS.png``, ``images/ir_tile_VDD.png`` and
-``images/ir_tile_VSS.png`` (``make ir-maps``, from ``lane-53`` and ``tile-19``).
+``images/ir_tile_VSS.png`` (``make ir-maps``, from release 1.3's ``lane-63`` and ``tile-26``,
+1.673% VDD and 1.507% VSS at the lane against release 1.2's 1.665% and 1.497%).
 
 Reading the models
 ------------------

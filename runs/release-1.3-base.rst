@@ -179,4 +179,29 @@ Not met, or not run
   for this placement, against 174.4 ps for release 1.2's.
 * Lane power, placed cells and the top's registers at 400 ps stay missed as in release 1.2, and
   the HB count (3,515) is over 2,450.
-* ``signoff run --release`` had not been run on the base when it was recorded.
+* ``signoff run --release`` had not been run on the base when it was recorded; it was run later
+  (below).
+
+The base's release runs
+-----------------------
+
+``make signoff-base SIGNOFF_FLAGS=--release`` (``scripts/signoff_base.sh``, as committed in
+``a3ab743``) checked out ``1eb2ae9``, the commit that records the base and holds release 1.2's
+RTL and bench, as a worktree beside the checkout, linked its ``build/tile`` and ``build/lane`` to
+the working build's layouts of ``tile-21`` and ``lane-55``, and ran the sign-off command there on
+the tile and then on the base lane, ``-j 8``. Both runs say ``"release": true`` and list nothing
+as not run; together they took 70.8 minutes:
+
+.. code-block:: text
+
+    SIGNOFF PASS kkr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... power_mw=275.82 period_ns=0.941 setup_slack_ns=0.044211 hold_slack_ns=0.009915
+             timed_endpoints=40587 exceptions=8 excepted_endpoints=824 ...
+    SIGNOFF PASS kkr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are runs ``tile-24`` and ``lane-61``, with the figures of ``tile-21`` and ``lane-55``. The
+clean build of the release (``runs/release-1.3.rst``) repeated the base's final DEFs, the
+lane's synthesis and the tile's views byte for byte, and the tile's GDS with the same shapes
+(klayout's layout comparison; only the GDS's time stamps differ).

@@ -4,9 +4,9 @@ Release 1.3 ECO: STATUS.BIAS_RAIL on the lane's metal layers
 The RTL change of release 1.3 (``STATUS.BIAS_RAIL``, ``doc/interface.rst`` and ``doc/plan.rst``;
 ``runs/rtl-freeze.rst``) goes into the signed-off base (``lane-55``, ``runs/release-1.3-base.rst``)
 as a metal-only ECO of the top, with the spare cells that the base carries. The tile is not
-touched: the released tile is ``tile-21``. The figures below are those of the patch of commit
+touched: the released tile is ``tile-21``. The patch's tables are those of the patch of commits
 ``3ba5792`` and ``67554ba``; commit ``0bcdbfa`` changes only which spares repeat two nets
-(below).
+(below), and the sign-off figures are the patch of ``0bcdbfa``'s.
 
 The patch
 ---------
@@ -65,6 +65,9 @@ GDS follows. Both stages take about a minute.
             drc 0  wiring_faults 0
     final:  wns_ps 20.9  hold_ss_ps 37.5  hold_ff_ps 12.4  cells 40279  cell_area_um2 5647.2
 
+With the repeaters of ``0bcdbfa`` the layout tool reads ``wns_ps 20.6``, the rest unchanged (the
+clean build of ``runs/release-1.3.rst``).
+
 The router also jogged nets that the patch does not touch around new wires: ``net81721`` and
 ``scan_out[4]`` with the patch of ``67554ba``, ``net81721`` alone with that of ``0bcdbfa``. A route with every other net set ``dont_touch`` moved them too. Holding them
 exactly would need the patch routed in a session where every other net is special, which was not
@@ -108,11 +111,36 @@ matched the scan shift simulation on 17 chains. The lane's models failed one com
     func_ss    apb_paddr    hold       12       41.22          41.22        5.83  MISMATCH
     shift_ss   apb_paddr    hold       12       41.22          41.22        5.83  MISMATCH
 
-The port now reaches spare gates of the patch besides its old loads, through its port buffer.
-Why the model and the netlist part by 0.83 ps more than the 5 ps bound on one of its bits was not
-found. On the patch of ``67554ba`` (``handoff-12``) ``apb_psel`` setup differed by 5.91 ps as well,
-and with the first patch, which joined the ports before their buffers, the same comparison
-differed by up to 12 ps (``handoff-10``); ``handoff-11`` stopped when the disk filled.
+On the patch of ``67554ba`` (``handoff-12``) ``apb_psel`` setup differed by 5.91 ps as well, and
+with the first patch, which joined the ports before their buffers, the same comparison differed by
+up to 12 ps (``handoff-10``); ``handoff-11`` stopped when the disk filled.
+
+The cause is the layout tool's joint inputs, which write the models. ``make
+handoff-joint-inputs`` now times the address bits as well as the write data, with joint inputs on
+and off in the model session, beside OpenSTA's figure for the netlist (``handoff-14``, commit
+``a3ab743``):
+
+.. code-block:: text
+
+    port             opensta_ps   joint_on  joint_off on-opensta off-opensta
+    apb_paddr[4]          -8.06      -2.23      -8.23       5.83      -0.17
+    apb_pwdata: largest difference with joint inputs on 28.74 ps, off 0.10 ps;
+    apb_paddr: largest difference with joint inputs on 5.83 ps, off 0.17 ps          (SS)
+
+The shortest path of ``apb_paddr[4]`` reaches ``u_apb_regs.pslverr`` through ``_09197_``, an
+``AO221x1`` whose ``A1`` carries the bit from its input buffer (``net73031``) and ``B1`` its
+inverse (``_07215_``, one ``INVx4`` later). The layout tool times the two as switching together,
+which makes the gate 5.7 ps slower at SS (53.2 against 58.9 ps); OpenSTA times each input alone.
+The patch takes ``_07215_`` as one of its cut points, and its added load moved that path. The two
+inputs always switch together, so the model's higher hold time is the physical one.
+``flow/handoff/allowances.txt`` lists ``apb_paddr`` hold at SS with a bound of 6.5 ps, 10% above
+the difference, and ``make handoff`` passed (``handoff-14``).
+
+The TT models are now read back as well (``HANDOFF_COMPARED_CORNERS``, commit ``f99d8d3``). Every
+TT comparison of both levels was within 5 ps but ``apb_pwdata`` hold, 19.68 ps higher in the model
+(0.04 ps with joint inputs off), whose TT bound is 22 ps; ``apb_paddr`` differs by 3.51 ps at TT.
+``make handoff`` passed at SS, TT and FF (``handoff-15``, and ``handoff-16`` in the clean build,
+``runs/release-1.3.rst``).
 
 Sign-off
 --------
@@ -143,6 +171,9 @@ Sign-off
    * - ``lane-59``, ``--release``
      - ``0bcdbfa``
      - 29 passed; ``levels`` and ``record`` failed (below); 66.2 minutes at ``-j 10``
+   * - ``lane-63``, ``--release``, clean build
+     - ``0bcdbfa``
+     - SIGNOFF PASS, 31 passed, 65.2 minutes at ``-j 8`` (``runs/release-1.3.rst``)
 
 ``lane-59`` passed every check of the design: lock, frozen, equiv, rtl, structure, crossings,
 bench, coverage, mutants, gatesim, size, placement, macros, grid, routing, power, ir, drc, lvs,
@@ -159,6 +190,11 @@ checks of the records failed:
 The tile's bench runs inside the lane's, so the tile's whole run has to be made again on the
 changed RTL, and the patched lane's figures have to be recorded with ``--record`` before its
 release run. Which twelve endpoints are new under the exceptions was not read.
+
+``tile-23`` then ran the tile on the changed RTL, and ``lane-60`` (``--only exceptions --record``)
+wrote the patched lane's 836 excepted endpoints to ``runs/signoff.csv``. In the clean build of
+``runs/release-1.3.rst`` the tile's release run ``tile-26`` and the patched lane's ``lane-63``
+both gave SIGNOFF PASS, ``levels`` and ``record`` included, with every figure of ``lane-59`` below.
 
 .. list-table::
    :header-rows: 1

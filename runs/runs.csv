@@ -84,3 +84,9 @@ lane-58,lane,sign-off,n/a,n/a,n/a,0,n/a,5647.2,40279,0.0,"the patch of commit 67
 lane-59,lane,sign-off,32.8,0.0,10.0,0,0,5647.2,40279,0.0,"the patch of commit 0bcdbfa on lane-55 (the patched lane of release 1.3); signoff run --release, 66.2 minutes: 29 passed, levels failed (tile-21's run predates the RTL change) and record failed (excepted_endpoints 836 against 824); frozen: 4 cells added (spare ties now driving), 0 removed, resized or moved, 90 nets rerouted; 275.83 mW; IR 1.673%/1.507%"
 tile-23,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"signoff run --release of the tile-21 layout against the changed RTL (STATUS.BIAS_RAIL) at commit 8b03302, -j 12; SIGNOFF PASS (28 passed; lock and record included), 7.5 minutes; hold SS/TT/FF as tile-21; the tile run that the patched lane's levels check takes"
 lane-60,lane,sign-off,n/a,n/a,n/a,n/a,n/a,5647.2,40279,0.0,"signoff run --only exceptions --record of the patched lane of lane-59 at commit 8b03302: exceptions PASS, excepted_endpoints 836 (the base: 824) written to runs/signoff.csv; SIGNOFF PARTIAL, 24.8 minutes"
+tile-24,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"make signoff-base SIGNOFF_FLAGS=--release (the target as committed in a3ab743): signoff run --release at commit 1eb2ae9 (release 1.2's RTL, the base's records) in a worktree, on the tile-21 layout of the working build, -j 8; SIGNOFF PASS (28 passed; lock and record included); the tile run that the base lane's levels check takes"
+lane-61,lane,sign-off,44.2,0.0,9.9,0,0,5647.2,40279,0.0,"make signoff-base SIGNOFF_FLAGS=--release: signoff run --release of the base lane (lane-55's layout) at commit 1eb2ae9 in the same worktree, -j 8, after tile-24; SIGNOFF PASS (30 passed; lock, levels and record included), tile-24 and lane-61 70.8 minutes together; figures as lane-55: hold SS/TT/FF +37.7/+23.7/+9.9, 275.82 mW, IR 1.673%/1.507%"
+tile-25,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"clean checkout of f99d8d3 in a clone with build/ a link to an empty folder: make tile-handoff eco-lane gds-lane (both levels, the base and the patch from RTL to GDS, 7.2 minutes), then make signoff SIGNOFF_FLAGS=--release: the tile's signoff run --release SIGNOFF PASS (28 passed), about 10.5 minutes; figures as tile-21; the DEFs, netlists and views equal the working build's"
+lane-62,lane,sign-off,n/a,n/a,n/a,n/a,n/a,5647.2,40279,0.0,"the lane's signoff run --release in the same make signoff after tile-25: size, equiv and gatesim ERROR (no file build/lane_eco/synth/kkr_lane.v: make signoff-lane did not build the changed RTL's synthesis that signoff/kkr_lane.toml names, fixed in c33279e); stopped after gatesim when the machine restarted"
+tile-26,tile,sign-off,34.5,0.0,3.4,0,0,4526.9,28406,0.0,"the clone pulled to c33279e, make signoff SIGNOFF_FLAGS=--release again (the layouts of tile-25 kept, as make found them current): the tile's signoff run --release SIGNOFF PASS (28 passed, release true, nothing not run), 9.3 minutes; hold SS/TT/FF +15.1/+9.4/+3.4 ps, 27.65 mW; the released tile's run"
+lane-63,lane,sign-off,32.8,0.0,10.0,0,0,5647.2,40279,0.0,"the same make signoff SIGNOFF_FLAGS=--release at c33279e after tile-26: the changed RTL's synthesis (equal to the working build's, md5), then the patched lane's signoff run --release -j 8, SIGNOFF PASS (31 passed: lock, frozen, levels and record among them; release true, nothing not run), 65.2 minutes; frozen: 4 cells added (spare ties now driving), 0 removed, resized or moved, 90 nets rerouted; hold SS/TT/FF +37.7/+23.7/+10.0 ps, shift setup +350.2 ps, 275.83 mW, IR 1.673%/1.507%; the released lane's run"
