@@ -235,5 +235,6 @@ run by hand for release 1.2 held each net at its value in the virus run and gave
 CI
 --
 
-``.ci/run`` passed on a clean clone of ``c33279e`` with an empty HOME in 10.7 minutes (exit 0).
-Later commits change ``make clock-power``'s input and the records only.
+``.ci/run`` passed on a clean clone of ``c33279e`` with an empty HOME in 10.7 minutes (exit 0),
+and on a clean clone of ``1f3d7a7``, which records this release, in 12.2 minutes (7 steps, exit
+0). The commit after it adds only this sentence.
