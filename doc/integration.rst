@@ -268,20 +268,20 @@ with 0 leaves it, and every write to ``STATUS`` still ends with ``pslverr`` at 1
 The flag is collected on ``clk`` and sent to ``pclk`` with the configuration crossing's readback
 round, resent until ``pclk`` confirms it, so a saturation after the clearing write sets it again
 within 3 to 9 ``pclk`` cycles in simulation (bench ``test=bias_rail``), and none is lost across
-readback rounds or an APB-only reset. Each reset clears it, as it clears ``BIAS_LIVE``. A frozen
-loop never sets it. Bit 0, ``CORE_READY``, and the other registers are unchanged, so software of
-release 1.2 that reads ``STATUS`` as a whole sees bit 1 as new: mask it where only ``CORE_READY`` is
-meant. The bit is put into the routed lane on spare cells, without any new cell or a change to the
-pins or timing views' ports (``runs/release-1.3-eco.rst``).
+readback rounds or an APB-only reset. Each reset clears it. A frozen loop never sets it. Bit 0,
+``CORE_READY``, and the other registers are unchanged, so software of release 1.2 that reads
+``STATUS`` as a whole sees bit 1 as new: mask it where only ``CORE_READY`` is meant. The bit is put
+into the routed lane on spare cells, without any new cell or a change to the pins or timing views'
+ports (``runs/release-1.3-eco.rst``).
 
 Resets
 ------
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the ports, with a
-minimum length of 4 cycles of their own clock, and both must be asserted together at power-up.
-Their behaviour alone and together is given in ``interface.rst``. Each enters only the first
-stage of its own synchronizer, and the lane bounds that wire by 941 ps, so the chip needs no
-timing on either reset beyond getting it to the pin.
+minimum length of 4 cycles of their own clock, and both must be asserted together at power-up for
+at least 4 ``pclk`` cycles. Their behaviour alone and together is given in ``interface.rst``. Each
+enters only the first stage of its own synchronizer, and the lane bounds that wire by 941 ps, so
+the chip needs no timing on either reset beyond getting it to the pin.
 
 Scan
 ----

@@ -221,21 +221,22 @@ in its first access phase cycle.
      - ``pslverr`` 1, ``BIAS_RAIL`` cleared when ``pwdata[1]`` is 1, no other effect
    * - write to ``CTRL``, ``TARGET``, ``BIAS`` or ``NCO_FREQ`` while the core is in reset
      - 0
-     - the value is taken into the register and reaches the core with its reload
+     - the value is taken into the register and reaches the core with the next round that
+       starts, which is the reload or, where the reload has already started, the round after it
    * - the same write otherwise
-     - until the core has taken the value, 7 to 10 in simulation
+     - until the core has taken the value, 5 to 10 in simulation
      - the value is in the core's shadow when the write completes
    * - first access after an APB reset
      - until the internal reset ends, and the refill if the core is ready
      - as above
 
 Between accesses the outputs are held at known values, and a monitor may check them in every
-cycle. ``apb_pready`` and ``apb_pslverr`` are 0 in every cycle outside an access phase, and
-``apb_pslverr`` is 1 only in the access phase of an access that fails. ``apb_prdata`` changes only
-at the end of a setup phase, and otherwise keeps the value of the last access (the read data, or 0
-after a write or an error, and 0 after an APB reset). An access whose setup phase falls in the
-APB reset is started in its first access phase cycle after the reset, so its read data appears
-there.
+cycle. ``apb_pready`` and ``apb_pslverr`` are 0 in every cycle outside an access phase, apart
+from the cycles before an APB reset takes hold ("Resets"), and ``apb_pslverr`` is 1 only in the
+access phase of an access that fails. ``apb_prdata`` changes only at the end of a setup phase, and
+otherwise keeps the value of the last access (the read data, or 0 after a write or an error, and 0
+after an APB reset). An access whose setup phase falls in the APB reset is started in its first
+access phase cycle after the reset, so its read data appears there.
 
 A written register reads back its new value from the end of the write's setup phase. "The core
 is in reset" means that pclk sees it in reset, 2 to 3 pclk cycles after its internal reset starts.
@@ -269,8 +270,9 @@ The effect of a value that lands in cycle L:
    * - ``TARGET``
      - used by the error computed in cycle L and later, so by the accumulator one cycle later
    * - ``FREEZE`` 0 to 1
-     - the accumulator holds its whole value, fraction bits included, from cycle L on, and the
-       held bias (its top 12 bits) goes to the core's bias shadow and to ``BIAS``
+     - the update at the end of cycle L - 1 is not made, so the accumulator holds its value of
+       cycle L - 1, fraction bits included, and the held bias (its top 12 bits) goes to the core's
+       bias shadow and to ``BIAS``
    * - ``FREEZE`` 1 to 0
      - the loop runs again from the held accumulator
    * - ``BIAS`` while ``FREEZE`` is 1
@@ -335,9 +337,9 @@ Where requests meet
    * - a core reset while a write waits
      - the write completes when pclk sees the core in reset, and the value is part of the reload
    * - an APB reset while a write waits
-     - the access ends without a response. The value may or may not have reached the core, and the
-       refill makes both sides agree. A master that keeps the access up sees it executed again
-       after the reset
+     - the access ends without a response, unless it completes before the APB side's flops are
+       reset. The value may or may not have reached the core, and the refill makes both sides
+       agree. A master that keeps the access up sees it executed again after the reset
    * - an APB reset while the core reloads
      - the core takes either the registers as they were before the APB reset, which the refill
        then brings back, or the defaults. Both sides agree in either case
@@ -369,11 +371,12 @@ and the write still ends with ``pslverr`` 1. When a report is captured at the sa
 clear, the bit is 1.
 
 No saturation is lost. Every saturation after the clearing write's setup phase sets the bit again.
-A saturation up to one round before the clear can also set it again after the clear, because the
-crossing does not order events of the two domains more finely than a round. A 1 that is read
-within a round of a clear therefore does not prove a saturation after the clear.
+A saturation that pclk has not yet captured at the clear, up to 9 pclk cycles before it, can also
+set it again after the clear, because the report travels with the next round that comes back. A 1
+that is read within 9 pclk cycles of a clear therefore does not prove a saturation after the
+clear.
 
-The bit is reset by each reset, in the same way as ``BIAS_LIVE``.
+The bit is reset by each reset.
 
 * ``presetn`` clears it.
 * A core reset drops the saturations that the core has not yet delivered, and the bit is held at 0
@@ -407,8 +410,12 @@ registers. No flop has an asynchronous reset.
      - released about 7 pclk cycles after ``presetn`` rises (2 synchronizer, 4 stretch and
        1 fan-out)
 
-At power-up both resets must be asserted together for at least their minimum lengths, because the
+At power-up both resets must be asserted together for at least 4 pclk cycles, because the
 handshake flops of each side start from the other side's reset values.
+
+The APB side's flops are reset from the fifth pclk rising edge after ``presetn`` falls. Until then
+the APB side runs on, so an access can still complete, and ``apb_pready`` can answer an access that
+the master has already dropped.
 
 Core reset alone:
 
@@ -422,6 +429,8 @@ Core reset alone:
   every tile before the first accepted vector does. The loop starts from ``BIAS`` and the NCO from
   phase 0 at the first accepted vector.
 * A frozen bias survives, because ``BIAS`` holds it.
+* ``BIAS_LIVE`` keeps its value until the first round after the reset comes back, reads 0 until the
+  round of the reload has come back, and then the running bias.
 
 APB reset alone:
 

@@ -127,3 +127,53 @@ edge (not visible at the ports), the sign term of the clamp (a negative sum also
 the accumulator's, so the other term alone catches it), and the core reset of ``rail_new`` and the
 ``!core_ready`` term of ``readback_rail`` (the bit is held at 0 while the rounds after a core
 reset arrive, which masks both).
+
+Notes corrected to the design
+-----------------------------
+
+Seven statements of ``doc/interface.rst`` and ``doc/integration.rst`` were corrected or completed
+to the lane's behaviour at its ports, with no change to the RTL, the bench or the layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - before
+     - now
+   * - wait states of a configuration write to a ready core
+     - 7 to 10
+     - 5 to 10, because a write whose setup phase ends one pclk edge before a round starts is
+       carried by that round
+   * - a saturation before a clear of ``BIAS_RAIL``
+     - can set it again up to one round (6 pclk cycles) before the clear
+     - up to 9 pclk cycles before, the delivery time that the same section gives
+   * - ``FREEZE`` 0 to 1 landing in cycle L
+     - holds the accumulator from cycle L on
+     - the update at the end of cycle L - 1 is not made
+   * - start of the APB reset
+     - not given
+     - the APB side's flops are reset from the fifth pclk edge after ``presetn`` falls, and a
+       waiting write can complete before that
+   * - ``BIAS_LIVE`` across a core reset
+     - cleared by each reset
+     - keeps its value until the first round after the reset comes back, then 0, then the reloaded
+       bias
+   * - a write while pclk sees the core in reset
+     - reaches the core with its reload
+     - with the next round that starts, the reload or the round after it
+   * - reset length at power-up
+     - both resets together for at least their minimum lengths (4 clk cycles for ``rst_n``)
+     - both together for at least 4 pclk cycles, so that the configuration crossing's request is
+       reset before the core's internal reset ends and no handshake starts unknown in four-state
+       simulation
+
+No run of this repository was made for these corrections. The bench's own bounds already admit
+the behaviour: a configuration write may take 5 to 13 wait states, the ``BIAS_RAIL`` monitor
+accepts a 1 from a saturation up to 140 ns before a clear, and its APB output checks allow 7 pclk
+samples after ``presetn`` falls. No bench check asserts the tighter statements, for example the
+lower bound of 5 wait states or the 9 pclk cycles before a clear.
+
+The bench's power-up does not follow the corrected reset rule: it releases ``rst_n`` after 6 clk
+cycles and ``presetn`` 4 pclk cycles after time zero. The bench runs in two-state simulation, where
+either value of the crossing's request at the end of the core's reset is flushed, so its results
+stand. The four-state test (``tests/four_state``) holds both resets for 10 pclk cycles.

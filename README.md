@@ -195,6 +195,11 @@ the tools named in `tools/README.rst`.
   reset of `rail_new` and the `!core_ready` term of `readback_rail` are masked because the bit is
   held at 0 while the rounds after a core reset arrive (`runs/rtl-freeze.rst`).
 - The IR maps of the other workloads were not drawn for release 1.3.
+- The bench's power-up releases `rst_n` after 6 clk cycles, shorter than the 4 pclk cycles that
+  `doc/interface.rst` now asks for at power-up. The bench is two-state, where that is harmless, and
+  the four-state test holds both resets for 10 pclk cycles. The corrected port statements of
+  `runs/rtl-freeze.rst` ("Notes corrected to the design") lie within the bench's bounds, and no
+  check asserts their tighter figures.
 - Three targets of the recovery are missed, each after three attempts, and the top's HB count is
   over its target (the table at the top; `runs/release-1.2.rst` gives the attempts and limits):
   - lane power 274.98 mW against 261.81 mW in release 1.2 (275.82 mW in the base of release
